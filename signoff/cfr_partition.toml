@@ -1,0 +1,39 @@
+# cfr_partition: the hardened partition, placed eight times in cfr_top
+include = "signoff/cfr_partition.limits.toml"
+design = "designs/cfr_partition.json"
+patience = 3
+
+[files]
+synth = "build/cfr_partition/synth.v"
+odb = "build/cfr_partition/final.odb"
+gds = "build/cfr_partition/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cfr_partition.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cfr_partition.sdc", "constraints/cfr_partition_scan.sdc"]
+
+# kernel memory, one per generator; Liberty without internal power, the
+# specification's macro power stands in its place
+[[macro]]
+name = "fakeram7_256x32"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_256x32.lef"
+lib = { typical = "build/sram/fakeram7_256x32.lib" }
+model = ["rtl/sram/fakeram7_256x32.sv"]
+
+# delay line, four per partition
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "build/sram/fakeregfile_64x64.lib" }
+model = ["rtl/sram/fakeregfile_64x64.sv"]
+
+# scan chains are stitched after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for a scan flop and stitches eight chains after global placement"

@@ -1,0 +1,51 @@
+# cfr_top: eight cfr_partition copies, the spine and the sample registers
+include = "signoff/cfr_top.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/cfr_top/synth.v"
+odb = "build/cfr_top/final.odb"
+gds = "build/cfr_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cfr_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cfr_top.sdc", "constraints/cfr_top_scan.sdc"]
+
+# the hardened partition, from its own routed database
+[[macro]]
+name = "cfr_partition"
+lef = "build/cfr_partition/views/cfr_partition.lef"
+gds = "build/cfr_partition/final.gds"
+lib = { slow = "build/cfr_partition/views/cfr_partition_slow.lib", fast = "build/cfr_partition/views/cfr_partition_fast.lib", typical = "build/cfr_partition/views/cfr_partition_typical.lib" }
+
+# the SRAMs inside each partition
+[[macro]]
+name = "fakeram7_256x32"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_256x32.lef"
+lib = { typical = "build/sram/fakeram7_256x32.lib" }
+model = ["rtl/sram/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "build/sram/fakeregfile_64x64.lib" }
+model = ["rtl/sram/fakeregfile_64x64.sv"]
+
+# the asynchronous reset pin
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "an outside pin, synchronized by cfr_sync in cfr_reset_ctrl"
+
+# scan chains are stitched after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for a scan flop and stitches the chains after global placement"
