@@ -249,9 +249,9 @@ reads partition 0.
    * - 0x000
      - ``BUDGET``
      - RW
-     - [4:0] budget of active pulses; a written word whose value is above 24
-       is stored as 24
-     - 24
+     - [4:0] budget of active pulses; a written word whose value is above
+       8 · GENERATORS (16) is stored as 16
+     - 16
    * - 0x001
      - ``ACTIVE``
      - RO
@@ -261,12 +261,12 @@ reads partition 0.
      - ``CONFIG``
      - RO
      - [7:0] GENERATORS, [15:8] partitions (8)
-     - 0x0803
+     - 0x0802
    * - 0x100 to 0x1FF
      - ``KERNEL``
      - WO
      - [23:12] k_I, [11:0] k_Q of tap (address & 63) of carrier
-       ((address >> 6) & 3), in every kernel memory; [31:24] must be 0
+       ((address >> 6) & 3), in every kernel memory; [31:24] are ignored and stored as 0
      - none
 
 The counters wrap at 2³². ``PEAK_COUNT`` can count up to eight events in

@@ -185,6 +185,12 @@ Latency budget
      - 2
      - 72
 
+The RTL may move cycles between the steps from stage 56 to stage 71, and
+does: it reads the sample data out of the delay line at stage 64, where the
+subtract needs it, and sums the generators' products inside the subtract.
+The stages that the cycle rules name (the read port at 56, the clip settings
+at 63, the clip count at 70, the outputs at 71 and 72) are exact.
+
 The arming chain of the previous section takes 13 cycles from the sample
 after the peak, and its pulse starts 32 samples before the peak. In a
 gap-free stream the start sample entered 33 cycles before the sample after
@@ -267,7 +273,7 @@ Peak arbiter
 ------------
 
 The arbiter in the spine holds the array-wide count of active pulses and
-the budget, 0 to 24. It runs three register stages:
+the budget, 0 to 8 · GENERATORS (16). It runs three register stages:
 
 1. Release sum. The eight partitions' ``rel_count`` ports are registered in
    the top one cycle after they leave the partition, and their sum is
@@ -315,8 +321,10 @@ f = 1023/1024.
 Pulse generator
 ---------------
 
-Each partition has ``GENERATORS`` generators (3; 2 to 4 accepted), each
-with its own kernel memory. A generator is in one of four states: free,
+Each partition has ``GENERATORS`` generators, each with its own kernel
+memory. The plan allowed 2 to 4 and expected 3. The first synthesis came to
+three times the cell estimate at 3, so ``GENERATORS`` is 2, the value that
+comes nearest the estimate, and the array has 16 generators. A generator is in one of four states: free,
 reserved, armed or active.
 
 * Reserved from cycle *q* until cycle *q* + 5. At the end of *q* + 5 it
@@ -388,7 +396,7 @@ Kernel memories
 
 Every generator has its own 256 × 32 kernel memory, and all copies hold
 the same words: four carrier configurations of 64 taps, I and Q 12 bits
-each, in bits 23:12 and 11:0, with bits 31:24 written as 0. The memories
+each, in bits 23:12 and 11:0, with bits 31:24 stored as 0. The memories
 are single-port, so a kernel word from the configuration lane is held in
 the partition and written into each copy in a cycle in which that
 generator is free. A generator with a write pending is not eligible for
@@ -426,11 +434,11 @@ Partition units
      - 1
      - reciprocal table, factor f, complex scale c = f·x
    * - ``cfr_pulse_gen``
-     - 3
+     - 2
      - state, coefficient, antenna, start index, carrier, tap counter,
        timeout, complex multiply c·k
    * - ``cfr_kernel_ram``
-     - 3
+     - 2
      - wrapper of one ``fakeram7_256x32``
    * - ``cfr_crossbar``
      - 1
@@ -591,3 +599,51 @@ Clock gates are instances of ``cfr_clock_gate`` in the RTL, each an ICG
 whose test enable is ``scan_en``. Idle generators, the coefficient unit,
 the per-antenna stage registers (by valid) and the configuration parser
 are gated.
+
+Verification
+============
+
+The reference model (``model/cfr_model.py``) follows this specification and
+the interface specification cycle for cycle, and is written apart from the
+RTL. ``model/gen_cases.py`` drives it with fixed seeds and writes each test
+case to ``tests/cases/NAME/``: the stimulus of every top input in every
+cycle, and the expected top outputs. The testbench (``tb/cfr_tb.sv``) plays
+a case into ``cfr_top``, compares every output in every cycle, and adds
+checks of its own: the latency of every sample on every antenna, the
+throughput over a window, the clip bound, unknown values on control outputs,
+and the handshakes and register values of the configuration lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+   * - ``workload``
+     - every antenna valid every cycle, cancellation and clip on, full budget;
+       gives ``samples_per_cycle`` and is the power workload
+   * - ``rate``
+     - 983.04 MSPS on a 1.02 GHz clock; latency with gaps, pulses dropped
+       at arming after 11 gaps and kept after 10
+   * - ``config``
+     - every register, broadcast and unmapped targets, counter reads during
+       traffic, the response lane held not-ready
+   * - ``kernel``
+     - kernel rewrite during traffic with generators busy and idle
+   * - ``mute``
+     - antennas muted before and during a pulse; timeouts and a kernel
+       write that waits for them
+   * - ``threshold``
+     - cancel and clip threshold writes at every cycle offset around a peak
+   * - ``clip``
+     - full-scale phase sweeps and the clip bound I² + Q² ≤ C²
+   * - ``ties``
+     - equal peaks in every partition under a budget of 2
+   * - ``budget``
+     - budget 0, budget below the count, peaks every other sample,
+       full-scale and most-negative inputs
+   * - ``reset``
+     - reset in mid-traffic with pulses active, a kernel word pending and a
+       read outstanding; an access on every port in the first cycle after
+       reset
+   * - ``widepeak``
+     - one wide peak read as two maxima, with holdoff 4 and 0

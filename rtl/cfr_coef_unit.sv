@@ -19,7 +19,9 @@ module cfr_coef_unit
   input  logic [INDEX_WIDTH-1:0] request_index,
 
   // result, held from q + 5
-  output logic [WORD_WIDTH-1:0] coefficient,
+  output logic [SAMPLE_WIDTH-1:0] coefficient_i,
+  output logic [SAMPLE_WIDTH:0] coefficient_sum,
+  output logic [SAMPLE_WIDTH:0] coefficient_difference,
   output logic [2:0] coefficient_antenna,
   output logic [INDEX_WIDTH-1:0] coefficient_start
 );
@@ -50,22 +52,12 @@ module cfr_coef_unit
 
   // stage 1: leading one and reciprocal
   logic [3:0] exponent;
-  logic [MAG_WIDTH-1:0] normalized;
   logic [RECIP_WIDTH-1:0] recip;
 
-  always_comb begin
-    exponent = '0;
-    for (int position = 1; position < MAG_WIDTH; position++) begin
-      if (request_mag[position]) begin
-        exponent = 4'(position);
-      end
-    end
-  end
-
-  assign normalized = request_mag << (4'(MAG_WIDTH - 1) - exponent);
+  assign exponent = magnitude_exponent(request_mag);
 
   cfr_recip_table u_recip (
-    .index(normalized[MAG_WIDTH-2 -: 7]),
+    .index(recip_index(request_mag, exponent)),
     .recip(recip)
   );
 
@@ -104,12 +96,10 @@ module cfr_coef_unit
 
   // stage 3: p, and p = 0 taken as 1
   logic [PRODUCT_WIDTH_FULL-1:0] threshold_product;
-  logic [PRODUCT_WIDTH_FULL-1:0] shifted_product;
   logic [FACTOR_WIDTH-1:0] reduction;
 
   assign threshold_product = {partial_high_2, 6'b000000} + PRODUCT_WIDTH_FULL'(partial_low_2);
-  assign shifted_product = threshold_product >> (5'(exponent_2) + 5'd2);
-  assign reduction = shifted_product[FACTOR_WIDTH-1:0];
+  assign reduction = FACTOR_WIDTH'(threshold_product >> (5'(exponent_2) + 5'd2));
 
   logic [FACTOR_WIDTH-1:0] reduction_3;
   logic [WORD_WIDTH-1:0] sample_3;
@@ -160,6 +150,7 @@ module cfr_coef_unit
   end
 
   // stage 5: c and start index
+  logic [WORD_WIDTH-1:0] coefficient;
   logic signed [SCALED_WIDTH-1:0] scaled_i;
   logic signed [SCALED_WIDTH-1:0] scaled_q;
 
@@ -167,9 +158,14 @@ module cfr_coef_unit
   assign scaled_q = scaled_high_q_4 - SCALED_WIDTH'(scaled_low_q_4);
 
   always_ff @(posedge clk_pipe) begin
-    coefficient <= {scaled_i[SAMPLE_WIDTH+9:10], scaled_q[SAMPLE_WIDTH+9:10]};
+    coefficient <= {SAMPLE_WIDTH'(scaled_i >>> FACTOR_WIDTH), SAMPLE_WIDTH'(scaled_q >>> FACTOR_WIDTH)};
     coefficient_antenna <= antenna_4;
     coefficient_start <= index_4 - INDEX_WIDTH'(TAPS / 2);
   end
+
+  // c_I, c_I + c_Q and c_Q - c_I for the generators' three-multiplier product
+  assign coefficient_i = coefficient[31:16];
+  assign coefficient_sum = (SAMPLE_WIDTH+1)'($signed(coefficient[31:16])) + (SAMPLE_WIDTH+1)'($signed(coefficient[15:0]));
+  assign coefficient_difference = (SAMPLE_WIDTH+1)'($signed(coefficient[15:0])) - (SAMPLE_WIDTH+1)'($signed(coefficient[31:16]));
 
 endmodule

@@ -1,8 +1,8 @@
 // Delay line.
 // Stage 2 samples are written every cycle into four 64x64 register files,
-// two antennas a word, and read back 53 cycles later so that the macro
-// output holds them at stage 56. Valids travel beside in flops, and each
-// antenna counts the valid samples that pass its read port.
+// two antennas a word. The generators see each sample's valid and index at
+// the read port (stage 56), which runs in flops beside the macros, while the
+// sample itself stays in the macro until the subtract needs it at stage 64.
 module cfr_delay_line
   import cfr_pkg::*;
 (
@@ -16,20 +16,25 @@ module cfr_delay_line
   // read port, stage 56
   output logic [ANTENNAS_PER_PARTITION-1:0] read_valid,
   output logic [ANTENNAS_PER_PARTITION-1:0][INDEX_WIDTH-1:0] read_index,
-  output logic [ANTENNAS_PER_PARTITION*WORD_WIDTH-1:0] read_data
+
+  // macro output, stage 64
+  output logic [ANTENNAS_PER_PARTITION-1:0] delayed_valid,
+  output logic [ANTENNAS_PER_PARTITION*WORD_WIDTH-1:0] delayed_samples
 );
 
   localparam int MEMORIES = ANTENNAS_PER_PARTITION / 2;
   localparam int FIRST_STAGE = 3;
-  localparam int STAGES = READ_PORT_STAGE - FIRST_STAGE + 1;
-  localparam logic [5:0] READ_OFFSET = 6'(READ_PORT_STAGE - 3);
+  localparam int DATA_STAGE = 64;
+  localparam int STAGES = DATA_STAGE - FIRST_STAGE + 1;
+  localparam int READ_PORT = READ_PORT_STAGE - FIRST_STAGE;
+  localparam logic [5:0] READ_OFFSET = 6'(DATA_STAGE - 3);
 
   logic [STAGES-1:0][ANTENNAS_PER_PARTITION-1:0] valid_pipe;
-  logic [ANTENNAS_PER_PARTITION-1:0] valid_55;
+  logic [ANTENNAS_PER_PARTITION-1:0] valid_63;
   logic [5:0] write_address;
   logic [5:0] read_address;
 
-  // valids, stages 3 to 56
+  // valids, stages 3 to 64
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_pipe <= '0;
@@ -38,8 +43,9 @@ module cfr_delay_line
     end
   end
 
-  assign valid_55 = valid_pipe[STAGES-2];
-  assign read_valid = valid_pipe[STAGES-1];
+  assign read_valid = valid_pipe[READ_PORT];
+  assign valid_63 = valid_pipe[STAGES-2];
+  assign delayed_valid = valid_pipe[STAGES-1];
 
   // read-port index counters
   always_ff @(posedge clk) begin
@@ -52,8 +58,8 @@ module cfr_delay_line
     end
   end
 
-  // The read address is issued when the sample is at stage 55, 53 cycles
-  // after its write.
+  // The read address is issued when the sample is at stage 63, 61 cycles
+  // after its write and three cycles before the entry is written again.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_address <= '0;
@@ -65,22 +71,25 @@ module cfr_delay_line
   assign read_address = write_address - READ_OFFSET;
 
   // memories
+  // Both halves of a word are written whenever either antenna is valid. The
+  // half of an antenna without a sample then holds data that nothing reads,
+  // and the valids are kept off the 64 mask pins.
   for (genvar memory = 0; memory < MEMORIES; memory++) begin : g_memory
     logic [1:0] write_valid;
     logic [1:0] read_enable;
 
     assign write_valid = sample_valid[2*memory +: 2];
-    assign read_enable = valid_55[2*memory +: 2];
+    assign read_enable = valid_63[2*memory +: 2];
 
     cfr_delay_ram u_ram (
       .clk(clk),
       .write_enable(|write_valid),
       .write_address(write_address),
       .write_data(samples[2*memory*WORD_WIDTH +: 2*WORD_WIDTH]),
-      .write_mask({{WORD_WIDTH{write_valid[1]}}, {WORD_WIDTH{write_valid[0]}}}),
+      .write_mask('1),
       .read_enable(|read_enable),
       .read_address(read_address),
-      .read_data(read_data[2*memory*WORD_WIDTH +: 2*WORD_WIDTH])
+      .read_data(delayed_samples[2*memory*WORD_WIDTH +: 2*WORD_WIDTH])
     );
   end
 

@@ -30,10 +30,9 @@ module cfr_part_ctrl
   output logic [MAG_WIDTH-1:0] peak_threshold,
   output logic [CARRIER_WIDTH-1:0] carrier,
 
-  // clip settings for samples at stages 64 and 66
+  // clip settings for the sample at stage 66
   output logic clip_en_delayed,
-  output logic [MAG_WIDTH-1:0] clip_limit_compare,
-  output logic [MAG_WIDTH-1:0] clip_limit_scale,
+  output logic [MAG_WIDTH-1:0] clip_limit_delayed,
 
   // kernel word
   input  logic [GENERATORS-1:0] generator_free,
@@ -61,7 +60,6 @@ module cfr_part_ctrl
 
   // C_e = (C * 995) >> 10, the clip threshold in the estimate's terms
   localparam int CLIP_SCALE = 995;
-  localparam logic [MAG_WIDTH-1:0] CLIP_LIMIT_RESET = MAG_WIDTH'((32'(THRESHOLD_RESET) * CLIP_SCALE) >> 10);
 
   logic write_command;
   logic read_command;
@@ -74,10 +72,6 @@ module cfr_part_ctrl
   // configuration registers
   logic clip_en;
   logic [MAG_WIDTH-1:0] clip_threshold;
-  logic [MAG_WIDTH-1:0] clip_limit;
-  logic [MAG_WIDTH+9:0] clip_limit_product;
-
-  assign clip_limit_product = command_data[MAG_WIDTH-1:0] * 10'(CLIP_SCALE);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -86,7 +80,6 @@ module cfr_part_ctrl
       carrier <= '0;
       cancel_threshold <= THRESHOLD_RESET;
       clip_threshold <= THRESHOLD_RESET;
-      clip_limit <= CLIP_LIMIT_RESET;
       holdoff <= HOLDOFF_RESET;
     end else if (write_command) begin
       case (command_address)
@@ -100,7 +93,6 @@ module cfr_part_ctrl
         end
         ADDRESS_CLIP_THRESHOLD: begin
           clip_threshold <= command_data[MAG_WIDTH-1:0];
-          clip_limit <= clip_limit_product[MAG_WIDTH+9:10];
         end
         ADDRESS_HOLDOFF: begin
           holdoff <= command_data[3:0];
@@ -113,24 +105,31 @@ module cfr_part_ctrl
 
   // Thresholds are not carried with every peak and sample. All antennas move
   // in step, so one delayed copy per partition gives each the value of its
-  // own compare cycle.
+  // own compare cycle. The clip compares at stage 66 and reads the values
+  // of the stage 63 cycle.
   logic [MAG_WIDTH-1:0] peak_threshold_delayed;
-  logic [MAG_WIDTH-1:0] clip_limit_delayed;
+  logic [2:1] clip_en_pipe;
+  logic [2:1][MAG_WIDTH-1:0] clip_limit_pipe;
+  logic [MAG_WIDTH+9:0] clip_limit_product;
+
+  // C_e is formed on the way into the delay, where it has a cycle of its own
+  assign clip_limit_product = clip_threshold * 10'(CLIP_SCALE);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      clip_en_pipe <= '0;
       clip_en_delayed <= 1'b0;
     end else begin
-      clip_en_delayed <= clip_en;
+      clip_en_pipe <= {clip_en_pipe[1], clip_en};
+      clip_en_delayed <= clip_en_pipe[2];
     end
   end
 
   always_ff @(posedge clk) begin
     peak_threshold_delayed <= cancel_threshold;
     peak_threshold <= peak_threshold_delayed;
-    clip_limit_compare <= clip_limit;
-    clip_limit_delayed <= clip_limit_compare;
-    clip_limit_scale <= clip_limit_delayed;
+    clip_limit_pipe <= {clip_limit_pipe[1], MAG_WIDTH'(clip_limit_product >> 10)};
+    clip_limit_delayed <= clip_limit_pipe[2];
   end
 
   // kernel word
@@ -186,6 +185,22 @@ module cfr_part_ctrl
   logic [CTL_DATA_WIDTH-1:0] drop_count;
   logic [CTL_DATA_WIDTH-1:0] clip_count;
 
+  // A drop is registered before it is counted, to keep the generator state
+  // out of the counter adder. The read returns the adder output, which holds
+  // every drop before the read cycle.
+  logic drop_event;
+  logic [CTL_DATA_WIDTH-1:0] drop_total;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_event <= 1'b0;
+    end else begin
+      drop_event <= |pulse_drop;
+    end
+  end
+
+  assign drop_total = drop_count + CTL_DATA_WIDTH'(drop_event);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       peak_count <= '0;
@@ -196,7 +211,7 @@ module cfr_part_ctrl
     end else begin
       peak_count <= peak_count + CTL_DATA_WIDTH'(peak_events);
       grant_count <= grant_count + CTL_DATA_WIDTH'(grant);
-      drop_count <= drop_count + CTL_DATA_WIDTH'(|pulse_drop);
+      drop_count <= drop_total;
       clip_count <= clip_count + CTL_DATA_WIDTH'(clip_events);
       rel_count <= end_events;
     end
@@ -213,7 +228,7 @@ module cfr_part_ctrl
       ADDRESS_HOLDOFF: read_value = CTL_DATA_WIDTH'(holdoff);
       ADDRESS_PEAK_COUNT: read_value = peak_count;
       ADDRESS_GRANT_COUNT: read_value = grant_count;
-      ADDRESS_DROP_COUNT: read_value = drop_count;
+      ADDRESS_DROP_COUNT: read_value = drop_total;
       ADDRESS_CLIP_COUNT: read_value = clip_count;
       default: read_value = '0;
     endcase

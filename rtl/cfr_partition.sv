@@ -80,8 +80,7 @@ module cfr_partition
   logic [MAG_WIDTH-1:0] peak_threshold;
   logic [CARRIER_WIDTH-1:0] carrier;
   logic clip_en;
-  logic [MAG_WIDTH-1:0] clip_limit_compare;
-  logic [MAG_WIDTH-1:0] clip_limit_scale;
+  logic [MAG_WIDTH-1:0] clip_limit;
   logic [GENERATORS-1:0] generator_free;
   logic [GENERATORS-1:0] kernel_pending;
   logic [GENERATORS-1:0] kernel_write;
@@ -110,8 +109,7 @@ module cfr_partition
     .peak_threshold(peak_threshold),
     .carrier(carrier),
     .clip_en_delayed(clip_en),
-    .clip_limit_compare(clip_limit_compare),
-    .clip_limit_scale(clip_limit_scale),
+    .clip_limit_delayed(clip_limit),
     .generator_free(generator_free),
     .kernel_pending(kernel_pending),
     .kernel_write(kernel_write),
@@ -173,7 +171,9 @@ module cfr_partition
   );
 
   // coefficient
-  logic [WORD_WIDTH-1:0] coefficient;
+  logic [SAMPLE_WIDTH-1:0] coefficient_i;
+  logic [SAMPLE_WIDTH:0] coefficient_sum;
+  logic [SAMPLE_WIDTH:0] coefficient_difference;
   logic [2:0] coefficient_antenna;
   logic [INDEX_WIDTH-1:0] coefficient_start;
 
@@ -187,7 +187,9 @@ module cfr_partition
     .request_sample(request_sample),
     .request_antenna(request_antenna),
     .request_index(request_index),
-    .coefficient(coefficient),
+    .coefficient_i(coefficient_i),
+    .coefficient_sum(coefficient_sum),
+    .coefficient_difference(coefficient_difference),
     .coefficient_antenna(coefficient_antenna),
     .coefficient_start(coefficient_start)
   );
@@ -195,7 +197,8 @@ module cfr_partition
   // delay line
   logic [ANTENNAS_HERE-1:0] read_valid;
   logic [ANTENNAS_HERE-1:0][INDEX_WIDTH-1:0] read_index;
-  logic [ANTENNAS_HERE*WORD_WIDTH-1:0] read_data;
+  logic [ANTENNAS_HERE-1:0] delayed_valid;
+  logic [ANTENNAS_HERE*WORD_WIDTH-1:0] delayed_samples;
 
   cfr_delay_line u_delay (
     .clk(clk),
@@ -204,12 +207,12 @@ module cfr_partition
     .samples(samples),
     .read_valid(read_valid),
     .read_index(read_index),
-    .read_data(read_data)
+    .delayed_valid(delayed_valid),
+    .delayed_samples(delayed_samples)
   );
 
   // pulse generators
-  logic [GENERATORS-1:0] product_valid;
-  logic [GENERATORS-1:0][2:0] product_antenna;
+  logic [GENERATORS-1:0][ANTENNAS_HERE-1:0] product_select;
   logic [GENERATORS-1:0][2*PRODUCT_WIDTH-1:0] product;
 
   for (genvar generator = 0; generator < GENERATORS; generator++) begin : g_generator
@@ -220,7 +223,9 @@ module cfr_partition
       .reserve(reserve[generator]),
       .grant(grant),
       .free(generator_free[generator]),
-      .coefficient(coefficient),
+      .coefficient_i(coefficient_i),
+      .coefficient_sum(coefficient_sum),
+      .coefficient_difference(coefficient_difference),
       .coefficient_antenna(coefficient_antenna),
       .coefficient_start(coefficient_start),
       .carrier(carrier),
@@ -231,18 +236,16 @@ module cfr_partition
       .kernel_data(kernel_data),
       .pulse_end(pulse_end[generator]),
       .pulse_drop(pulse_drop[generator]),
-      .product_valid(product_valid[generator]),
-      .product_antenna(product_antenna[generator]),
+      .product_select(product_select[generator]),
       .product(product[generator])
     );
   end
 
   // crossbar
-  logic [ANTENNAS_HERE-1:0][2*SUM_WIDTH-1:0] correction;
+  logic [ANTENNAS_HERE-1:0][GENERATORS-1:0][2*PRODUCT_WIDTH-1:0] correction;
 
   cfr_crossbar u_crossbar (
-    .product_valid(product_valid),
-    .product_antenna(product_antenna),
+    .product_select(product_select),
     .product(product),
     .correction(correction)
   );
@@ -253,12 +256,11 @@ module cfr_partition
       .clk(clk),
       .rst_n(reset_n),
       .scan_en(scan_en),
-      .read_valid(read_valid[antenna]),
-      .read_data(read_data[antenna*WORD_WIDTH +: WORD_WIDTH]),
+      .sample_valid(delayed_valid[antenna]),
+      .sample(delayed_samples[antenna*WORD_WIDTH +: WORD_WIDTH]),
       .correction(correction[antenna]),
       .clip_en(clip_en),
-      .clip_limit_compare(clip_limit_compare),
-      .clip_limit_scale(clip_limit_scale),
+      .clip_limit(clip_limit),
       .clipped(clipped[antenna]),
       .out_valid(out_valid[antenna]),
       .out_data(out_data[antenna*WORD_WIDTH +: WORD_WIDTH])

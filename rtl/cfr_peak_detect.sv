@@ -39,7 +39,6 @@ module cfr_peak_detect
   logic candidate_present;
   logic candidate_has_previous;
   logic [4:0] candidate_distance;
-  logic [INDEX_WIDTH-1:0] sample_count;
   logic [MAG_WIDTH-1:0] candidate_mag;
   logic [MAG_WIDTH-1:0] previous_mag;
   logic [WORD_WIDTH-1:0] candidate_sample;
@@ -73,8 +72,8 @@ module cfr_peak_detect
   );
 
   always_ff @(posedge clk_3) begin
-    abs_i_3 <= sample[31] ? SAMPLE_WIDTH'(-sample[31:16]) : sample[31:16];
-    abs_q_3 <= sample[15] ? SAMPLE_WIDTH'(-sample[15:0]) : sample[15:0];
+    abs_i_3 <= sample_magnitude(sample[31:16]);
+    abs_q_3 <= sample_magnitude(sample[15:0]);
     sample_3 <= sample;
   end
 
@@ -86,15 +85,8 @@ module cfr_peak_detect
     .gated_clk(clk_4)
   );
 
-  // both orders are summed in parallel with the compare to keep one stage
-  logic [MAG_WIDTH+2:0] estimate_i_larger;
-  logic [MAG_WIDTH+2:0] estimate_q_larger;
-
-  assign estimate_i_larger = {abs_i_3, 3'b000} + {2'b00, abs_q_3, 1'b0} + {3'b000, abs_q_3};
-  assign estimate_q_larger = {abs_q_3, 3'b000} + {2'b00, abs_i_3, 1'b0} + {3'b000, abs_i_3};
-
   always_ff @(posedge clk_4) begin
-    mag_4 <= (abs_i_3 >= abs_q_3) ? estimate_i_larger[MAG_WIDTH+2:3] : estimate_q_larger[MAG_WIDTH+2:3];
+    mag_4 <= magnitude_estimate(abs_i_3, abs_q_3);
     sample_4 <= sample_3;
   end
 
@@ -107,19 +99,21 @@ module cfr_peak_detect
   assign detect = valid_4 && cancel_en && local_maximum && (candidate_distance > {1'b0, holdoff});
 
   // candidate control
+  // The index starts one below zero, since it steps as each candidate is
+  // loaded, and the first candidate is sample 0.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       candidate_present <= 1'b0;
       candidate_has_previous <= 1'b0;
       candidate_distance <= DISTANCE_NONE;
-      sample_count <= '0;
+      candidate_index <= '1;
       peak_valid <= 1'b0;
     end else begin
       peak_valid <= detect;
       if (valid_4) begin
         candidate_present <= 1'b1;
         candidate_has_previous <= candidate_present;
-        sample_count <= sample_count + 1'b1;
+        candidate_index <= candidate_index + 1'b1;
         if (detect) begin
           candidate_distance <= 5'd1;
         end else if (candidate_distance != DISTANCE_NONE) begin
@@ -141,7 +135,6 @@ module cfr_peak_detect
     candidate_mag <= mag_4;
     previous_mag <= candidate_mag;
     candidate_sample <= sample_4;
-    candidate_index <= sample_count;
   end
 
   // detection register

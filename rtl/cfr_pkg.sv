@@ -6,7 +6,7 @@ package cfr_pkg;
   localparam int ANTENNAS = PARTITIONS * ANTENNAS_PER_PARTITION;
 
   // pulse generators per partition, 2 to 4
-  localparam int GENERATORS = 3;
+  localparam int GENERATORS = 2;
   localparam int MAX_BUDGET = PARTITIONS * GENERATORS;
   localparam int RELEASE_WIDTH = $clog2(GENERATORS + 1);
   localparam int GENERATOR_INDEX_WIDTH = (GENERATORS > 2) ? 2 : 1;
@@ -46,5 +46,43 @@ package cfr_pkg;
   // register reset values
   localparam logic [15:0] THRESHOLD_RESET = 16'hffff;
   localparam logic [3:0] HOLDOFF_RESET = 4'd4;
+
+  // |x| of a 16-bit sample as an unsigned value, |-32768| = 32768
+  function automatic logic [MAG_WIDTH-1:0] sample_magnitude(input logic [SAMPLE_WIDTH-1:0] value);
+    return value[SAMPLE_WIDTH-1] ? MAG_WIDTH'(-value) : MAG_WIDTH'(value);
+  endfunction
+
+  // m = max(a, b) + ((3 * min(a, b)) >> 3) of two magnitudes
+  function automatic logic [MAG_WIDTH-1:0] magnitude_estimate(
+    input logic [MAG_WIDTH-1:0] a,
+    input logic [MAG_WIDTH-1:0] b
+  );
+    logic [MAG_WIDTH-1:0] larger;
+    logic [MAG_WIDTH-1:0] smaller;
+    logic [MAG_WIDTH+2:0] total;
+    larger = (a >= b) ? a : b;
+    smaller = (a >= b) ? b : a;
+    total = {larger, 3'b000} + {2'b00, smaller, 1'b0} + {3'b000, smaller};
+    return MAG_WIDTH'(total >> 3);
+  endfunction
+
+  // k = floor(log2(v)), 0 for v = 0
+  function automatic logic [3:0] magnitude_exponent(input logic [MAG_WIDTH-1:0] value);
+    logic [3:0] exponent;
+    exponent = '0;
+    for (int position = 1; position < MAG_WIDTH; position++) begin
+      if (value[position]) begin
+        exponent = 4'(position);
+      end
+    end
+    return exponent;
+  endfunction
+
+  // i, the seven bits below the leading one
+  function automatic logic [6:0] recip_index(input logic [MAG_WIDTH-1:0] value, input logic [3:0] exponent);
+    logic [MAG_WIDTH-1:0] normalized;
+    normalized = value << (4'(MAG_WIDTH - 1) - exponent);
+    return 7'(normalized >> (MAG_WIDTH - 8));
+  endfunction
 
 endpackage

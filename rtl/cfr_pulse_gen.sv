@@ -2,8 +2,8 @@
 // A generator is reserved by the request select, armed five cycles later if
 // the grant came, and then waits for its start sample at the delay-line read
 // port. From there it reads one kernel tap per valid sample of its antenna
-// and multiplies it by the coefficient, so the product meets its sample four
-// cycles later at the crossbar.
+// and multiplies it by the coefficient. The kernel word waits in flops until
+// its sample leaves the delay line, where the product meets it at stage 64.
 module cfr_pulse_gen
   import cfr_pkg::*;
 (
@@ -17,7 +17,9 @@ module cfr_pulse_gen
   output logic free,
 
   // peak to arm with, held from q + 5
-  input  logic [WORD_WIDTH-1:0] coefficient,
+  input  logic [SAMPLE_WIDTH-1:0] coefficient_i,
+  input  logic [SAMPLE_WIDTH:0] coefficient_sum,
+  input  logic [SAMPLE_WIDTH:0] coefficient_difference,
   input  logic [2:0] coefficient_antenna,
   input  logic [INDEX_WIDTH-1:0] coefficient_start,
   input  logic [CARRIER_WIDTH-1:0] carrier,
@@ -35,9 +37,8 @@ module cfr_pulse_gen
   output logic pulse_end,
   output logic pulse_drop,
 
-  // product, with its sample at stage 60
-  output logic product_valid,
-  output logic [2:0] product_antenna,
+  // product, with its sample at the delay-line output
+  output logic [ANTENNAS_PER_PARTITION-1:0] product_select,
   output logic [2*PRODUCT_WIDTH-1:0] product
 );
 
@@ -49,9 +50,7 @@ module cfr_pulse_gen
     ACTIVE
   } state_t;
 
-  localparam int LOW_WIDTH = SAMPLE_WIDTH + 7;
-  localparam int HIGH_WIDTH = SAMPLE_WIDTH + 6;
-  localparam int FULL_WIDTH = SAMPLE_WIDTH + KERNEL_WIDTH + 1;
+  localparam int STEP_WIDTH = SAMPLE_WIDTH + 6;
   localparam logic [2:0] GRANT_AGE = 3'd5;
   localparam logic [6:0] LAST_CYCLE = 7'(PULSE_TIMEOUT - 1);
 
@@ -60,14 +59,11 @@ module cfr_pulse_gen
   logic [2:0] antenna;
   logic [INDEX_WIDTH-1:0] start;
   logic [CARRIER_WIDTH-1:0] pulse_carrier;
-  logic signed [SAMPLE_WIDTH-1:0] coefficient_i;
-  logic signed [SAMPLE_WIDTH-1:0] coefficient_q;
+  logic signed [SAMPLE_WIDTH-1:0] pulse_i;
+  logic signed [SAMPLE_WIDTH:0] pulse_sum;
+  logic signed [SAMPLE_WIDTH:0] pulse_difference;
   logic [TAP_WIDTH-1:0] tap;
   logic [6:0] elapsed;
-
-  logic apply_57;
-  logic apply_58;
-  logic apply_59;
 
   logic sample_here;
   logic [INDEX_WIDTH-1:0] sample_index;
@@ -79,6 +75,7 @@ module cfr_pulse_gen
   logic finish;
 
   logic clk_pulse;
+  logic clk_data;
 
   // read port of the own antenna
   assign sample_here = read_valid[antenna];
@@ -142,33 +139,17 @@ module cfr_pulse_gen
     end
   end
 
-  // product valids
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      apply_57 <= 1'b0;
-      apply_58 <= 1'b0;
-      apply_59 <= 1'b0;
-      product_valid <= 1'b0;
-    end else begin
-      apply_57 <= apply;
-      apply_58 <= apply_57;
-      apply_59 <= apply_58;
-      product_valid <= apply_59;
-    end
-  end
-
-  // Pulse registers stop while the generator is free, except for the three
-  // cycles in which the last product is still on its way to the crossbar.
-  cfr_clock_gate u_gate (
+  // Pulse registers stop while the generator is free. Antenna and
+  // coefficient are loaded only at arming, whose earliest edge ends the
+  // seventh cycle after the previous pulse ended. That is the last cycle in
+  // which the final tap of that pulse, then at stage 63, still reads them.
+  cfr_clock_gate u_gate_pulse (
     .clk(clk),
-    .enable(!free || reserve || apply_57 || apply_58 || apply_59),
+    .enable(!free || reserve),
     .test_enable(scan_en),
     .gated_clk(clk_pulse)
   );
 
-  // Antenna and coefficient are loaded only at arming, at least seven cycles
-  // after the previous pulse ended, so the products of that pulse still find
-  // them unchanged on their way to the crossbar.
   always_ff @(posedge clk_pulse) begin
     if (state == FREE) begin
       age <= '0;
@@ -179,8 +160,9 @@ module cfr_pulse_gen
       antenna <= coefficient_antenna;
       start <= coefficient_start;
       pulse_carrier <= carrier;
-      coefficient_i <= coefficient[31:16];
-      coefficient_q <= coefficient[15:0];
+      pulse_i <= coefficient_i;
+      pulse_sum <= coefficient_sum;
+      pulse_difference <= coefficient_difference;
       tap <= '0;
     end else if (apply) begin
       tap <= tap + 1'b1;
@@ -194,7 +176,9 @@ module cfr_pulse_gen
 
   // kernel memory
   logic [KERNEL_ADDR_WIDTH-1:0] ram_address;
+  // verilator lint_off UNUSEDSIGNAL
   logic [CTL_DATA_WIDTH-1:0] ram_read_data;
+  // verilator lint_on UNUSEDSIGNAL
 
   assign ram_address = kernel_write ? kernel_address : {pulse_carrier, tap};
 
@@ -207,48 +191,112 @@ module cfr_pulse_gen
     .read_data(ram_read_data)
   );
 
-  // stage 58: kernel word
-  logic signed [KERNEL_WIDTH-1:0] kernel_i;
-  logic signed [KERNEL_WIDTH-1:0] kernel_q;
+  // tap valids, stages 57 to 63
+  logic [63:57] applied;
 
-  always_ff @(posedge clk_pulse) begin
-    kernel_i <= ram_read_data[2*KERNEL_WIDTH-1:KERNEL_WIDTH];
-    kernel_q <= ram_read_data[KERNEL_WIDTH-1:0];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      applied <= '0;
+    end else begin
+      applied <= {applied[62:57], apply};
+    end
   end
 
-  // stage 59: complex products in two halves of the kernel
-  logic signed [6:0] kernel_i_low;
-  logic signed [6:0] kernel_q_low;
-  logic signed [5:0] kernel_i_high;
-  logic signed [5:0] kernel_q_high;
-  logic signed [LOW_WIDTH-1:0] low_i;
-  logic signed [LOW_WIDTH-1:0] low_q;
-  logic signed [HIGH_WIDTH-1:0] high_i;
-  logic signed [HIGH_WIDTH-1:0] high_q;
+  cfr_clock_gate u_gate_data (
+    .clk(clk),
+    .enable(|applied),
+    .test_enable(scan_en),
+    .gated_clk(clk_data)
+  );
 
-  assign kernel_i_low = {1'b0, kernel_i[5:0]};
-  assign kernel_q_low = {1'b0, kernel_q[5:0]};
-  assign kernel_i_high = kernel_i[11:6];
-  assign kernel_q_high = kernel_q[11:6];
+  // stages 58 to 60: the kernel word waits for its sample to reach the
+  // delay-line output
+  logic [60:58][2*KERNEL_WIDTH-1:0] kernel_pipe;
 
-  always_ff @(posedge clk_pulse) begin
-    low_i <= coefficient_i * kernel_i_low - coefficient_q * kernel_q_low;
-    low_q <= coefficient_i * kernel_q_low + coefficient_q * kernel_i_low;
-    high_i <= coefficient_i * kernel_i_high - coefficient_q * kernel_q_high;
-    high_q <= coefficient_i * kernel_q_high + coefficient_q * kernel_i_high;
+  always_ff @(posedge clk_data) begin
+    kernel_pipe <= {kernel_pipe[59:58], (2*KERNEL_WIDTH)'(ram_read_data)};
   end
 
-  // stage 60: (c * k) >> 11
-  logic signed [FULL_WIDTH-1:0] full_i;
-  logic signed [FULL_WIDTH-1:0] full_q;
+  // stage 61: k_I + k_Q
+  logic signed [KERNEL_WIDTH:0] kernel_sum_61;
+  logic signed [KERNEL_WIDTH-1:0] kernel_i_61;
+  logic signed [KERNEL_WIDTH-1:0] kernel_q_61;
 
-  assign full_i = (FULL_WIDTH'(high_i) <<< 6) + FULL_WIDTH'(low_i);
-  assign full_q = (FULL_WIDTH'(high_q) <<< 6) + FULL_WIDTH'(low_q);
-
-  always_ff @(posedge clk_pulse) begin
-    product <= {full_i[FULL_WIDTH-1:11], full_q[FULL_WIDTH-1:11]};
+  always_ff @(posedge clk_data) begin
+    kernel_sum_61 <= $signed(kernel_pipe[60][2*KERNEL_WIDTH-1:KERNEL_WIDTH]) + $signed(kernel_pipe[60][KERNEL_WIDTH-1:0]);
+    kernel_i_61 <= kernel_pipe[60][2*KERNEL_WIDTH-1:KERNEL_WIDTH];
+    kernel_q_61 <= kernel_pipe[60][KERNEL_WIDTH-1:0];
   end
 
-  assign product_antenna = antenna;
+  // stages 62 to 64: complex product with three multipliers
+  //   c_I k_I - c_Q k_Q = c_I (k_I + k_Q) - k_Q (c_I + c_Q)
+  //   c_I k_Q + c_Q k_I = c_I (k_I + k_Q) + k_I (c_Q - c_I)
+  // Each stage adds the products of four kernel bits and keeps the running
+  // sum shifted down by four. The bits dropped there never take a carry from
+  // the later digits, which start above them, so the >> 11 stays exact.
+  logic signed [STEP_WIDTH-1:0] common_62;
+  logic signed [STEP_WIDTH-1:0] step_i_62;
+  logic signed [STEP_WIDTH-1:0] step_q_62;
+
+  assign common_62 = pulse_i * $signed({1'b0, kernel_sum_61[3:0]});
+  assign step_i_62 = common_62 - pulse_sum * $signed({1'b0, kernel_q_61[3:0]});
+  assign step_q_62 = common_62 + pulse_difference * $signed({1'b0, kernel_i_61[3:0]});
+
+  logic signed [STEP_WIDTH-5:0] partial_i_62;
+  logic signed [STEP_WIDTH-5:0] partial_q_62;
+  logic signed [KERNEL_WIDTH-4:0] kernel_sum_62;
+  logic signed [KERNEL_WIDTH-5:0] kernel_i_62;
+  logic signed [KERNEL_WIDTH-5:0] kernel_q_62;
+
+  always_ff @(posedge clk_data) begin
+    partial_i_62 <= (STEP_WIDTH-4)'(step_i_62 >>> 4);
+    partial_q_62 <= (STEP_WIDTH-4)'(step_q_62 >>> 4);
+    kernel_sum_62 <= kernel_sum_61[KERNEL_WIDTH:4];
+    kernel_i_62 <= kernel_i_61[KERNEL_WIDTH-1:4];
+    kernel_q_62 <= kernel_q_61[KERNEL_WIDTH-1:4];
+  end
+
+  logic signed [STEP_WIDTH-1:0] common_63;
+  logic signed [STEP_WIDTH-1:0] step_i_63;
+  logic signed [STEP_WIDTH-1:0] step_q_63;
+
+  assign common_63 = pulse_i * $signed({1'b0, kernel_sum_62[3:0]});
+  assign step_i_63 = STEP_WIDTH'(partial_i_62) + common_63 - pulse_sum * $signed({1'b0, kernel_q_62[3:0]});
+  assign step_q_63 = STEP_WIDTH'(partial_q_62) + common_63 + pulse_difference * $signed({1'b0, kernel_i_62[3:0]});
+
+  logic signed [STEP_WIDTH-5:0] partial_i_63;
+  logic signed [STEP_WIDTH-5:0] partial_q_63;
+  logic signed [KERNEL_WIDTH-8:0] kernel_sum_63;
+  logic signed [KERNEL_WIDTH-9:0] kernel_i_63;
+  logic signed [KERNEL_WIDTH-9:0] kernel_q_63;
+
+  always_ff @(posedge clk_data) begin
+    partial_i_63 <= (STEP_WIDTH-4)'(step_i_63 >>> 4);
+    partial_q_63 <= (STEP_WIDTH-4)'(step_q_63 >>> 4);
+    kernel_sum_63 <= kernel_sum_62[KERNEL_WIDTH-4:4];
+    kernel_i_63 <= kernel_i_62[KERNEL_WIDTH-5:4];
+    kernel_q_63 <= kernel_q_62[KERNEL_WIDTH-5:4];
+  end
+
+  // the top digits are signed, and the sum is then (c * k) >> 11
+  logic signed [STEP_WIDTH-1:0] common_64;
+  logic signed [STEP_WIDTH-1:0] step_i_64;
+  logic signed [STEP_WIDTH-1:0] step_q_64;
+
+  assign common_64 = pulse_i * kernel_sum_63;
+  assign step_i_64 = STEP_WIDTH'(partial_i_63) + common_64 - pulse_sum * kernel_q_63;
+  assign step_q_64 = STEP_WIDTH'(partial_q_63) + common_64 + pulse_difference * kernel_i_63;
+
+  always_ff @(posedge clk_data) begin
+    product <= {PRODUCT_WIDTH'(step_i_64 >>> 3), PRODUCT_WIDTH'(step_q_64 >>> 3)};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      product_select <= '0;
+    end else begin
+      product_select <= applied[63] ? ANTENNAS_PER_PARTITION'(1) << antenna : '0;
+    end
+  end
 
 endmodule

@@ -6,6 +6,8 @@ module cfr_tb;
   localparam int ANTENNAS = 64;
   localparam int PARTITIONS = 8;
   localparam int SCAN_CHAINS = 20;
+  localparam int GENERATORS = cfr_pkg::GENERATORS;
+  localparam int MAX_BUDGET = PARTITIONS * GENERATORS;
   localparam int MAX_CYCLES = 4096;
   localparam int LATENCY = 72;
   localparam int RESET_DELAY = 6;
@@ -227,7 +229,7 @@ module cfr_tb;
       cancel_used[p] = 1'b0;
       clip_used[p] = 1'b0;
     end
-    budget = 32'd24;
+    budget = MAX_BUDGET;
     budget_known = 1'b1;
   endtask
 
@@ -379,7 +381,7 @@ module cfr_tb;
       end else if (address == 12'h001) begin
         read_known = !any_cancel;
       end else if (address == 12'h002) begin
-        read_value = 32'h0000_0803;
+        read_value = 32'h0000_0800 | GENERATORS;
       end else if (address >= 12'h100 && address <= 12'h1ff) begin
         read_known = 1'b0;
       end
@@ -415,9 +417,8 @@ module cfr_tb;
         ready_high_cycle = c + 1;
     end else if (target == 4'd8) begin
       if (address == 12'h000) begin
-        // Values of 32 and above are left unchecked.
-        budget_known = value < 32;
-        budget = value > 24 ? 32'd24 : value;
+        budget_known = 1'b1;
+        budget = value > MAX_BUDGET ? MAX_BUDGET : value;
         ready_high_cycle = c + 1;
       end else if (address >= 12'h100 && address <= 12'h1ff) begin
         // cfg_ready returns at c + 8 at the earliest, when every generator is free.
