@@ -186,10 +186,12 @@ Latency budget
      - 72
 
 The RTL may move cycles between the steps from stage 56 to stage 71, and
-does: it reads the sample data out of the delay line at stage 64, where the
-subtract needs it, and sums the generators' products inside the subtract.
-The stages that the cycle rules name (the read port at 56, the clip settings
-at 63, the clip count at 70, the outputs at 71 and 72) are exact.
+does. The generators finish their products at stage 60, the sample data
+leaves the delay line there and is registered beside the product sum at
+61, the subtract and saturation take 62 and 63, and the clip runs from 64
+to 71 with two stages for each of its multiplies. The stages that the cycle
+rules name (the read port at 56, the clip settings at 63, the clip count at
+70, the outputs at 71 and 72) are exact.
 
 The arming chain of the previous section takes 13 cycles from the sample
 after the peak, and its pulse starts 32 samples before the peak. In a
@@ -647,3 +649,8 @@ and the handshakes and register values of the configuration lane.
        reset
    * - ``widepeak``
      - one wide peak read as two maxima, with holdoff 4 and 0
+   * - ``arming``
+     - ramps and plateaus above the cancel threshold with holdoff 0, 1, 4 and
+       15, then pulses on every generator armed after 9, 10 and 11 gaps, one
+       waiting behind another on its antenna, and generators left free past
+       the index wrap

@@ -2,7 +2,7 @@
 // Stage 2 samples are written every cycle into four 64x64 register files,
 // two antennas a word. The generators see each sample's valid and index at
 // the read port (stage 56), which runs in flops beside the macros, while the
-// sample itself stays in the macro until the subtract needs it at stage 64.
+// sample itself stays in the macro until it leaves at stage 60.
 module cfr_delay_line
   import cfr_pkg::*;
 (
@@ -17,24 +17,24 @@ module cfr_delay_line
   output logic [ANTENNAS_PER_PARTITION-1:0] read_valid,
   output logic [ANTENNAS_PER_PARTITION-1:0][INDEX_WIDTH-1:0] read_index,
 
-  // macro output, stage 64
+  // macro output, stage 60
   output logic [ANTENNAS_PER_PARTITION-1:0] delayed_valid,
   output logic [ANTENNAS_PER_PARTITION*WORD_WIDTH-1:0] delayed_samples
 );
 
   localparam int MEMORIES = ANTENNAS_PER_PARTITION / 2;
   localparam int FIRST_STAGE = 3;
-  localparam int DATA_STAGE = 64;
+  localparam int DATA_STAGE = 60;
   localparam int STAGES = DATA_STAGE - FIRST_STAGE + 1;
   localparam int READ_PORT = READ_PORT_STAGE - FIRST_STAGE;
   localparam logic [5:0] READ_OFFSET = 6'(DATA_STAGE - 3);
 
   logic [STAGES-1:0][ANTENNAS_PER_PARTITION-1:0] valid_pipe;
-  logic [ANTENNAS_PER_PARTITION-1:0] valid_63;
+  logic [ANTENNAS_PER_PARTITION-1:0] read_enable_valid;
   logic [5:0] write_address;
   logic [5:0] read_address;
 
-  // valids, stages 3 to 64
+  // valids, stages 3 to 60
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_pipe <= '0;
@@ -44,7 +44,7 @@ module cfr_delay_line
   end
 
   assign read_valid = valid_pipe[READ_PORT];
-  assign valid_63 = valid_pipe[STAGES-2];
+  assign read_enable_valid = valid_pipe[STAGES-2];
   assign delayed_valid = valid_pipe[STAGES-1];
 
   // read-port index counters
@@ -58,8 +58,8 @@ module cfr_delay_line
     end
   end
 
-  // The read address is issued when the sample is at stage 63, 61 cycles
-  // after its write and three cycles before the entry is written again.
+  // The read address is issued when the sample is at stage 59, 57 cycles
+  // after its write and seven cycles before the entry is written again.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_address <= '0;
@@ -79,7 +79,7 @@ module cfr_delay_line
     logic [1:0] read_enable;
 
     assign write_valid = sample_valid[2*memory +: 2];
-    assign read_enable = valid_63[2*memory +: 2];
+    assign read_enable = read_enable_valid[2*memory +: 2];
 
     cfr_delay_ram u_ram (
       .clk(clk),

@@ -30,7 +30,7 @@ module cfr_part_ctrl
   output logic [MAG_WIDTH-1:0] peak_threshold,
   output logic [CARRIER_WIDTH-1:0] carrier,
 
-  // clip settings for the sample at stage 66
+  // clip settings for the sample at stage 64
   output logic clip_en_delayed,
   output logic [MAG_WIDTH-1:0] clip_limit_delayed,
 
@@ -58,9 +58,7 @@ module cfr_part_ctrl
   localparam logic [CTL_ADDR_WIDTH-1:0] ADDRESS_CLIP_COUNT = 12'h013;
   localparam logic [3:0] KERNEL_PAGE = 4'h1;
 
-  // C_e = (C * 995) >> 10, the clip threshold in the estimate's terms
-  localparam int CLIP_SCALE = 995;
-
+  // C_e = (C * 995) >> 10 is the clip threshold in the estimate's terms
   logic write_command;
   logic read_command;
   logic kernel_command;
@@ -105,31 +103,28 @@ module cfr_part_ctrl
 
   // Thresholds are not carried with every peak and sample. All antennas move
   // in step, so one delayed copy per partition gives each the value of its
-  // own compare cycle. The clip compares at stage 66 and reads the values
-  // of the stage 63 cycle.
+  // own compare cycle. The clip compares when the sample is at stage 64 and
+  // reads the values of the stage 63 cycle.
   logic [MAG_WIDTH-1:0] peak_threshold_delayed;
-  logic [2:1] clip_en_pipe;
-  logic [2:1][MAG_WIDTH-1:0] clip_limit_pipe;
   logic [MAG_WIDTH+9:0] clip_limit_product;
 
-  // C_e is formed on the way into the delay, where it has a cycle of its own
-  assign clip_limit_product = clip_threshold * 10'(CLIP_SCALE);
+  // C_e is formed on the way into the delay, where it has a cycle of its own.
+  // 995 C is written as 1024 C - 32 C + 2 C + C, four rows instead of seven.
+  assign clip_limit_product = {clip_threshold, 10'd0} - {5'd0, clip_threshold, 5'd0}
+                              + {9'd0, clip_threshold, 1'b0} + {10'd0, clip_threshold};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      clip_en_pipe <= '0;
       clip_en_delayed <= 1'b0;
     end else begin
-      clip_en_pipe <= {clip_en_pipe[1], clip_en};
-      clip_en_delayed <= clip_en_pipe[2];
+      clip_en_delayed <= clip_en;
     end
   end
 
   always_ff @(posedge clk) begin
     peak_threshold_delayed <= cancel_threshold;
     peak_threshold <= peak_threshold_delayed;
-    clip_limit_pipe <= {clip_limit_pipe[1], MAG_WIDTH'(clip_limit_product >> 10)};
-    clip_limit_delayed <= clip_limit_pipe[2];
+    clip_limit_delayed <= MAG_WIDTH'(clip_limit_product >> 10);
   end
 
   // kernel word

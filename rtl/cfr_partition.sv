@@ -172,7 +172,7 @@ module cfr_partition
 
   // coefficient
   logic [SAMPLE_WIDTH-1:0] coefficient_i;
-  logic [SAMPLE_WIDTH:0] coefficient_sum;
+  logic [SAMPLE_WIDTH:0] coefficient_negated_sum;
   logic [SAMPLE_WIDTH:0] coefficient_difference;
   logic [2:0] coefficient_antenna;
   logic [INDEX_WIDTH-1:0] coefficient_start;
@@ -188,7 +188,7 @@ module cfr_partition
     .request_antenna(request_antenna),
     .request_index(request_index),
     .coefficient_i(coefficient_i),
-    .coefficient_sum(coefficient_sum),
+    .coefficient_negated_sum(coefficient_negated_sum),
     .coefficient_difference(coefficient_difference),
     .coefficient_antenna(coefficient_antenna),
     .coefficient_start(coefficient_start)
@@ -224,7 +224,7 @@ module cfr_partition
       .grant(grant),
       .free(generator_free[generator]),
       .coefficient_i(coefficient_i),
-      .coefficient_sum(coefficient_sum),
+      .coefficient_negated_sum(coefficient_negated_sum),
       .coefficient_difference(coefficient_difference),
       .coefficient_antenna(coefficient_antenna),
       .coefficient_start(coefficient_start),

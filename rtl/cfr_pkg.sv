@@ -53,17 +53,17 @@ package cfr_pkg;
   endfunction
 
   // m = max(a, b) + ((3 * min(a, b)) >> 3) of two magnitudes
+  // Both orders are summed while the compare runs, so the compare is not in
+  // series with the adder.
   function automatic logic [MAG_WIDTH-1:0] magnitude_estimate(
     input logic [MAG_WIDTH-1:0] a,
     input logic [MAG_WIDTH-1:0] b
   );
-    logic [MAG_WIDTH-1:0] larger;
-    logic [MAG_WIDTH-1:0] smaller;
-    logic [MAG_WIDTH+2:0] total;
-    larger = (a >= b) ? a : b;
-    smaller = (a >= b) ? b : a;
-    total = {larger, 3'b000} + {2'b00, smaller, 1'b0} + {3'b000, smaller};
-    return MAG_WIDTH'(total >> 3);
+    logic [MAG_WIDTH+2:0] total_a_larger;
+    logic [MAG_WIDTH+2:0] total_b_larger;
+    total_a_larger = {a, 3'b000} + {2'b00, b, 1'b0} + {3'b000, b};
+    total_b_larger = {b, 3'b000} + {2'b00, a, 1'b0} + {3'b000, a};
+    return (a >= b) ? MAG_WIDTH'(total_a_larger >> 3) : MAG_WIDTH'(total_b_larger >> 3);
   endfunction
 
   // k = floor(log2(v)), 0 for v = 0
@@ -83,6 +83,43 @@ package cfr_pkg;
     logic [MAG_WIDTH-1:0] normalized;
     normalized = value << (4'(MAG_WIDTH - 1) - exponent);
     return 7'(normalized >> (MAG_WIDTH - 8));
+  endfunction
+
+  // Carry-save reduction of up to 16 rows to two, whose sum modulo 2^32
+  // equals the sum of the rows. The row count is a constant at every call,
+  // so the loops unroll into a tree of 3:2 counters without a carry chain.
+  function automatic logic [1:0][31:0] carry_save_reduce(
+    input logic [15:0][31:0] rows,
+    input int count
+  );
+    logic [15:0][31:0] work;
+    logic [15:0][31:0] next;
+    int remaining;
+    int groups;
+    work = rows;
+    remaining = count;
+    for (int level = 0; level < 6; level++) begin
+      if (remaining > 2) begin
+        groups = remaining / 3;
+        next = '0;
+        for (int group = 0; group < 5; group++) begin
+          if (group < groups) begin
+            next[2*group] = work[3*group] ^ work[3*group+1] ^ work[3*group+2];
+            next[2*group+1] = ((work[3*group] & work[3*group+1])
+                               | (work[3*group] & work[3*group+2])
+                               | (work[3*group+1] & work[3*group+2])) << 1;
+          end
+        end
+        for (int row = 0; row < 16; row++) begin
+          if ((row >= 3 * groups) && (row < remaining)) begin
+            next[row-groups] = work[row];
+          end
+        end
+        work = next;
+        remaining = remaining - groups;
+      end
+    end
+    return work[1:0];
   endfunction
 
 endpackage

@@ -2,8 +2,8 @@
 // A generator is reserved by the request select, armed five cycles later if
 // the grant came, and then waits for its start sample at the delay-line read
 // port. From there it reads one kernel tap per valid sample of its antenna
-// and multiplies it by the coefficient. The kernel word waits in flops until
-// its sample leaves the delay line, where the product meets it at stage 64.
+// and multiplies it by the coefficient over three stages, in carry-save form
+// until one final add, so the product is ready at stage 60 with its sample.
 module cfr_pulse_gen
   import cfr_pkg::*;
 (
@@ -18,7 +18,7 @@ module cfr_pulse_gen
 
   // peak to arm with, held from q + 5
   input  logic [SAMPLE_WIDTH-1:0] coefficient_i,
-  input  logic [SAMPLE_WIDTH:0] coefficient_sum,
+  input  logic [SAMPLE_WIDTH:0] coefficient_negated_sum,
   input  logic [SAMPLE_WIDTH:0] coefficient_difference,
   input  logic [2:0] coefficient_antenna,
   input  logic [INDEX_WIDTH-1:0] coefficient_start,
@@ -37,7 +37,7 @@ module cfr_pulse_gen
   output logic pulse_end,
   output logic pulse_drop,
 
-  // product, with its sample at the delay-line output
+  // product, with its sample at stage 60
   output logic [ANTENNAS_PER_PARTITION-1:0] product_select,
   output logic [2*PRODUCT_WIDTH-1:0] product
 );
@@ -50,26 +50,25 @@ module cfr_pulse_gen
     ACTIVE
   } state_t;
 
-  localparam int STEP_WIDTH = SAMPLE_WIDTH + 6;
   localparam logic [2:0] GRANT_AGE = 3'd5;
   localparam logic [6:0] LAST_CYCLE = 7'(PULSE_TIMEOUT - 1);
+  localparam int FULL_WIDTH = 29;
+  localparam int PRODUCT_SHIFT = 11;
 
   state_t state;
   logic [2:0] age;
   logic [2:0] antenna;
   logic [INDEX_WIDTH-1:0] start;
+  logic start_passed;
   logic [CARRIER_WIDTH-1:0] pulse_carrier;
   logic signed [SAMPLE_WIDTH-1:0] pulse_i;
-  logic signed [SAMPLE_WIDTH:0] pulse_sum;
+  logic signed [SAMPLE_WIDTH:0] pulse_negated_sum;
   logic signed [SAMPLE_WIDTH:0] pulse_difference;
   logic [TAP_WIDTH-1:0] tap;
   logic [6:0] elapsed;
 
   logic sample_here;
-  logic [INDEX_WIDTH-1:0] sample_index;
   logic at_start;
-  logic [INDEX_WIDTH-1:0] start_distance;
-  logic start_passed;
   logic arm;
   logic apply;
   logic finish;
@@ -79,10 +78,7 @@ module cfr_pulse_gen
 
   // read port of the own antenna
   assign sample_here = read_valid[antenna];
-  assign sample_index = read_index[antenna];
-  assign at_start = sample_here && (sample_index == start);
-  assign start_distance = start - sample_index;
-  assign start_passed = start_distance[INDEX_WIDTH-1];
+  assign at_start = sample_here && (read_index[antenna] == start);
 
   assign free = (state == FREE);
   assign arm = (state == RESERVED) && (age == GRANT_AGE) && grant;
@@ -139,10 +135,19 @@ module cfr_pulse_gen
     end
   end
 
+  // Whether the start sample has passed is decided in the cycle before the
+  // generator is armed, against the index that the read port will hold then,
+  // to keep the index mux and subtract out of the drop and release paths.
+  logic [INDEX_WIDTH-1:0] next_index;
+  logic [INDEX_WIDTH-1:0] start_distance;
+
+  assign next_index = read_index[coefficient_antenna] + INDEX_WIDTH'(read_valid[coefficient_antenna]);
+  assign start_distance = coefficient_start - next_index;
+
   // Pulse registers stop while the generator is free. Antenna and
   // coefficient are loaded only at arming, whose earliest edge ends the
-  // seventh cycle after the previous pulse ended. That is the last cycle in
-  // which the final tap of that pulse, then at stage 63, still reads them.
+  // seventh cycle after the previous pulse ended. The final tap of that pulse
+  // reads the coefficient two cycles and the antenna three cycles after it.
   cfr_clock_gate u_gate_pulse (
     .clk(clk),
     .enable(!free || reserve),
@@ -159,9 +164,10 @@ module cfr_pulse_gen
     if (arm) begin
       antenna <= coefficient_antenna;
       start <= coefficient_start;
+      start_passed <= start_distance[INDEX_WIDTH-1];
       pulse_carrier <= carrier;
       pulse_i <= coefficient_i;
-      pulse_sum <= coefficient_sum;
+      pulse_negated_sum <= coefficient_negated_sum;
       pulse_difference <= coefficient_difference;
       tap <= '0;
     end else if (apply) begin
@@ -191,14 +197,14 @@ module cfr_pulse_gen
     .read_data(ram_read_data)
   );
 
-  // tap valids, stages 57 to 63
-  logic [63:57] applied;
+  // tap valids, stages 57 to 59
+  logic [59:57] applied;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       applied <= '0;
     end else begin
-      applied <= {applied[62:57], apply};
+      applied <= {applied[58:57], apply};
     end
   end
 
@@ -209,93 +215,113 @@ module cfr_pulse_gen
     .gated_clk(clk_data)
   );
 
-  // stages 58 to 60: the kernel word waits for its sample to reach the
-  // delay-line output
-  logic [60:58][2*KERNEL_WIDTH-1:0] kernel_pipe;
-
-  always_ff @(posedge clk_data) begin
-    kernel_pipe <= {kernel_pipe[59:58], (2*KERNEL_WIDTH)'(ram_read_data)};
-  end
-
-  // stage 61: k_I + k_Q
-  logic signed [KERNEL_WIDTH:0] kernel_sum_61;
-  logic signed [KERNEL_WIDTH-1:0] kernel_i_61;
-  logic signed [KERNEL_WIDTH-1:0] kernel_q_61;
-
-  always_ff @(posedge clk_data) begin
-    kernel_sum_61 <= $signed(kernel_pipe[60][2*KERNEL_WIDTH-1:KERNEL_WIDTH]) + $signed(kernel_pipe[60][KERNEL_WIDTH-1:0]);
-    kernel_i_61 <= kernel_pipe[60][2*KERNEL_WIDTH-1:KERNEL_WIDTH];
-    kernel_q_61 <= kernel_pipe[60][KERNEL_WIDTH-1:0];
-  end
-
-  // stages 62 to 64: complex product with three multipliers
-  //   c_I k_I - c_Q k_Q = c_I (k_I + k_Q) - k_Q (c_I + c_Q)
+  // Complex product with three multipliers:
+  //   c_I k_I - c_Q k_Q = c_I (k_I + k_Q) + k_Q (-c_I - c_Q)
   //   c_I k_Q + c_Q k_I = c_I (k_I + k_Q) + k_I (c_Q - c_I)
-  // Each stage adds the products of four kernel bits and keeps the running
-  // sum shifted down by four. The bits dropped there never take a carry from
-  // the later digits, which start above them, so the >> 11 stays exact.
-  logic signed [STEP_WIDTH-1:0] common_62;
-  logic signed [STEP_WIDTH-1:0] step_i_62;
-  logic signed [STEP_WIDTH-1:0] step_q_62;
+  // The kernel values are taken as unsigned with their sign bit inverted,
+  // which adds 2048 to k_I and k_Q and 4096 to the sum. That adds
+  // 2048 (c_I - c_Q) to the first line and 2048 (c_I + c_Q) to the second,
+  // so each line takes the other line's coefficient times 2048 as a
+  // correction row.
 
-  assign common_62 = pulse_i * $signed({1'b0, kernel_sum_61[3:0]});
-  assign step_i_62 = common_62 - pulse_sum * $signed({1'b0, kernel_q_61[3:0]});
-  assign step_q_62 = common_62 + pulse_difference * $signed({1'b0, kernel_i_61[3:0]});
+  // stage 58: kernel word from the memory
+  logic [KERNEL_WIDTH:0] kernel_sum_58;
+  logic [KERNEL_WIDTH-1:0] kernel_i_58;
+  logic [KERNEL_WIDTH-1:0] kernel_q_58;
+  logic signed [KERNEL_WIDTH:0] kernel_sum;
 
-  logic signed [STEP_WIDTH-5:0] partial_i_62;
-  logic signed [STEP_WIDTH-5:0] partial_q_62;
-  logic signed [KERNEL_WIDTH-4:0] kernel_sum_62;
-  logic signed [KERNEL_WIDTH-5:0] kernel_i_62;
-  logic signed [KERNEL_WIDTH-5:0] kernel_q_62;
+  assign kernel_sum = $signed(ram_read_data[2*KERNEL_WIDTH-1:KERNEL_WIDTH]) + $signed(ram_read_data[KERNEL_WIDTH-1:0]);
 
   always_ff @(posedge clk_data) begin
-    partial_i_62 <= (STEP_WIDTH-4)'(step_i_62 >>> 4);
-    partial_q_62 <= (STEP_WIDTH-4)'(step_q_62 >>> 4);
-    kernel_sum_62 <= kernel_sum_61[KERNEL_WIDTH:4];
-    kernel_i_62 <= kernel_i_61[KERNEL_WIDTH-1:4];
-    kernel_q_62 <= kernel_q_61[KERNEL_WIDTH-1:4];
+    kernel_sum_58 <= {!kernel_sum[KERNEL_WIDTH], kernel_sum[KERNEL_WIDTH-1:0]};
+    kernel_i_58 <= {!ram_read_data[2*KERNEL_WIDTH-1], ram_read_data[2*KERNEL_WIDTH-2:KERNEL_WIDTH]};
+    kernel_q_58 <= {!ram_read_data[KERNEL_WIDTH-1], ram_read_data[KERNEL_WIDTH-2:0]};
   end
 
-  logic signed [STEP_WIDTH-1:0] common_63;
-  logic signed [STEP_WIDTH-1:0] step_i_63;
-  logic signed [STEP_WIDTH-1:0] step_q_63;
+  // stage 59: each multiplier reduced to two rows
+  logic [15:0][31:0] common_rows;
+  logic [15:0][31:0] in_phase_rows;
+  logic [15:0][31:0] quadrature_rows;
 
-  assign common_63 = pulse_i * $signed({1'b0, kernel_sum_62[3:0]});
-  assign step_i_63 = STEP_WIDTH'(partial_i_62) + common_63 - pulse_sum * $signed({1'b0, kernel_q_62[3:0]});
-  assign step_q_63 = STEP_WIDTH'(partial_q_62) + common_63 + pulse_difference * $signed({1'b0, kernel_i_62[3:0]});
-
-  logic signed [STEP_WIDTH-5:0] partial_i_63;
-  logic signed [STEP_WIDTH-5:0] partial_q_63;
-  logic signed [KERNEL_WIDTH-8:0] kernel_sum_63;
-  logic signed [KERNEL_WIDTH-9:0] kernel_i_63;
-  logic signed [KERNEL_WIDTH-9:0] kernel_q_63;
-
-  always_ff @(posedge clk_data) begin
-    partial_i_63 <= (STEP_WIDTH-4)'(step_i_63 >>> 4);
-    partial_q_63 <= (STEP_WIDTH-4)'(step_q_63 >>> 4);
-    kernel_sum_63 <= kernel_sum_62[KERNEL_WIDTH-4:4];
-    kernel_i_63 <= kernel_i_62[KERNEL_WIDTH-5:4];
-    kernel_q_63 <= kernel_q_62[KERNEL_WIDTH-5:4];
+  always_comb begin
+    common_rows = '0;
+    in_phase_rows = '0;
+    quadrature_rows = '0;
+    for (int bit_index = 0; bit_index <= KERNEL_WIDTH; bit_index++) begin
+      if (kernel_sum_58[bit_index]) begin
+        common_rows[bit_index] = 32'($signed(pulse_i)) << bit_index;
+      end
+    end
+    for (int bit_index = 0; bit_index < KERNEL_WIDTH; bit_index++) begin
+      if (kernel_q_58[bit_index]) begin
+        in_phase_rows[bit_index] = 32'($signed(pulse_negated_sum)) << bit_index;
+      end
+      if (kernel_i_58[bit_index]) begin
+        quadrature_rows[bit_index] = 32'($signed(pulse_difference)) << bit_index;
+      end
+    end
+    in_phase_rows[KERNEL_WIDTH] = 32'($signed(pulse_difference)) << (KERNEL_WIDTH - 1);
+    quadrature_rows[KERNEL_WIDTH] = 32'($signed(pulse_negated_sum)) << (KERNEL_WIDTH - 1);
   end
 
-  // the top digits are signed, and the sum is then (c * k) >> 11
-  logic signed [STEP_WIDTH-1:0] common_64;
-  logic signed [STEP_WIDTH-1:0] step_i_64;
-  logic signed [STEP_WIDTH-1:0] step_q_64;
+  logic [1:0][31:0] common_pair;
+  logic [1:0][31:0] in_phase_pair;
+  logic [1:0][31:0] quadrature_pair;
 
-  assign common_64 = pulse_i * kernel_sum_63;
-  assign step_i_64 = STEP_WIDTH'(partial_i_63) + common_64 - pulse_sum * kernel_q_63;
-  assign step_q_64 = STEP_WIDTH'(partial_q_63) + common_64 + pulse_difference * kernel_i_63;
+  assign common_pair = carry_save_reduce(common_rows, KERNEL_WIDTH + 1);
+  assign in_phase_pair = carry_save_reduce(in_phase_rows, KERNEL_WIDTH + 1);
+  assign quadrature_pair = carry_save_reduce(quadrature_rows, KERNEL_WIDTH + 1);
+
+  logic [1:0][FULL_WIDTH-1:0] common_59;
+  logic [1:0][FULL_WIDTH-1:0] in_phase_59;
+  logic [1:0][FULL_WIDTH-1:0] quadrature_59;
 
   always_ff @(posedge clk_data) begin
-    product <= {PRODUCT_WIDTH'(step_i_64 >>> 3), PRODUCT_WIDTH'(step_q_64 >>> 3)};
+    common_59[0] <= common_pair[0][FULL_WIDTH-1:0];
+    in_phase_59[0] <= in_phase_pair[0][FULL_WIDTH-1:0];
+    quadrature_59[0] <= quadrature_pair[0][FULL_WIDTH-1:0];
+    common_59[1] <= common_pair[1][FULL_WIDTH-1:0];
+    in_phase_59[1] <= in_phase_pair[1][FULL_WIDTH-1:0];
+    quadrature_59[1] <= quadrature_pair[1][FULL_WIDTH-1:0];
+  end
+
+  // stage 60: (c * k) >> 11
+  logic [15:0][31:0] in_phase_sum_rows;
+  logic [15:0][31:0] quadrature_sum_rows;
+  logic [1:0][31:0] in_phase_sum;
+  logic [1:0][31:0] quadrature_sum;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [FULL_WIDTH-1:0] in_phase_product;
+  logic [FULL_WIDTH-1:0] quadrature_product;
+  // verilator lint_on UNUSEDSIGNAL
+
+  always_comb begin
+    in_phase_sum_rows = '0;
+    quadrature_sum_rows = '0;
+    in_phase_sum_rows[0] = 32'(common_59[0]);
+    in_phase_sum_rows[1] = 32'(common_59[1]);
+    in_phase_sum_rows[2] = 32'(in_phase_59[0]);
+    in_phase_sum_rows[3] = 32'(in_phase_59[1]);
+    quadrature_sum_rows[0] = 32'(common_59[0]);
+    quadrature_sum_rows[1] = 32'(common_59[1]);
+    quadrature_sum_rows[2] = 32'(quadrature_59[0]);
+    quadrature_sum_rows[3] = 32'(quadrature_59[1]);
+  end
+
+  assign in_phase_sum = carry_save_reduce(in_phase_sum_rows, 4);
+  assign quadrature_sum = carry_save_reduce(quadrature_sum_rows, 4);
+  assign in_phase_product = FULL_WIDTH'(in_phase_sum[0]) + FULL_WIDTH'(in_phase_sum[1]);
+  assign quadrature_product = FULL_WIDTH'(quadrature_sum[0]) + FULL_WIDTH'(quadrature_sum[1]);
+
+  always_ff @(posedge clk_data) begin
+    product <= {in_phase_product[PRODUCT_SHIFT +: PRODUCT_WIDTH], quadrature_product[PRODUCT_SHIFT +: PRODUCT_WIDTH]};
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       product_select <= '0;
     end else begin
-      product_select <= applied[63] ? ANTENNAS_PER_PARTITION'(1) << antenna : '0;
+      product_select <= applied[59] ? ANTENNAS_PER_PARTITION'(1) << antenna : '0;
     end
   end
 
