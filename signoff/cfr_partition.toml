@@ -10,11 +10,40 @@ gds = "build/cfr_partition/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/cfr_partition.sdc"]
+sdc = ["constraints/cfr_partition.sdc", "constraints/cfr_partition_scan.sdc"]
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/cfr_partition.sdc", "constraints/cfr_partition_scan.sdc"]
+
+# Port budgets, from the top's wire lengths. Sample ports meet the strip
+# registers right above and below the partition, and the spine ports run up
+# to about 330 um to the spine, so they get the larger share.
+[[timing.port]]
+name = "in_*"
+input_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "out_*"
+output_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+input_pct = [0, 60]
+output_pct = [0, 60]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
 
 # kernel memory, one per generator; Liberty without internal power, the
 # specification's macro power stands in its place

@@ -10,11 +10,56 @@ gds = "build/cfr_top/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/cfr_top.sdc"]
+sdc = ["constraints/cfr_top.sdc", "constraints/cfr_top_scan.sdc"]
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/cfr_top.sdc", "constraints/cfr_top_scan.sdc"]
+
+# Scan chain ends, in both modes, at half the period
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# In shift mode every lane keeps the share of the period that it has in func.
+[[timing.port]]
+name = "upc_*"
+modes = ["shift"]
+input_pct = [0, 65]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "dpd_*"
+modes = ["shift"]
+output_pct = [0, 65]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["shift"]
+input_pct = [0, 45]
+output_pct = [0, 45]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "rsp_*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# clock and reset pins
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
 
 # the hardened partition, from its own routed database
 [[macro]]

@@ -1,0 +1,45 @@
+====
+Runs
+====
+
+One row per run that reached a stage worth keeping. Timing is setup at the
+slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps uncertainty, on the
+placed database with estimated wire parasitics and ideal clocks, unless the
+row says otherwise. Hold at placement has no clock tree and is only a
+sanity figure. Overflow and DRC count need routing, which no run has
+reached yet. SRAM timing rests on the kit's typical-only views, so every
+slack here is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level, commit
+     - Stage
+     - WNS 0.980 / 0.941 ns (ps)
+     - TNS 0.980 ns (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells, area
+     - Record
+   * - r01
+     - partition, 4944c7e, G = 3
+     - synthesis
+     - not timed placed
+     -
+     -
+     -
+     -
+     - 87,836 cells, 22,450 um²
+     - ``r01_first_synthesis.rst``
+   * - r02
+     - partition, working tree of the area pass, G = 3
+     - placement
+     - −303 / −342
+     - −45,801
+     - −8.4
+     -
+     -
+     - 89,470 placed cells, 57.6%
+     - ``r02_first_placement.rst``
