@@ -56,7 +56,8 @@
       "+test=ties",
       "+test=budget",
       "+test=reset",
-      "+test=widepeak"
+      "+test=widepeak",
+      "+test=arming"
     ]
   },
   "spec": "doc/plan.rst",

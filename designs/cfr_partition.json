@@ -57,7 +57,8 @@
       "+test=ties",
       "+test=budget",
       "+test=reset",
-      "+test=widepeak"
+      "+test=widepeak",
+      "+test=arming"
     ]
   },
   "spec": "doc/plan.rst",

@@ -652,5 +652,5 @@ and the handshakes and register values of the configuration lane.
    * - ``arming``
      - ramps and plateaus above the cancel threshold with holdoff 0, 1, 4 and
        15, then pulses on every generator armed after 9, 10 and 11 gaps, one
-       waiting behind another on its antenna, and generators left free past
-       the index wrap
+       waiting behind another on its antenna, generators left free past the
+       index wrap, and every partition register read twice during the pulses

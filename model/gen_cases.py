@@ -814,6 +814,180 @@ def case_widepeak():
     return case
 
 
+# detector scripts, one token a cycle: an estimate, None for the background sample, or GAP
+
+GAP = "gap"
+
+
+def local_maximum_script(holdoff, top, threshold):
+    """Segments that each turn on one branch of the local-maximum rule, and the peaks they give."""
+    spacer = [None] * (holdoff + 2)
+    falling = [top - 150 * k for k in range(holdoff + 4)]
+    plateau = [top - 500] + [top] * (holdoff + 3)
+    rising = [threshold + 100 * (k + 1) for k in range(holdoff + 3)]
+    edge = [threshold] + spacer + [threshold + 1]
+    maxima = [0, 2, 4] if holdoff < 2 else [0, holdoff, 2 * holdoff, 3 * holdoff + 1]
+    spaced = [top if k in maxima else None for k in range(maxima[-1] + 1)]
+    falling.insert(2, GAP)
+    plateau.insert(3, GAP)
+    spaced.insert(1, GAP)
+    script = []
+    for segment in (falling, plateau, rising, edge, spaced):
+        script += spacer + segment
+    return script + spacer, 7
+
+
+def play_script(case, antenna, start, script):
+    """Each estimate on one axis of the antenna, so that m is exactly the value given."""
+    axis = antenna % 4
+    cycle = start
+    for token in script:
+        if token == GAP:
+            case.valid[cycle, antenna] = False
+        elif token is not None:
+            value = -token if axis >= 2 else token
+            case.data_i[cycle, antenna] = value if axis % 2 == 0 else 0
+            case.data_q[cycle, antenna] = 0 if axis % 2 == 0 else value
+        cycle += 1
+    return cycle
+
+
+def spread_kernel():
+    # Every tap is well away from zero, so that a tap applied out of turn, or one that is
+    # missed, changes the output.
+    words = []
+    for tap in range(64):
+        value = 2047 if tap == 32 else 900 * np.exp(1j * (0.7 * tap + 0.3))
+        tap_i = int(round(np.real(value)))
+        tap_q = int(round(np.imag(value)))
+        words.append(((tap_i & 0xFFF) << 12) | (tap_q & 0xFFF))
+    return words
+
+
+def case_arming():
+    case = Case("arming", 1400, seed=1212)
+    carrier = 2
+    threshold = 20000
+    case.valid[:, :] = True
+    fill_carrier(case, carrier, rms=1500)
+
+    # Detector phase, with budget 0 while the kernel loads. Every antenna starts once
+    # cancellation is on, with a first sample that must not count as a maximum.
+    first_sample = 40
+    case.valid[:first_sample, :] = False
+    for antenna in range(ANTENNAS):
+        play_script(case, antenna, first_sample, [30000, None, None])
+    expected_peaks = [0] * PARTITIONS
+
+    quiet = 30
+    slices = []
+    start = first_sample + 3
+    for holdoff in (0, 1, 4, 15):
+        start += quiet
+        end = start
+        for antenna in range(ANTENNAS):
+            partition, lane = divmod(antenna, 8)
+            top = 24000 + 250 * lane + 97 * partition
+            script, peaks = local_maximum_script(holdoff, top, threshold)
+            end = max(end, play_script(case, antenna, start, script))
+            expected_peaks[partition] += peaks
+        slices.append((holdoff, start))
+        start = end
+    detector_end = start
+
+    start_case(case)
+    case.write(0, TOP, BUDGET, 0)
+    case.write(0, BROADCAST, CANCEL_THRESHOLD, threshold)
+    case.write(0, BROADCAST, HOLDOFF, slices[0][0])
+    enable = case.write(0, BROADCAST, CTRL, ctrl_value(cancel=1, carrier=carrier))
+
+    # Kernel words, with each holdoff change in the quiet stretch before its slice. The
+    # detections keep generators reserved now and then, so a word takes about ten cycles
+    # instead of nine; the holdoff writes are placed at that pace and checked after the run.
+    words = spread_kernel()
+    holdoff_writes = []
+    loaded = 0
+    for holdoff, start in slices[1:]:
+        upto = min(64, max(loaded, (start - quiet - 30) // 10))
+        for tap in range(loaded, upto):
+            case.write(0, TOP, KERNEL + carrier * 64 + tap, words[tap])
+        loaded = upto
+        holdoff_writes.append((case.write(start - quiet, BROADCAST, HOLDOFF, holdoff), start))
+    for tap in range(loaded, 64):
+        case.write(0, TOP, KERNEL + carrier * 64 + tap, words[tap])
+    case.write(detector_end, BROADCAST, HOLDOFF, 4)
+    full_budget = case.write(0, TOP, BUDGET, PARTITIONS * model.GENERATORS)
+
+    # Generator phase. A row is (lane, runs of gaps after the start sample as (samples,
+    # gaps), gaps just before the start sample, cycle of the sample after the peak,
+    # generator, applied). The gaps before the start sample pass the read port while the
+    # generator waits, so a pulse that starts there is early. With no more peaks for 150
+    # cycles after the first and last rounds, every generator stays free while the start
+    # index it holds comes round again. The partitions are staggered so that the arbiter
+    # sees one request a cycle.
+    base = 700
+    stagger = 12
+    rounds = [
+        (0, [(0, [(8, 10)], 0, 0, 0, True), (3, [(8, 10)], 0, 4, 1, True)]),
+        (160, [(1, [(8, 9)], 2, 0, 0, True), (5, [(8, 11)], 0, 4, 1, False)]),
+        (255, [(2, [(8, 11)], 0, 0, 0, False), (6, [(1, 6), (7, 3)], 1, 4, 1, True),
+               (6, [], 0, 11, 0, True)]),
+        (360, [(7, [(1, 7), (6, 3)], 0, 0, 0, True), (7, [], 0, 6, 1, True)]),
+    ]
+    expected_starts = {}
+    for partition in range(PARTITIONS):
+        for number in range(2):
+            expected_starts[partition, number] = []
+        for offset, peaks in rounds:
+            for lane, runs, early, delay, number, applied in peaks:
+                antenna = partition * 8 + (lane + partition) % 8
+                following = base + offset + stagger * partition + delay
+                gaps = sum(count for _, count in runs)
+                first = following - 33 - gaps
+                case.valid[first - early:following + 1, antenna] = True
+                case.valid[first - early:first, antenna] = False
+                for samples, count in runs:
+                    case.valid[first + samples:first + samples + count, antenna] = False
+                    first += count
+                case.data_i[following - 1, antenna] = 25000 + 200 * lane
+                case.data_q[following - 1, antenna] = -4000 - 500 * partition
+                if applied:
+                    expected_starts[partition, number].append(following + 13 + 10 - gaps)
+
+    # register reads during the pulses, each twice, since a read must not write
+    for partition in range(PARTITIONS):
+        case.reads(0, partition, [CTRL, CANCEL_THRESHOLD, CLIP_THRESHOLD, HOLDOFF] * 2)
+    last_peak = base + rounds[-1][0] + stagger * (PARTITIONS - 1) + 20
+    for partition in range(PARTITIONS):
+        case.reads(last_peak, partition, [PEAK_COUNT, GRANT_COUNT, DROP_COUNT])
+
+    state = {}
+
+    def after_detector(model_run):
+        state["peaks"] = [partition.peak_count for partition in model_run.partitions]
+
+    case.probes[detector_end + 8] = [after_detector]
+
+    case.run()
+    model_run = case.model
+    case.expect(enable.accepted + 4 <= first_sample + 5, "cancellation enabled after the first compare")
+    for packet, start in holdoff_writes:
+        case.expect(start - quiet < packet.accepted and packet.accepted + 4 <= start,
+                    f"holdoff write in cycle {packet.accepted}, slice from {start}")
+    case.expect(state["peaks"] == expected_peaks, f"detector phase peaks {state['peaks']}, not {expected_peaks}")
+    last_word = max(cycle for cycle, _, _, _ in model_run.kernel_writes)
+    case.expect(last_word < base + 13 and full_budget.accepted + 2 <= base + 9,
+                f"kernel loaded in cycle {last_word}, budget in {full_budget.accepted}")
+    for partition in model_run.partitions:
+        for number, generator in enumerate(partition.generators):
+            starts = expected_starts.get((partition.number, number), [])
+            case.expect(generator.starts == starts,
+                        f"partition {partition.number} generator {number} started in {generator.starts}, not {starts}")
+        case.expect(partition.drop_count == 2 and partition.grant_count == 9,
+                    f"partition {partition.number}: {partition.grant_count} grants, {partition.drop_count} drops")
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "rate": case_rate,
@@ -826,6 +1000,7 @@ CASES = {
     "budget": case_budget,
     "reset": case_reset,
     "widepeak": case_widepeak,
+    "arming": case_arming,
 }
 
 
