@@ -1,0 +1,41 @@
+# cfr_partition settings, by stage
+
+# hardened blocks inside this level
+set black_boxes {}
+
+# constraints
+set constraint_files {constraints/cfr_partition.sdc constraints/cfr_partition_scan.sdc}
+set signoff_period 980
+set repair_period 941
+
+# Cells kept from repair. SLVT stays out until timing needs it, to keep its
+# share under the specification's 35%.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_SL}
+set tap_cell TAPCELL_ASAP7_75t_R
+
+# Floorplan. The core follows from the netlist's area until the outline is
+# fixed in core_size (width and height in um, multiples of 2.16).
+set core_size {}
+set core_utilization 0.52
+set core_aspect 2.5
+set core_margin 2.16
+set north_band_share 0.25
+set macro_halo 2.16
+set macro_gap 2.16
+
+# pins
+set sample_pin_layer M5
+set spine_pin_layers {M4 M6}
+set spine_pin_pitch 0.096
+set spine_ports {clk rst_n req_valid req_mag gnt_valid rel_count ctl_valid ctl_write ctl_addr ctl_wdata ctl_done ctl_rvalid ctl_rdata scan_en scan_in scan_out}
+
+# routing
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+# scan
+set scan_enable_port scan_en
+set scan_chains 8
+
+# placement
+set place_density 0.62
