@@ -43,3 +43,23 @@ slack here is an estimate.
      -
      - 89,470 placed cells, 57.6%
      - ``r02_first_placement.rst``
+   * - r03
+     - partition, 9d90efd (RTL c822180), G = 2
+     - placement
+     - +41.3 / +2.3
+     - 0
+     - +0.1
+     -
+     -
+     - 72,053 placed cells, 53.0%
+     - ``r03_partition_placed.rst``
+   * - r04
+     - top, 9d90efd
+     - synthesis, partitions as black boxes
+     - +55.2 (0.980 ns, unplaced)
+     - 0
+     -
+     -
+     -
+     - 11,671 cells, 3,835 um²
+     - this table

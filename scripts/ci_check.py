@@ -11,7 +11,7 @@ THREADS = os.environ.get("NUM_THREADS", "8")
 CHECKS = [
     ("model tests", ["python3", "-m", "pytest", "-q", "model/test_model.py"]),
     ("cases up to date", ["python3", "scripts/check_cases.py"]),
-    ("signoff cfr_top", ["signoff", "run", "signoff/cfr_top.toml", "--only", "lock,design,bench,mutants",
+    ("signoff cfr_top", ["signoff", "run", "signoff/cfr_top.toml", "--only", "lock,design,bench,coverage,mutants",
                          "-j", THREADS, "--out", "build/signoff/ci_cfr_top"]),
     ("signoff cfr_partition", ["signoff", "run", "signoff/cfr_partition.toml", "--only", "lock,design,bench",
                                "-j", THREADS, "--out", "build/signoff/ci_cfr_partition"]),

@@ -17,7 +17,40 @@ every open item stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
-FIGURES
+Figures name the commit and the run that gave them. Timing is at the slow
+corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty. Every
+slack rests on the kit's typical-only SRAM views and is an estimate.
+
+| Target | Specification | Measured | Commit, run |
+|---|---|---|---|
+| Clock at netlist freeze | 1.02 GHz (0.980 ns) | partition placed, ideal clock: WNS +41.3 ps, TNS 0 | 9d90efd, r03 |
+| Clock after ECO | 1.0625 GHz (0.941 ns), repaired in the base flow | partition placed: WNS +2.3 ps, no instance on a failing path | 9d90efd, r03 |
+| Top's own logic | 0.980 ns | synthesized, ideal clock: WNS +55.2 ps | 9d90efd, r04 |
+| Sample latency | at most 72 cycles, equal on every antenna | 72 on all 64 antennas, in all 12 bench runs | 8c69e19, bench |
+| Throughput | 64 samples per cycle | 64.00 (workload run) | 8c69e19, bench |
+| Partition size | about 28,000 cells, ceiling 56,000 | 69,727 synthesized, 72,053 placed, with GENERATORS = 2 | 9d90efd, r03 |
+| Top's own size | about 14,000 cells, ceiling 28,000 | 11,671 synthesized | 9d90efd, r04 |
+| SLVT share | at most 35% per level | 0% at both levels | 9d90efd, r03, r04 |
+| Partition utilization | 52%, about 1 : 2.5 | 53.0% placed, core 95.04 × 237.60 um | 9d90efd, r03 |
+| Scan | full scan, eight chains per partition | 9,389 scan flops in eight chains of 1,173 or 1,174 | 9d90efd, r03 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 15 of 20 | 9d90efd, CI |
+| Coverage | 90% of lines and branches | 99.7% of lines, 99.4% of branches | 9d90efd, sign-off coverage |
+| Setup and hold after routing, IR drop, DRC, LVS | per the limits in `signoff/` | not run: no level is routed yet | |
+| Top floorplan, channels at most 12 um | one row of eight, east four mirrored | not placed yet | |
+
+The partition is well above the plan's estimate of 28,000 cells, even with
+GENERATORS at 2, the smallest value the plan accepts. Its multipliers (a
+16 × 12 and two 17 × 10 products in each of eight clips, three in each
+generator) and one inverter behind every QN-only scan flop account for most
+of it. The synthesized count stays within the 84,000 that sign-off accepts
+(1.5 times the ceiling), and run record r01 has the breakdown.
+
+### What is open
+
+* Clock trees, routing, GDS and the full `signoff` run at both levels.
+* The top's floorplan, grid and placement, and flat timing across the
+  levels.
+* The ECO revision at 1.0625 GHz.
 
 ## Layout of the repository
 
@@ -45,7 +78,8 @@ The test command, which CI runs, is
 
     make check
 
-It runs `signoff run --only lock,design,bench,mutants` on both levels, the
+It runs `signoff run --only lock,design,bench,coverage,mutants` on the top
+and `--only lock,design,bench` on the partition, the
 model's own tests, the partition flow through placement, `signoff run
 --early` on the placed partition and on the synthesized top, and the
 floorplan check. Other targets:
