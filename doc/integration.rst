@@ -1,0 +1,88 @@
+=================
+Integration notes
+=================
+
+``cfr_top`` is one hardened block on the chip's ``clk`` domain. It sits
+between the up-converter, whose 64 sample lanes enter on its north edge,
+and the DPD block, whose lanes leave on its south edge. The configuration
+and response lanes and the scan ports are on the west edge. This note says
+what the chip must give the block and what it gets back. Port lists,
+packets and registers are in the interface specification.
+
+Clock and reset
+===============
+
+``clk`` enters on the south edge at the spine. The block is timed at
+0.980 ns (1.02 GHz) for the first radio build and at 0.941 ns
+(1.0625 GHz) after the timing ECO, at SS, 0.63 V and 100 C, with 30 ps of
+setup and 8 ps of hold uncertainty. Scan shift runs at 10 ns.
+
+``rst_n`` is asynchronous and active low. The block synchronizes it, and
+every register takes its reset value five clock edges after ``rst_n`` is
+first sampled low, so the clock must run during reset. Hold ``rst_n`` low
+for at least one clock edge. After reset the engine is in bypass, and the
+first configuration word is accepted in the second cycle after reset.
+
+Port timing
+===========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget outside the block (``func``)
+     - Why
+   * - ``upc_valid``, ``upc_data``
+     - input delay 65% of the period
+     - the up-converter is far across the die
+   * - ``dpd_valid``, ``dpd_data``
+     - output delay 65%
+     - the DPD block is far across the die
+   * - ``cfg_valid``, ``cfg_data``, ``cfg_ready``
+     - 45% in and out
+     - configuration lane
+   * - ``rsp_valid``, ``rsp_data``, ``rsp_ready``
+     - 40% in and out
+     - response lane
+   * - ``scan_in``, ``scan_out``
+     - 50% in and out, in both modes
+     - chain ends
+
+Budgets count from the mean clock arrival at the block's port registers,
+which lie within 30 ps of one another. Each input is driven by the
+equivalent of a BUFx4 and each output sees 5 fF. Every sample and lane port
+is captured or driven by a register next to its pin, except the two
+handshakes: ``cfg_ready`` is registered but depends on ``cfg_valid`` of the
+same cycle through its next-state logic, and ``rsp_ready`` gates the
+response register.
+
+Samples have no back-pressure and each antenna takes at most one sample a
+cycle. Every sample leaves exactly 72 cycles after it entered, whatever the
+gaps in its stream.
+
+Power and floorplan
+===================
+
+The block has VDD and VSS only, with no power domains. The top level
+carries M8 and M9 meshes that are fed from the chip's bump array, and it
+routes signals up to M7. The 2.5% static IR-drop budget is split as 2.0%
+in the top level and 0.5% inside each partition. The SRAM power that
+sign-off uses is 1.5 mW per kernel memory and 2.5 mW per delay-line macro.
+
+Scan
+====
+
+There are 20 scan chains, from ``scan_in[c]`` to ``scan_out[c]``, with
+``scan_en`` high for shift. Chains 0 to 15 run through the partitions, and
+16 to 19 hold the top's own flops. Clock gates pass the clock while
+``scan_en`` is high. The chains are stitched by the flow and are not in the
+RTL, whose ``scan_out`` is 0.
+
+Hand-off views
+==============
+
+The hand-off is built by make from the committed files and has a GDS, a
+LEF, Liberty views at the slow, typical and fast corners, a netlist, SPEF
+and the SDC of each mode, for both the 1.02 GHz and the 1.0625 GHz
+revisions. At present the flow reaches placement of the partition and
+synthesis of the top, so no view is delivered yet.
