@@ -23,6 +23,13 @@ BLACKBOXES_cfr_top := cfr_partition
 FLATTEN_cfr_partition := cfr_recip_table*
 FLATTEN_cfr_top :=
 
+# The top reads the partition as an abstract. Until the routed partition's
+# views exist, a preliminary one is written from its placed database.
+PARTITION_LEF ?= $(BUILD)/cfr_top/prelim/cfr_partition.lef
+FLOORPLAN_EXTRA_cfr_top := $(PARTITION_LEF)
+CHECK_SCRIPT_cfr_partition := scripts/check_floorplan.tcl
+CHECK_SCRIPT_cfr_top := scripts/check_floorplan_top.tcl
+
 # stage inputs beyond the previous stage's result
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
 STAGE_LIB := flow/lib/stage.tcl flow/lib/platform.tcl flow/lib/reports.tcl
@@ -30,17 +37,25 @@ SYNTH_INPUTS = flow/synth.tcl flow/abc_speed.script $(SRAM_LIBS) $(RTL_FILES_$(1
 SYNTH_REPORT_INPUTS = $(BUILD)/$(1)/synth.v $(BUILD)/$(1)/synth_stat.json scripts/synth_cells.py \
 	flow/synth_timing.tcl $(STAGE_LIB) flow/$(1)/setup.tcl $(call CONSTRAINTS,$(1))
 CONSTRAINTS = constraints/$(1).sdc constraints/$(1)_scan.sdc
-FLOORPLAN_INPUTS = $(BUILD)/$(1)/synth.v $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $(call CONSTRAINTS,$(1))
+FLOORPLAN_INPUTS = $(BUILD)/$(1)/synth.v $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $(call CONSTRAINTS,$(1)) $(FLOORPLAN_EXTRA_$(1))
 PLACE_INPUTS = $(BUILD)/$(1)/2_floorplan.odb $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/place.tcl $(call CONSTRAINTS,$(1)) scripts/layout_image.py
+CTS_INPUTS = $(BUILD)/$(1)/3_place.odb $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(call CONSTRAINTS,$(1)) $(SRAM_LIBS)
+GRT_INPUTS = $(BUILD)/$(1)/4_cts.odb $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/global_route.tcl $(call CONSTRAINTS,$(1)) $(SRAM_LIBS)
+ROUTE_INPUTS = $(BUILD)/$(1)/5_1_global_route.odb $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/route.tcl $(call CONSTRAINTS,$(1)) $(SRAM_LIBS)
+FINAL_INPUTS = $(BUILD)/$(1)/5_route.odb $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/finish.tcl $(call CONSTRAINTS,$(1)) \
+	$(SRAM_LIBS) scripts/stream_gds.py scripts/layout_image.py
+VIEWS_INPUTS = $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef $(FLOW_LIB) flow/$(1)/setup.tcl flow/views.tcl \
+	$(call CONSTRAINTS,$(1)) $(SRAM_LIBS)
 
 OPENROAD = openroad -exit -no_init -no_splash -threads $(NUM_THREADS)
 TOOL_ENV = env LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
-	SRAM_LIB_DIR=$(BUILD)/sram NUM_THREADS=$(NUM_THREADS)
+	SRAM_LIB_DIR=$(BUILD)/sram NUM_THREADS=$(NUM_THREADS) PARTITION_LEF=$(PARTITION_LEF)
 
 .DELETE_ON_ERROR:
-.PHONY: all FORCE $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) check-$(level))
+.PHONY: all FORCE $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) check-$(level)) \
+	cts-cfr_partition route-cfr_partition final-cfr_partition views-cfr_partition
 
-all: place-cfr_partition synth-cfr_top
+all: place-cfr_partition place-cfr_top
 
 # SRAM Liberty without internal power
 $(BUILD)/sram/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib scripts/sram_liberty.py
@@ -61,8 +76,30 @@ $(BUILD)/%/floorplan.stamp: $(BUILD)/%/synth.v FORCE
 $(BUILD)/%/place.stamp: $(BUILD)/%/2_floorplan.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(call PLACE_INPUTS,$*)
 
+$(BUILD)/%/cts.stamp: $(BUILD)/%/3_place.odb FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(call CTS_INPUTS,$*)
+
+$(BUILD)/%/grt.stamp: $(BUILD)/%/4_cts.odb FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(call GRT_INPUTS,$*)
+
+$(BUILD)/%/route.stamp: $(BUILD)/%/5_1_global_route.odb FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(call ROUTE_INPUTS,$*)
+
+$(BUILD)/%/final.stamp: $(BUILD)/%/5_route.odb FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(call FINAL_INPUTS,$*)
+
+$(BUILD)/%/views.stamp: $(BUILD)/%/final.odb FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(call VIEWS_INPUTS,$*)
+
 $(BUILD)/%/check.stamp: $(BUILD)/%/3_place.odb FORCE
-	@$(PYTHON) scripts/stamp.py $@ $(BUILD)/$*/3_place.odb scripts/check_floorplan.tcl flow/$*/setup.tcl
+	@$(PYTHON) scripts/stamp.py $@ $(BUILD)/$*/3_place.odb $(CHECK_SCRIPT_$*) flow/$*/setup.tcl
+
+$(BUILD)/cfr_top/floorplan.stamp: $(PARTITION_LEF)
+
+# preliminary partition abstract
+$(BUILD)/cfr_top/prelim/cfr_partition.lef: $(BUILD)/cfr_partition/3_place.odb flow/cfr_top/abstract.tcl
+	@mkdir -p $(@D) $(BUILD)/cfr_top/logs
+	ABSTRACT_DB=$< ABSTRACT_LEF=$@ $(OPENROAD) -log $(BUILD)/cfr_top/logs/prelim_abstract.log flow/cfr_top/abstract.tcl
 
 # synthesis
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp $(SRAM_LIBS)
@@ -87,22 +124,77 @@ $(BUILD)/%/3_place.odb: $(BUILD)/%/place.stamp
 	$(call TOOL_ENV,$*) $(OPENROAD) -log $(@D)/logs/3_place.log flow/$*/place.tcl
 	$(KLAYOUT_PYTHON) scripts/layout_image.py $(@D)/3_place.def $(@D)/reports/3_place.png
 
+# clock tree, SRAM clocks, setup and hold repair at both corners
+$(BUILD)/%/4_cts.odb: $(BUILD)/%/cts.stamp
+	$(call TOOL_ENV,$*) $(OPENROAD) -log $(@D)/logs/4_cts.log flow/$*/clock.tcl
+
+# global route and repair on its parasitics
+$(BUILD)/%/5_1_global_route.odb: $(BUILD)/%/grt.stamp
+	$(call TOOL_ENV,$*) $(OPENROAD) -log $(@D)/logs/5_1_global_route.log flow/$*/global_route.tcl
+
+# detailed route and extraction
+$(BUILD)/%/5_route.odb: $(BUILD)/%/route.stamp
+	$(call TOOL_ENV,$*) $(OPENROAD) -log $(@D)/logs/5_route.log flow/$*/route.tcl
+
+# fill, final database, netlist, parasitics and GDS
+$(BUILD)/%/final.odb: $(BUILD)/%/final.stamp
+	$(call TOOL_ENV,$*) $(OPENROAD) -log $(@D)/logs/6_final.log flow/$*/finish.tcl
+	$(KLAYOUT_PYTHON) scripts/stream_gds.py --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+	  $(SRAMS:%=$(PLATFORM_DIR)/lef/%.lef) --gds $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds) \
+	  --allow-empty 'fake.*' --top $* $(@D)/final.def $(@D)/final.gds > $(@D)/logs/6_gds.log 2>&1 \
+	  || (tail -20 $(@D)/logs/6_gds.log; exit 1)
+	$(KLAYOUT_PYTHON) scripts/layout_image.py $(@D)/final.def $(@D)/reports/final.png
+
+$(BUILD)/%/final.gds $(BUILD)/%/final.v $(BUILD)/%/final.def $(BUILD)/%/final.spef: $(BUILD)/%/final.odb ;
+
+# Timing views for the top, one session a corner: a session with several
+# corners loaded gives every view the slow clock-to-output.
+VIEW_CORNERS := slow typical fast
+$(BUILD)/%/views/done: $(BUILD)/%/views.stamp
+	@mkdir -p $(@D)
+	for corner in $(VIEW_CORNERS); do \
+	  $(call TOOL_ENV,$*) VIEW_CORNER=$$corner $(OPENROAD) -log $(@D)/../logs/7_views_$$corner.log flow/views.tcl || exit 1; \
+	done
+	@touch $@
+
 # floorplan and scan targets on the placed database
 $(BUILD)/%/reports/check_floorplan.txt: $(BUILD)/%/check.stamp
-	$(call TOOL_ENV,$*) CHECK_DB=$(BUILD)/$*/3_place.odb $(OPENROAD) -log $(@D)/../logs/check_floorplan.log scripts/check_floorplan.tcl
+	$(call TOOL_ENV,$*) CHECK_DB=$(BUILD)/$*/3_place.odb $(OPENROAD) -log $(@D)/../logs/check_floorplan.log $(CHECK_SCRIPT_$*)
 	@cp $(@D)/../logs/check_floorplan.log $@
 
 $(foreach level,$(LEVELS),$(eval synth-$(level): $(BUILD)/$(level)/synth.v $(BUILD)/$(level)/reports/synth_timing.txt))
 $(foreach level,$(LEVELS),$(eval floorplan-$(level): $(BUILD)/$(level)/2_floorplan.odb))
 $(foreach level,$(LEVELS),$(eval place-$(level): $(BUILD)/$(level)/reports/synth_timing.txt $(BUILD)/$(level)/3_place.odb))
 $(foreach level,$(LEVELS),$(eval check-$(level): $(BUILD)/$(level)/reports/check_floorplan.txt))
+cts-cfr_partition: $(BUILD)/cfr_partition/4_cts.odb
+route-cfr_partition: $(BUILD)/cfr_partition/5_route.odb
+final-cfr_partition: $(BUILD)/cfr_partition/final.odb
+views-cfr_partition: $(BUILD)/cfr_partition/views/done
 
 # Stage results are kept when a later stage fails.
 .PRECIOUS: $(BUILD)/%/synth.v $(BUILD)/%/2_floorplan.odb $(BUILD)/%/3_place.odb $(BUILD)/%/synth.stamp \
-	$(BUILD)/%/synth_report.stamp $(BUILD)/%/floorplan.stamp $(BUILD)/%/place.stamp $(BUILD)/%/check.stamp
+	$(BUILD)/%/synth_report.stamp $(BUILD)/%/floorplan.stamp $(BUILD)/%/place.stamp $(BUILD)/%/check.stamp \
+	$(BUILD)/%/4_cts.odb $(BUILD)/%/5_1_global_route.odb $(BUILD)/%/5_route.odb $(BUILD)/%/final.odb \
+	$(BUILD)/%/cts.stamp $(BUILD)/%/grt.stamp $(BUILD)/%/route.stamp $(BUILD)/%/final.stamp $(BUILD)/%/views.stamp
 
 clean-%:
 	rm -rf $(BUILD)/$*
+
+# Own checks: scan shift through the partition's chains on its placed
+# netlist, and four-state reset of the top's RTL
+.PHONY: scan-cfr_partition reset-check
+
+$(BUILD)/own_checks/%_place.v: $(BUILD)/%/3_place.odb scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	NETLIST_DB=$< NETLIST_OUT=$@ $(OPENROAD) scripts/write_netlist.tcl
+
+scan-cfr_partition: $(BUILD)/own_checks/cfr_partition_place.v
+	$(PYTHON) scripts/scan_shift.py --netlist $< --chains $(BUILD)/cfr_partition/reports/scan_chains.txt \
+	  --out $(BUILD)/own_checks/scan_cfr_partition --threads $(NUM_THREADS)
+
+reset-check:
+	$(PYTHON) scripts/reset_check.py --out $(BUILD)/own_checks/reset_check --threads $(NUM_THREADS)
 
 # test cases from the reference model
 .PHONY: cases check

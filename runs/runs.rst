@@ -63,3 +63,13 @@ slack here is an estimate.
      -
      - 11,671 cells, 3,835 um²
      - this table
+   * - r05
+     - top, working tree after 3fb2217
+     - placement, partitions as abstracts
+     - +48.6 / +9.6 (own paths)
+     - 0
+     - −2.2
+     -
+     -
+     - 17,505 placed cells (7,317 of them taps)
+     - ``r05_top_placed.rst``

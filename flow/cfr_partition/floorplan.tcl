@@ -116,8 +116,15 @@ proc track_step {layer} {
   return [list [expr {[lindex [$grid getGridY] 1] - [lindex [$grid getGridY] 0]}] [lindex [$grid getGridY] 0]]
 }
 
+# Pin size as x and y for place_pin: the wire width across the routing
+# direction and 0.192 um along it. A pin drawn across its layer leaves the
+# router no access point.
 proc pin_size {layer} {
-  set width [expr {double([[[[ord::get_db] getTech] findLayer $layer] getWidth]) / $::dbu}]
+  set layer [[[ord::get_db] getTech] findLayer $layer]
+  set width [expr {double([$layer getWidth]) / $::dbu}]
+  if {[$layer getDirection] eq "HORIZONTAL"} {
+    return [list 0.192 $width]
+  }
   return [list $width 0.192]
 }
 
@@ -136,7 +143,7 @@ foreach direction {in out} edge_y [list $die_north 0] {
   set x [expr {$offset + $step * ceil(($core_west + $grid - $offset) / $step)}]
   foreach name $names {
     place_pin -pin_name $name -layer $sample_pin_layer -location [list $x $edge_y] \
-      -pin_size [lreverse [pin_size $sample_pin_layer]] -force_to_die_boundary
+      -pin_size [pin_size $sample_pin_layer] -force_to_die_boundary
     set x [expr {$x + $spacing}]
   }
 }

@@ -39,3 +39,25 @@ set scan_chains 8
 
 # placement
 set place_density 0.62
+
+# Analysis corners from the clock tree on. The slow corner sets setup and
+# the fast corner most hold repair.
+set analysis_corners {slow fast}
+
+# Clock tree. LVT buffers, the flavour of the flops, on M5 wire estimates
+# (19 ohm/um against the platform's 51).
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_wire_layer M5
+
+# Hold margins in ps. Flat timing over both levels reads block hold a few
+# ps worse than the block alone, and the spine crossings have about 8 ps
+# to spare at the top, so port paths get a larger margin of their own.
+set hold_margin 5
+set port_hold_margin 15
+
+# Global routing capacity held back on each layer
+set routing_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
+
+# finish
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

@@ -4,6 +4,11 @@ set platform_dir $::env(PLATFORM_DIR)
 set sram_masters {fakeram7_256x32 fakeregfile_64x64}
 
 proc read_platform {} {
+  read_platform_lef
+  read_platform_liberty
+}
+
+proc read_platform_lef {} {
   global platform_dir sram_masters
 
   # technology, cells, SRAM abstracts
@@ -14,7 +19,6 @@ proc read_platform {} {
   foreach master $sram_masters {
     read_lef $platform_dir/lef/$master.lef
   }
-  read_platform_liberty
 }
 
 proc read_platform_liberty {} {
@@ -55,4 +59,33 @@ proc set_flow_dont_use {patterns} {
 proc set_placement_rc {} {
   global platform_dir
   source $platform_dir/setRC.tcl
+}
+
+# Liberty by corner, every flavour in each. The file set is the one that
+# sign-off reads. The SRAMs have a typical view only, which serves every
+# corner under the SDC's own derates.
+set corner_tags {slow SS typical TT fast FF}
+set corner_files {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz}
+
+proc read_corner_liberty {corners} {
+  global platform_dir sram_masters corner_tags corner_files
+
+  # The fast SIMPLE views split some XOR and half-adder arcs differently
+  # from the slow ones (STA 1111), and the SRAM view is read once a corner
+  # under one library name (STA 1140).
+  foreach id {1111 1140 1212} {
+    suppress_message STA $id
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    set tag [dict get $corner_tags $corner]
+    foreach vt {RVT LVT SLVT} {
+      dict for {part ending} $corner_files {
+        read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_${part}_${vt}_${tag}_nldm_$ending
+      }
+    }
+    foreach master $sram_masters {
+      read_liberty -corner $corner $::env(SRAM_LIB_DIR)/$master.lib
+    }
+  }
 }

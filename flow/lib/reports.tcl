@@ -63,10 +63,12 @@ proc area_summary {} {
     slvt_share [expr {$cells ? 100.0 * $slvt / $cells : 0}]]
 }
 
-# Setup at one period: slack, TNS, worst paths and failing instances
-proc report_period {stage period} {
+# Setup at one period: slack, TNS, worst paths and failing instances. The
+# parasitics script runs after the constraints are read, since a load set
+# after a SPEF is read is timed wrongly until the SPEF is read again.
+proc report_period {stage period {parasitics {estimate_parasitics -placement}}} {
   read_constraints $period
-  estimate_parasitics -placement
+  uplevel #0 $parasitics
   set wns [sta::worst_slack_cmd max]
   set tns [sta::total_negative_slack_cmd max]
   set failing [failing_instances]
@@ -83,20 +85,46 @@ proc report_period {stage period} {
   write_report ${stage}_electrical_${period}ps.txt $electrical
 
   return [dict create period $period wns [sta::time_sta_ui $wns] tns [sta::time_sta_ui $tns] \
-    failing $failing hold [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    failing $failing hold [sta::time_sta_ui [sta::worst_slack_cmd min]] corner_holds [corner_holds]]
 }
 
-proc report_stage {stage periods} {
+# Hold slack of each corner, where the session has several
+proc corner_holds {} {
+  set holds {}
+  set scenes [sta::scenes]
+  if {[llength $scenes] < 2} {
+    return $holds
+  }
+  foreach scene $scenes {
+    dict set holds $scene [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] min]]
+  }
+  return $holds
+}
+
+proc report_stage {stage periods {parasitics {estimate_parasitics -placement}}} {
   set area [area_summary]
+  set results {}
+  foreach period $periods {
+    lappend results [report_period $stage $period $parasitics]
+  }
+  set corners [dict keys [dict get [lindex $results 0] corner_holds]]
+
   set lines {}
   lappend lines "$stage of [[ord::get_db_block] getName]"
   lappend lines ""
-  lappend lines [format "%-10s %10s %12s %12s %10s %12s" period_ps wns_ps tns_ps hold_ps failing "failing_%"]
-  foreach period $periods {
-    set result [report_period $stage $period]
-    lappend lines [format "%-10s %10.1f %12.1f %12.1f %10d %12.2f" $period [dict get $result wns] \
+  set header [format "%-10s %10s %12s %12s %10s %12s" period_ps wns_ps tns_ps hold_ps failing "failing_%"]
+  foreach corner $corners {
+    append header [format " %12s" hold_${corner}_ps]
+  }
+  lappend lines $header
+  foreach result $results {
+    set line [format "%-10s %10.1f %12.1f %12.1f %10d %12.2f" [dict get $result period] [dict get $result wns] \
       [dict get $result tns] [dict get $result hold] [dict get $result failing] \
       [expr {100.0 * [dict get $result failing] / [dict get $area cells]}]]
+    foreach corner $corners {
+      append line [format " %12.1f" [dict get $result corner_holds $corner]]
+    }
+    lappend lines $line
   }
   lappend lines ""
   dict for {key value} $area {

@@ -43,6 +43,16 @@ proc open_stage {stage} {
   set_placement_rc
 }
 
+# The same, timed at the named corners
+proc open_stage_corners {stage corners} {
+  global level_dir
+  read_platform_lef
+  read_corner_liberty $corners
+  read_db $level_dir/$stage.odb
+  read_constraints
+  set_placement_rc
+}
+
 proc save_stage {stage} {
   global level_dir
   write_db $level_dir/$stage.odb

@@ -1,0 +1,246 @@
+# cfr_top placement: lane registers, global placement, scan chains, repair, legalization
+source $::env(FLOW_DIR)/lib/stage.tcl
+source $flow_dir/lib/scan.tcl
+
+open_stage 2_floorplan
+set_flow_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers 0.25
+set block [ord::get_db_block]
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+
+# The platform gives M8 and M9 no resistance, which stops any drop
+# analysis on the mesh. Values from the kit's extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+proc um {value} {
+  expr {$value / double($::dbu)}
+}
+
+# partitions, west to east
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "cfr_partition"} {
+    lappend partitions $inst
+  }
+}
+set partitions [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $partitions]
+
+# Port buffers first, so that the placer times port nets as repair will
+# build them.
+buffer_ports
+
+# Lane registers: the first register behind every configuration lane
+# input and the last one ahead of every lane output go into a region in
+# the west margin, beside the north strip where the lane pins are.
+set lane_registers {}
+set ends [concat \
+  [get_fanout -from [get_ports {cfg_valid cfg_data[*] rsp_ready}] -endpoints_only -flat] \
+  [get_fanin -to [get_ports {cfg_ready rsp_valid rsp_data[*]}] -startpoints_only -flat]]
+foreach pin $ends {
+  if {[string first / [get_full_name $pin]] < 0} continue
+  dict set lane_registers [[[sta::sta_to_db_pin $pin] getInst] getName] 1
+}
+set first_partition [[lindex $partitions 0] getBBox]
+set core [$block getCoreArea]
+set halo [expr {round($channel_width / 2 * $dbu)}]
+# The fence is exclusive, and only these registers would go there anyway.
+set region [odb::dbRegion_create $block west_lanes]
+$region setRegionType EXCLUSIVE
+set group [odb::dbGroup_create $region west_lanes]
+odb::dbBox_create $region [$core xMin] [expr {[$first_partition yMax] + round($partition_halo_y * $dbu)}] \
+  [expr {[$first_partition xMin] - $halo}] [$core yMax]
+foreach name [dict keys $lane_registers] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    fail "lane register $name not found"
+  }
+  $group addInst $inst
+}
+puts "place: [dict size $lane_registers] lane registers in the west margin"
+
+# Global placement, timing-driven only. The partition abstracts block M1
+# to M6 over their whole outline, so the placer's congestion estimate reads
+# every tile beside them as overflowed and its routability loop can't
+# converge. Top congestion is judged at global routing instead.
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+
+# Top chains, each starting and ending beside its pins on the west edge.
+# The first two of the top's own chains run east through the upper half of
+# the north or south strip and back west through the lower half. The other
+# two take the spine, halved by height, and begin and end on west margin
+# flops, so that the long hops to the spine are flop to flop with a whole
+# cycle rather than port paths with half of one.
+proc u_turn {flops} {
+  set placed {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    lappend placed [list $inst $x $y]
+  }
+  set placed [lsort -integer -index 2 $placed]
+  set middle [lindex $placed [expr {[llength $placed] / 2}] 2]
+  set out {}
+  set back {}
+  foreach entry $placed {
+    if {[lindex $entry 2] >= $middle} {
+      lappend out $entry
+    } else {
+      lappend back $entry
+    }
+  }
+  set order {}
+  foreach entry [concat [lsort -integer -index 1 $out] [lsort -integer -decreasing -index 1 $back]] {
+    lappend order [lindex $entry 0]
+  }
+  return $order
+}
+
+proc by_height {flops} {
+  set placed {}
+  foreach inst $flops {
+    lappend placed [list $inst [lindex [$inst getLocation] 1]]
+  }
+  set order {}
+  foreach entry [lsort -integer -decreasing -index 1 $placed] {
+    lappend order [lindex $entry 0]
+  }
+  return $order
+}
+
+set row_box [[lindex $partitions 0] getBBox]
+set north_strip {}
+set south_strip {}
+set west_flops {}
+set spine_flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  lassign [$inst getLocation] x y
+  if {$x < [$row_box xMin]} {
+    lappend west_flops $inst
+  } elseif {$y >= [$row_box yMax]} {
+    lappend north_strip $inst
+  } elseif {$y < [$row_box yMin]} {
+    lappend south_strip $inst
+  } else {
+    lappend spine_flops $inst
+  }
+}
+set west_flops [by_height $west_flops]
+set spine_flops [by_height $spine_flops]
+set west_half [expr {[llength $west_flops] / 2}]
+set spine_half [expr {[llength $spine_flops] / 2}]
+set orders [list [u_turn $north_strip] [u_turn $south_strip]]
+foreach west [list [lrange $west_flops 0 [expr {$west_half - 1}]] [lrange $west_flops $west_half end]] \
+    spine [list [lrange $spine_flops 0 [expr {$spine_half - 1}]] [lrange $spine_flops $spine_half end]] {
+  set split [expr {[llength $west] / 2}]
+  lappend orders [concat [lrange $west 0 [expr {$split - 1}]] $spine [lrange $west $split end]]
+}
+if {[llength $orders] != $scan_chains} {
+  fail "$scan_chains top chains expected, [llength $orders] built"
+}
+
+set report {}
+set chain $scan_first_chain
+foreach order $orders {
+  if {![llength $order]} {
+    fail "top chain $chain has no flops"
+  }
+  while {[string match */u_sync/* [[lindex $order end] getName]]} {
+    set order [linsert [lrange $order 0 end-1] 0 [lindex $order end]]
+  }
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+    fail "no scan_in\[$chain\] or scan_out\[$chain\] port"
+  }
+  set old [$scan_out getNet]
+  if {$old ne "NULL"} {
+    $scan_out disconnect
+    release_driven_net $old
+  }
+  set previous [$scan_in getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $scan_in connect $previous
+  }
+  set previous [port_buffer_output $previous]
+  foreach inst $order {
+    [$inst findITerm SI] connect $previous
+    set output [$inst findITerm QN]
+    set previous [$output getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "[$inst getName]_qn"]
+      $output connect $previous
+    }
+  }
+  $scan_out connect $previous
+  lappend report "chain $chain: [llength $order] flops, [[lindex $order 0] getName] to [[lindex $order end] getName]"
+  incr chain
+}
+puts [join $report \n]
+write_report scan_chains.txt [join $report \n]\n
+save_stage 3_1_global_place
+
+# Repair to the ECO period, so that the base build keeps the 39 ps between
+# the two periods as margin.
+read_constraints $repair_period
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+
+# legalization
+detailed_placement
+optimize_mirroring
+global_connect
+check_macros
+check_supplies
+
+# Every endpoint must have a requirement. The partitions have no timing
+# view yet, so an endpoint whose every startpoint is a partition pin has
+# no arrival and is set apart, and so is one that only an exception
+# times (the reset synchronizer). Any other is an error.
+read_constraints
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+set log [sta::redirect_string_end]
+set behind_partitions {}
+set unconstrained {}
+foreach line [split $log \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Warning:* $name]} continue
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    set pin [get_ports -quiet $name]
+  }
+  if {![llength $pin]} {
+    lappend unconstrained "$name (not a pin)"
+    continue
+  }
+  if {[llength [get_pins -quiet $name]] && [get_property $pin slack_max] ne "INF"} continue
+  set sources 0
+  set outside 0
+  foreach start [get_fanin -to $pin -startpoints_only -flat] {
+    incr sources
+    if {[string first / [get_full_name $start]] < 0 ||
+        [[[[sta::sta_to_db_pin $start] getInst] getMaster] getName] ne "cfr_partition"} {
+      incr outside
+    }
+  }
+  if {$sources && !$outside} {
+    lappend behind_partitions $name
+  } else {
+    lappend unconstrained $name
+  }
+}
+write_report check_setup.txt "unconstrained endpoints of the top's own logic: [llength $unconstrained]\n[join $unconstrained \n]\n\nendpoints fed only by partition pins, untimed until the partition has a timing view: [llength $behind_partitions]\n[join $behind_partitions \n]\n"
+if {[llength $unconstrained]} {
+  puts [join [lrange $unconstrained 0 20] \n]
+  fail "[llength $unconstrained] unconstrained endpoints (reports/check_setup.txt)"
+}
+puts "place: [llength $behind_partitions] endpoints behind partition pins, untimed"
+
+report_stage 3_place [list $signoff_period $repair_period]
+
+save_stage 3_place
+write_def $level_dir/3_place.def
