@@ -6,8 +6,8 @@ One row per run that reached a stage worth keeping. Timing is setup at the
 slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps uncertainty, on the
 placed database with estimated wire parasitics and ideal clocks, unless the
 row says otherwise. Hold at placement has no clock tree and is only a
-sanity figure. Overflow and DRC count need routing, which no run has
-reached yet. SRAM timing rests on the kit's typical-only views, so every
+sanity figure. Overflow is global route's, and no run has finished
+detailed routing yet. SRAM timing rests on the kit's typical-only views, so every
 slack here is an estimate.
 
 .. list-table::
@@ -73,3 +73,13 @@ slack here is an estimate.
      -
      - 17,505 placed cells (7,317 of them taps)
      - ``r05_top_placed.rst``
+   * - r06
+     - partition, working tree after c8255b5
+     - clock tree, global route (repaired)
+     - +39.1 / +0.1 (propagated clock)
+     - 0
+     - +5.0 fast, +12.9 slow
+     - 0
+     -
+     - 78,127 cells, 56.1%
+     - ``r06_partition_cts_grt.rst``

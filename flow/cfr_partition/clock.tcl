@@ -41,8 +41,8 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 detailed_placement
 
 # Each SRAM gets a twin of the leaf buffer of the nearest register on its
-# old net, driven from that leaf buffer's input. Hung on the leaf net
-# itself, an SRAM slowed the leaf and its registers by up to 50 ps.
+# old net, driven from that leaf buffer's input, so that the leaves keep
+# the loads that the tree was balanced for.
 set sram_buffers {}
 set hung {}
 set index 0

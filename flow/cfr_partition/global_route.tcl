@@ -30,6 +30,10 @@ global_route -end_incremental -congestion_report_file $report_dir/5_congestion_r
 estimate_parasitics -global_routing
 repair_timing -setup
 repair_hold $hold_margin $port_hold_margin $repair_period
+
+# Timing repair left scan-enable loads over the slew limit, so the design
+# rules are repaired once more.
+repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_congestion_repair_timing.rpt

@@ -79,15 +79,33 @@ The test command, which CI runs, is
     make check
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` on the top
-and `--only lock,design,bench` on the partition, the
-model's own tests, the partition flow through placement, `signoff run
---early` on the placed partition and on the synthesized top, and the
-floorplan check. Other targets:
+and `--only lock,design,bench` on the partition, the model's own tests, a
+check that the committed cases are what the model writes, the four-state
+reset check, the partition flow through placement with its scan shift check
+and floorplan check, and `signoff run --early` on the placed partition and
+on the synthesized top. It prints one line per check and a total.
+
+`signoff` judges everything that it measures. The project's own scripts
+cover only what it does not:
+
+| Script | What it checks |
+|---|---|
+| `scripts/reset_check.py` (`make reset-check`) | Icarus, four-state: no control output of `cfr_top` is unknown after reset, in mid-traffic and after a second reset; the same run compared with Verilator |
+| `scripts/scan_shift.py` (`make scan-cfr_partition`) | the placed netlist shifts a pattern through all eight chains with the listed lengths and inversions, and every clock gate passes the shift clock |
+| `scripts/check_floorplan.tcl` (`make check-cfr_partition`) | utilization, aspect, macro columns and orientation, keep-outs, pin sides, routing layers, chains, taps |
+| `scripts/check_floorplan_top.tcl` (`make check-cfr_top`) | one row of partitions, the east four mirrored, channels at most 12 um, pins on their sides and on track, straps, bumps, top chains |
+| `scripts/check_cases.py` | the committed cases equal what `model/gen_cases.py` writes |
+
+Each was seen to fail on a bad input: a swapped or cut chain, a valid
+register without its reset, a rotated macro, an edited case file.
+
+Other targets:
 
 | Target | Result |
 |---|---|
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make synth-cfr_partition`, `make place-cfr_partition` | the partition's netlist and placed database under `build/cfr_partition/` |
-| `make synth-cfr_top` | the top's netlist, partitions as black boxes |
+| `make cts-cfr_partition`, `make route-cfr_partition` | the partition's clock tree and routed database |
+| `make synth-cfr_top`, `make place-cfr_top` | the top's netlist and placed database, partitions as abstracts |
 
 `build/` holds every result and is rebuilt from committed files.
