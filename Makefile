@@ -27,6 +27,7 @@ FLATTEN_cfr_top :=
 # views exist, a preliminary one is written from its placed database.
 PARTITION_LEF ?= $(BUILD)/cfr_top/prelim/cfr_partition.lef
 FLOORPLAN_EXTRA_cfr_top := $(PARTITION_LEF)
+IMAGE_ARGS_cfr_top := --lef $(PARTITION_LEF)
 CHECK_SCRIPT_cfr_partition := scripts/check_floorplan.tcl
 CHECK_SCRIPT_cfr_top := scripts/check_floorplan_top.tcl
 
@@ -122,7 +123,7 @@ $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/floorplan.stamp
 # placement, chains and repair
 $(BUILD)/%/3_place.odb: $(BUILD)/%/place.stamp
 	$(call TOOL_ENV,$*) $(OPENROAD) -log $(@D)/logs/3_place.log flow/$*/place.tcl
-	$(KLAYOUT_PYTHON) scripts/layout_image.py $(@D)/3_place.def $(@D)/reports/3_place.png
+	$(KLAYOUT_PYTHON) scripts/layout_image.py $(@D)/3_place.def $(@D)/reports/3_place.png $(IMAGE_ARGS_$*)
 
 # clock tree, SRAM clocks, setup and hold repair at both corners
 $(BUILD)/%/4_cts.odb: $(BUILD)/%/cts.stamp

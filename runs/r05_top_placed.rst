@@ -50,3 +50,9 @@ most 12 um, pins on their sides and on track, M7 straps across every
 partition, every top flop on one of chains 16 to 19. Not yet done: routing,
 the top's clock tree, lockup latches where chains cross levels, a
 top-side register on the partition chain ends, and fences for the parser.
+
+.. image:: images/cfr_top_place.png
+
+The picture shows the eight partitions (dark), the sample registers in the
+strips (blue), the arbiter in the spine (orange) and the parser (green),
+which spreads along the north strip from the west margin to the spine.

@@ -2,8 +2,8 @@
 r06: partition clock tree and global route
 ==================================================
 
-``make route-cfr_partition`` up to global route, 8 threads, on the working
-tree after c8255b5. The clock tree hangs the SRAM clock pins on the
+``make route-cfr_partition`` up to global route, 8 threads, with the flow
+of commit c8255b5. The clock tree hangs the SRAM clock pins on the
 register tree, estimates clock wires on M5, and is followed by the SDC
 read again with the tree built, setup repair at 0.941 ns and hold repair at
 the slow and fast corners. Slack is with propagated clocks.
@@ -42,4 +42,19 @@ which hold repair has to cover:
   -473.0 target latency u_delay/g_memory[3].u_ram/u_ram/wclk ^
   -154.3 hold skew
 
-Detailed routing had not finished when this record was written.
+Detailed routing from this global route had not finished when the session
+ended. Its first pass left 14,746 violations, and 30% of the first
+optimization pass (ten minutes) brought them to 10,808. The router put
+nearly all vias on M1 to M3 (439,639 up-vias from M2, 44,539 from M3,
+5,806 from M4) while M4 to M6 stayed almost empty:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 1st optimization iteration.
+       Completing 10% with 14746 violations.
+       Completing 30% with 10808 violations.
+       elapsed time = 00:09:42, memory = 23466.34 (MB).
+
+The next run raises the global-route adjustments on M2 and M3, so that
+global route itself moves demand to M4 and M5, and is judged at global
+route before detailed routing starts.

@@ -74,7 +74,7 @@ slack here is an estimate.
      - 17,505 placed cells (7,317 of them taps)
      - ``r05_top_placed.rst``
    * - r06
-     - partition, working tree after c8255b5
+     - partition, c8255b5
      - clock tree, global route (repaired)
      - +39.1 / +0.1 (propagated clock)
      - 0
@@ -83,3 +83,13 @@ slack here is an estimate.
      -
      - 78,127 cells, 56.1%
      - ``r06_partition_cts_grt.rst``
+   * - r07
+     - partition, clean clone of c8255b5
+     - placement, pins drawn along their layers
+     - +46.0 / +7.0
+     - 0
+     - −0.9
+     -
+     -
+     - 71,987 placed cells, 53.0%
+     - this table; CI run of ``make check``, 11 of 11 passed

@@ -55,8 +55,8 @@ def read_def(path):
     return units, die, components
 
 
-def group_of(name, master, sizes):
-    if master.startswith(("fakeram", "fakeregfile")):
+def group_of(name, master, blocks):
+    if master.startswith(("fakeram", "fakeregfile")) or master in blocks:
         return "macros"
     if master.startswith("TAPCELL"):
         return None
@@ -70,12 +70,15 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("png")
     parser.add_argument("--width", type=int, default=400)
+    parser.add_argument("--lef", action="append", default=[], help="LEF of a hardened block placed in the DEF")
     arguments = parser.parse_args()
 
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
     lefs = sorted(glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")))
     lefs += [os.path.join(platform, "lef", name + ".lef") for name in ("fakeram7_256x32", "fakeregfile_64x64")]
     sizes = master_sizes(lefs)
+    blocks = master_sizes(arguments.lef)
+    sizes.update(blocks)
 
     units, die, components = read_def(arguments.def_file)
     if not components or die is None:
@@ -84,7 +87,7 @@ def main():
     # one layer for each unit, largest first
     boxes = {}
     for name, master, x, y, orient in components:
-        group = group_of(name, master, sizes)
+        group = group_of(name, master, blocks)
         if group is None or master not in sizes:
             continue
         width, height = (round(value * units) for value in sizes[master])

@@ -23,8 +23,8 @@ slack rests on the kit's typical-only SRAM views and is an estimate.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Clock at netlist freeze | 1.02 GHz (0.980 ns) | partition placed, ideal clock: WNS +41.3 ps, TNS 0 | 9d90efd, r03 |
-| Clock after ECO | 1.0625 GHz (0.941 ns), repaired in the base flow | partition placed: WNS +2.3 ps, no instance on a failing path | 9d90efd, r03 |
+| Clock at netlist freeze | 1.02 GHz (0.980 ns) | partition placed, ideal clock: WNS +46.0 ps, TNS 0; after clock tree and global route, propagated clock: +39.1 ps, hold +5.0 ps at the fast corner | c8255b5, r07; c8255b5, r06 |
+| Clock after ECO | 1.0625 GHz (0.941 ns), repaired in the base flow | partition placed: WNS +7.0 ps, no instance on a failing path; after global route +0.1 ps | c8255b5, r07; c8255b5, r06 |
 | Top's own logic | 0.980 ns | synthesized, ideal clock: WNS +55.2 ps | 9d90efd, r04 |
 | Sample latency | at most 72 cycles, equal on every antenna | 72 on all 64 antennas, in all 12 bench runs | 8c69e19, bench |
 | Throughput | 64 samples per cycle | 64.00 (workload run) | 8c69e19, bench |
@@ -35,8 +35,8 @@ slack rests on the kit's typical-only SRAM views and is an estimate.
 | Scan | full scan, eight chains per partition | 9,389 scan flops in eight chains of 1,173 or 1,174 | 9d90efd, r03 |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 15 of 20 | 9d90efd, CI |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.4% of branches | 9d90efd, sign-off coverage |
-| Setup and hold after routing, IR drop, DRC, LVS | per the limits in `signoff/` | not run: no level is routed yet | |
-| Top floorplan, channels at most 12 um | one row of eight, east four mirrored | not placed yet | |
+| Setup and hold after routing, IR drop, DRC, LVS | per the limits in `signoff/` | not run: the partition's detailed route has not finished | |
+| Top floorplan | one row of eight, east four mirrored, channels at most 12 um | die 919.35 × 292.95 um, channels 9.94 um, floorplan check met; own paths +48.6 ps at 0.980 ns | working tree after 3fb2217, r05 |
 
 The partition is well above the plan's estimate of 28,000 cells, even with
 GENERATORS at 2, the smallest value the plan accepts. Its multipliers (a
@@ -47,9 +47,13 @@ of it. The synthesized count stays within the 84,000 that sign-off accepts
 
 ### What is open
 
-* Clock trees, routing, GDS and the full `signoff` run at both levels.
-* The top's floorplan, grid and placement, and flat timing across the
+* Detailed routing of the partition (its first attempt crowded M2 and M3,
+  run record r06), GDS, timing views and the full `signoff` run at both
   levels.
+* The top's clock tree and routing, lockup latches where chains cross
+  levels, and flat timing across the levels.
+* The clock spread at the partition's port registers, which the clock tree
+  leaves up to 100 ps late on the clip's valid pipeline.
 * The ECO revision at 1.0625 GHz.
 
 ## Layout of the repository
