@@ -68,14 +68,14 @@ records under ``runs/``.
      - high
      - Factor multipliers are 16 × 10; the estimate is rebuilt from the
        first synthesis and GENERATORS set to come nearest.
-     - run record of the first synthesis
+     - run record r01 (first synthesis) and the run table
    * - R8
      - A base flow that repairs only to 0.980 ns leaves every path up to
        39 ps short at 0.941 ns, far beyond what a 4% ECO can change.
      - high
      - The flow repairs setup to 0.941 ns; the netlist is frozen when fewer
        than 2% of instances fail at 0.941 ns.
-     - placement run record, timing at both periods
+     - run records r03 and r06, timing at both periods
    * - R9
      - The kit's SRAM Liberty charges 2.7 mW per clock pin on top of the
        specified macro power; the IR split rests on a third of the load.

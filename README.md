@@ -101,7 +101,8 @@ cover only what it does not:
 | `scripts/check_cases.py` | the committed cases equal what `model/gen_cases.py` writes |
 
 Each was seen to fail on a bad input: a swapped or cut chain, a valid
-register without its reset, a rotated macro, an edited case file.
+register without its reset, a rotated macro, a partition moved 2 um off
+its track, an edited case file.
 
 Other targets:
 
