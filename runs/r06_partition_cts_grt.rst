@@ -55,6 +55,18 @@ nearly all vias on M1 to M3 (439,639 up-vias from M2, 44,539 from M3,
        Completing 30% with 10808 violations.
        elapsed time = 00:09:42, memory = 23466.34 (MB).
 
-The next run raises the global-route adjustments on M2 and M3, so that
-global route itself moves demand to M4 and M5, and is judged at global
-route before detailed routing starts.
+A global route of the same clock-tree database with more of M2 and M3
+held back (adjustments 0.6 on M2, 0.5 on M3, 0.15 on M4 to M6, against
+0.25 everywhere) moved demand up with no overflow:
+
+.. code-block:: text
+
+   Layer   Demand 0.25 everywhere   Demand 0.6/0.5/0.15   Overflow
+   M2                    178019                 129615          0
+   M3                    312736                 246483          0
+   M4                     42889                  89782          0
+   M5                     61241                 130370          0
+   M6                       336                   1125          0
+
+The flow now uses those adjustments. The detailed route on them is the
+next run.

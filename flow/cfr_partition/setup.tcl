@@ -56,8 +56,11 @@ set clock_wire_layer M5
 set hold_margin 5
 set port_hold_margin 15
 
-# Global routing capacity held back on each layer
-set routing_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
+# Global routing capacity held back on each layer. With 0.25 everywhere,
+# global route put 32% and 40% on M2 and M3 and under 11% on M4 to M6, and
+# detailed route then stalled in M2 and M3. Holding more of M2 and M3 back
+# moves demand to M4 and M5 with no overflow (run record r06).
+set routing_adjustments {M2 0.6 M3 0.5 M4 0.15 M5 0.15 M6 0.15}
 
 # finish
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
