@@ -645,8 +645,8 @@ and the handshakes and register values of the configuration lane.
        full-scale and most-negative inputs
    * - ``reset``
      - reset in mid-traffic with pulses active, a kernel word pending and a
-       read outstanding; an access on every port in the first cycle after
-       reset
+       read outstanding; a single reset edge met by pulse releases from every
+       partition; an access on every port in the first cycle after reset
    * - ``widepeak``
      - one wide peak read as two maxima, with holdoff 4 and 0
    * - ``arming``

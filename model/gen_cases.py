@@ -715,8 +715,8 @@ def case_reset():
     fill_carrier(case, carrier, rms=6500)
     start_case(case, [carrier])
 
-    def setup(earliest):
-        case.write(earliest, BROADCAST, CANCEL_THRESHOLD, 12000)
+    def setup(earliest, threshold=12000):
+        case.write(earliest, BROADCAST, CANCEL_THRESHOLD, threshold)
         case.write(0, BROADCAST, CLIP_THRESHOLD, 16000)
         case.write(0, BROADCAST, CTRL, ctrl_value(cancel=1, clip=1, carrier=carrier))
 
@@ -731,16 +731,42 @@ def case_reset():
     case.read(after_first, 0, CTRL, note="read after the first reset")
     case.read(0, TOP, BUDGET)
     case.write(0, TOP, KERNEL + carrier * 64 + 40, word)
-    setup(0)
+    setup(0, threshold=25000)
 
     # second reset, with a read response held
     held = case.read(900, 2, CANCEL_THRESHOLD, note="response lost in reset")
     second_low = 915
     case.rsp_ready[900:second_low + 6] = 0
     case.reset(second_low, 1)
+
+    # Designed peaks, the only ones above the threshold until the second reset. In every
+    # partition pulse A applies its last tap in cycle second_low + 4, so each rel_count is 1
+    # in the cycle that ends with the single reset edge, and in partitions 0 to 3 pulse B ends
+    # a cycle earlier, so the release sum is 4 then. A release register that kept its value
+    # over the reset would take the count of active pulses below zero. In partitions 4 to 7
+    # pulse B runs through the reset. Every peak reaches the arbiter in a cycle of its own,
+    # and gaps after the peak move its last tap to the cycle wanted.
+    last_release = second_low + 4
+    peak_to_last_tap = model.READ_PORT_STAGE - model.START_OFFSET + model.TAPS - 1
+    for partition in range(PARTITIONS):
+        lane_a = partition * 8 + (3 + partition) % 8
+        lane_b = partition * 8 + (6 + partition) % 8
+        pulses = [(lane_a, -partition, last_release, (27000 + 300 * partition, -5000))]
+        if partition < 4:
+            pulses.append((lane_b, -9 - partition, last_release - 1, (-6000, 26000 + 300 * partition)))
+        else:
+            pulses.append((lane_b, 12 - partition, None, (-6000, 26000 + 300 * partition)))
+        for antenna, offset, last_tap, value in pulses:
+            peak = last_release - peak_to_last_tap + offset
+            case.data_i[peak, antenna], case.data_q[peak, antenna] = value
+            if last_tap is not None:
+                gaps = last_tap - peak_to_last_tap - peak
+                case.valid[peak + 2:peak + 2 + gaps, antenna] = False
+
     after_second = second_low + 6
     case.rsp_ready[after_second] = 1
     case.write(after_second, BROADCAST, CANCEL_THRESHOLD, 12000, note="write after the second reset")
+    count_after = case.read(0, TOP, ACTIVE, note="count after the second reset")
     case.write(0, BROADCAST, CLIP_THRESHOLD, 16000)
     case.write(0, BROADCAST, CTRL, ctrl_value(cancel=1, clip=1, carrier=carrier))
     for cycle in (1100, 1200, 1300):
@@ -756,15 +782,29 @@ def case_reset():
     def before_second(model_run):
         state["held"] = model_run.rsp_valid
         state["active_second"] = sum(g.state != 0 for p in model_run.partitions for g in p.generators)
+        state["peaks_second"] = sum(p.peak_count for p in model_run.partitions)
+
+    def generator_states(model_run):
+        state[model_run.cycle] = [[g.state for g in p.generators] for p in model_run.partitions]
+
+    def ended(cycle):
+        return [sum(before == model.ACTIVE and after == model.FREE for before, after in zip(*pair))
+                for pair in zip(state[cycle], state[cycle + 1])]
 
     case.probes[first_low + 5] = [before_first]
-    case.probes[second_low + 5] = [before_second]
+    for cycle in range(last_release - 1, last_release + 2):
+        case.probes[cycle] = [generator_states]
+    case.probes[second_low + 5].append(before_second)
 
     case.run()
     case.expect(state["pending"] > 0, "no kernel word pending at the first reset")
     case.expect(state["active"] > 0 and state["active_second"] > 0, "no pulses at a reset")
     case.expect(state["held"] == 1, "no response held at the second reset")
     case.expect(held.accepted < second_low, "held read not sent before the reset")
+    case.expect(state["peaks_second"] == 2 * PARTITIONS, f"{state['peaks_second']} peaks between the resets")
+    case.expect(ended(last_release) == [1] * PARTITIONS and ended(last_release - 1) == [1] * 4 + [0] * 4,
+                f"pulses ended {ended(last_release - 1)} and {ended(last_release)} before the reset edge")
+    case.expect(count_after.response == 0, "active count not cleared by the second reset")
     reset_edges = [cycle + 6 for cycle in range(case.length) if case.rst_n[cycle] == 0]
     for cycle, _, _, _ in case.model.kernel_writes:
         case.expect(cycle + 1 not in reset_edges, "kernel write in the cycle before a reset edge")
