@@ -34,12 +34,14 @@ CHECK_SCRIPT_cfr_top := scripts/check_floorplan_top.tcl
 # stage inputs beyond the previous stage's result
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
 STAGE_LIB := flow/lib/stage.tcl flow/lib/platform.tcl flow/lib/reports.tcl
+# floorplan and placement read no repair or clock procedures
+PLACE_LIB := $(STAGE_LIB) flow/lib/scan.tcl
 SYNTH_INPUTS = flow/synth.tcl flow/abc_speed.script $(SRAM_LIBS) $(RTL_FILES_$(1))
 SYNTH_REPORT_INPUTS = $(BUILD)/$(1)/synth.v $(BUILD)/$(1)/synth_stat.json scripts/synth_cells.py \
 	flow/synth_timing.tcl $(STAGE_LIB) flow/$(1)/setup.tcl $(call CONSTRAINTS,$(1))
 CONSTRAINTS = constraints/$(1).sdc constraints/$(1)_scan.sdc
-FLOORPLAN_INPUTS = $(BUILD)/$(1)/synth.v $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $(call CONSTRAINTS,$(1)) $(FLOORPLAN_EXTRA_$(1))
-PLACE_INPUTS = $(BUILD)/$(1)/2_floorplan.odb $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/place.tcl $(call CONSTRAINTS,$(1)) scripts/layout_image.py
+FLOORPLAN_INPUTS = $(BUILD)/$(1)/synth.v $(PLACE_LIB) flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $(call CONSTRAINTS,$(1)) $(FLOORPLAN_EXTRA_$(1))
+PLACE_INPUTS = $(BUILD)/$(1)/2_floorplan.odb $(PLACE_LIB) flow/$(1)/setup.tcl flow/$(1)/place.tcl $(call CONSTRAINTS,$(1)) scripts/layout_image.py
 CTS_INPUTS = $(BUILD)/$(1)/3_place.odb $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(call CONSTRAINTS,$(1)) $(SRAM_LIBS)
 GRT_INPUTS = $(BUILD)/$(1)/4_cts.odb $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/global_route.tcl $(call CONSTRAINTS,$(1)) $(SRAM_LIBS)
 ROUTE_INPUTS = $(BUILD)/$(1)/5_1_global_route.odb $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/route.tcl $(call CONSTRAINTS,$(1)) $(SRAM_LIBS)
@@ -196,6 +198,51 @@ scan-cfr_partition: $(BUILD)/own_checks/cfr_partition_place.v
 
 reset-check:
 	$(PYTHON) scripts/reset_check.py --out $(BUILD)/own_checks/reset_check --threads $(NUM_THREADS)
+
+# Own check on the routed partition: SLVT share, which sign-off does not
+# measure
+.PHONY: slvt-cfr_partition own-checks-cfr_partition
+CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+slvt-cfr_partition: $(BUILD)/cfr_partition/final.odb
+	@mkdir -p $(BUILD)/own_checks
+	$(PYTHON) scripts/slvt_share.py $(BUILD)/cfr_partition/final.def $(CELL_LEFS) > $(BUILD)/own_checks/slvt_cfr_partition.txt; \
+	  status=$$?; cat $(BUILD)/own_checks/slvt_cfr_partition.txt; exit $$status
+
+own-checks-cfr_partition: slvt-cfr_partition
+
+# Flat timing of the top with every partition copy from its routed netlist
+# and parasitics, at both corners in both modes, one sta session each
+.PHONY: flat-timing
+flat-timing: $(BUILD)/cfr_partition/final.odb
+	@mkdir -p $(BUILD)/own_checks
+	status=0; for corner in slow fast; do for mode in func shift; do \
+	  $(call TOOL_ENV,cfr_top) FLAT_CORNER=$$corner FLAT_MODE=$$mode \
+	    FLAT_TOP_NETLIST=$(BUILD)/cfr_top/final.v FLAT_TOP_SPEF=$(BUILD)/cfr_top/final.spef \
+	    FLAT_PARTITION_NETLIST=$(BUILD)/cfr_partition/final.v FLAT_PARTITION_SPEF=$(BUILD)/cfr_partition/final.spef \
+	    FLAT_REPORT=$(BUILD)/own_checks/flat_timing_$${corner}_$$mode.txt \
+	    sta -exit -no_init -no_splash -threads $(NUM_THREADS) scripts/flat_timing.tcl \
+	    > $(BUILD)/own_checks/flat_timing_$${corner}_$$mode.log 2>&1 || status=1; \
+	  tail -1 $(BUILD)/own_checks/flat_timing_$${corner}_$$mode.log; \
+	done; done; exit $$status
+
+# Sign-off of the routed partition in every mode, and the hand-off views
+.PHONY: signoff-cfr_partition handoff-cfr_partition signoff
+signoff-cfr_partition: $(BUILD)/cfr_partition/final.odb
+	signoff run signoff/cfr_partition.toml -j $(NUM_THREADS) --out $(BUILD)/signoff/cfr_partition
+
+HANDOFF := $(BUILD)/handoff
+handoff-cfr_partition: $(BUILD)/cfr_partition/views/done
+	@mkdir -p $(HANDOFF)/cfr_partition
+	cp $(BUILD)/cfr_partition/final.gds $(BUILD)/cfr_partition/final.v $(BUILD)/cfr_partition/final.spef \
+	  $(BUILD)/cfr_partition/views/*.lef $(BUILD)/cfr_partition/views/*.lib $(HANDOFF)/cfr_partition/
+	cp constraints/cfr_partition.sdc constraints/cfr_partition_scan.sdc $(HANDOFF)/cfr_partition/
+
+# Every level from a clean checkout through sign-off and the own checks.
+# The top is not yet routed, so its sign-off run is the early one.
+signoff: signoff-cfr_partition own-checks-cfr_partition scan-cfr_partition reset-check handoff-cfr_partition \
+	place-cfr_top
+	signoff run signoff/cfr_top.toml --early $(BUILD)/cfr_top/3_place.odb -j $(NUM_THREADS) --out $(BUILD)/signoff/cfr_top_early
 
 # test cases from the reference model
 .PHONY: cases check

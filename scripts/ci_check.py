@@ -1,45 +1,75 @@
 #!/usr/bin/env python3
-"""Runs the project's checks in order and prints one line per check and a total."""
+"""Runs the project's checks in two lanes side by side and prints one line per check and a total."""
 
 import os
 import subprocess
 import sys
+import threading
 import time
+from pathlib import Path
 
 THREADS = os.environ.get("NUM_THREADS", "8")
+LOGS = Path("build/ci_logs")
 
-CHECKS = [
-    ("model tests", ["python3", "-m", "pytest", "-q", "model/test_model.py"]),
-    ("cases up to date", ["python3", "scripts/check_cases.py"]),
-    ("signoff cfr_top", ["signoff", "run", "signoff/cfr_top.toml", "--only", "lock,design,bench,coverage,mutants",
-                         "-j", THREADS, "--out", "build/signoff/ci_cfr_top"]),
-    ("signoff cfr_partition", ["signoff", "run", "signoff/cfr_partition.toml", "--only", "lock,design,bench",
-                               "-j", THREADS, "--out", "build/signoff/ci_cfr_partition"]),
-    ("reset check cfr_top", ["make", f"NUM_THREADS={THREADS}", "reset-check"]),
-    ("place cfr_partition", ["make", f"NUM_THREADS={THREADS}", "place-cfr_partition"]),
-    ("scan shift cfr_partition", ["make", f"NUM_THREADS={THREADS}", "scan-cfr_partition"]),
-    ("floorplan check cfr_partition", ["make", f"NUM_THREADS={THREADS}", "check-cfr_partition"]),
-    ("early cfr_partition", ["signoff", "run", "signoff/cfr_partition.toml", "--early", "build/cfr_partition/3_place.odb",
-                             "-j", THREADS, "--out", "build/signoff/ci_early_cfr_partition"]),
-    ("synth cfr_top", ["make", f"NUM_THREADS={THREADS}", "synth-cfr_top"]),
-    ("early cfr_top", ["signoff", "run", "signoff/cfr_top.toml", "--early", "build/cfr_top/synth.v",
-                       "-j", THREADS, "--out", "build/signoff/ci_early_cfr_top"]),
+# Verification and the flow share no files, so they run side by side. Within
+# a lane each check waits for the one before it.
+LANES = [
+    [
+        ("model tests", ["python3", "-m", "pytest", "-q", "model/test_model.py"]),
+        ("cases up to date", ["python3", "scripts/check_cases.py"]),
+        ("signoff cfr_top", ["signoff", "run", "signoff/cfr_top.toml", "--only", "lock,design,bench,coverage,mutants",
+                             "-j", THREADS, "--out", "build/signoff/ci_cfr_top"]),
+        ("signoff cfr_partition", ["signoff", "run", "signoff/cfr_partition.toml", "--only", "lock,design,bench",
+                                   "-j", THREADS, "--out", "build/signoff/ci_cfr_partition"]),
+        ("reset check cfr_top", ["make", f"NUM_THREADS={THREADS}", "reset-check"]),
+    ],
+    [
+        ("place cfr_partition", ["make", f"NUM_THREADS={THREADS}", "place-cfr_partition"]),
+        ("scan shift cfr_partition", ["make", f"NUM_THREADS={THREADS}", "scan-cfr_partition"]),
+        ("floorplan check cfr_partition", ["make", f"NUM_THREADS={THREADS}", "check-cfr_partition"]),
+        ("early cfr_partition", ["signoff", "run", "signoff/cfr_partition.toml", "--early",
+                                 "build/cfr_partition/3_place.odb", "-j", THREADS,
+                                 "--out", "build/signoff/ci_early_cfr_partition"]),
+        ("synth cfr_top", ["make", f"NUM_THREADS={THREADS}", "synth-cfr_top"]),
+        ("early cfr_top", ["signoff", "run", "signoff/cfr_top.toml", "--early", "build/cfr_top/synth.v",
+                           "-j", THREADS, "--out", "build/signoff/ci_early_cfr_top"]),
+    ],
 ]
+
+lock = threading.Lock()
+results = {}
+
+
+def run_lane(checks):
+    for name, command in checks:
+        log = LOGS / (name.replace(" ", "_") + ".log")
+        with lock:
+            print(f"== {name}: {' '.join(command)} (log {log})", flush=True)
+        start = time.monotonic()
+        with open(log, "w") as handle:
+            outcome = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT)
+        seconds = time.monotonic() - start
+        verdict = "PASS" if outcome.returncode == 0 else f"FAIL (exit {outcome.returncode})"
+        with lock:
+            if outcome.returncode:
+                lines = log.read_text(errors="replace").splitlines()
+                print("\n".join(f"   {line}" for line in lines[-40:]))
+            print(f"== {name}: {verdict}, {seconds:.0f} s", flush=True)
+            results[name] = outcome.returncode == 0
 
 
 def main():
-    passed, failed = [], []
-    for name, command in CHECKS:
-        start = time.monotonic()
-        print(f"== {name}: {' '.join(command)}", flush=True)
-        outcome = subprocess.run(command)
-        seconds = time.monotonic() - start
-        verdict = "PASS" if outcome.returncode == 0 else f"FAIL (exit {outcome.returncode})"
-        print(f"== {name}: {verdict}, {seconds:.0f} s", flush=True)
-        (passed if outcome.returncode == 0 else failed).append(name)
+    LOGS.mkdir(parents=True, exist_ok=True)
+    lanes = [threading.Thread(target=run_lane, args=(checks,)) for checks in LANES]
+    for lane in lanes:
+        lane.start()
+    for lane in lanes:
+        lane.join()
+    expected = [name for checks in LANES for name, _ in checks]
+    failed = [name for name in expected if not results.get(name, False)]
     for name in failed:
         print(f"failed: {name}")
-    print(f"check: {len(passed)} passed, {len(failed)} failed")
+    print(f"check: {len(expected) - len(failed)} passed, {len(failed)} failed")
     return 1 if failed else 0
 
 

@@ -87,7 +87,9 @@ and `--only lock,design,bench` on the partition, the model's own tests, a
 check that the committed cases are what the model writes, the four-state
 reset check, the partition flow through placement with its scan shift check
 and floorplan check, and `signoff run --early` on the placed partition and
-on the synthesized top. It prints one line per check and a total.
+on the synthesized top. Verification and the flow run side by side in two
+lanes, each check's output going to `build/ci_logs/`. It prints a line as
+each check ends, the tail of the log of any that fails, and a total.
 
 `signoff` judges everything that it measures. The project's own scripts
 cover only what it does not:
