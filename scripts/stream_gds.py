@@ -2,10 +2,16 @@
 """Stream a routed DEF to GDS with the kit's cell layouts, the cells kept as instances."""
 
 import argparse
+import os
 import re
 import sys
 
 import klayout.db as db
+
+
+def extent(cell):
+    box = cell.dbbox()
+    return tuple(round(value, 3) for value in (box.left, box.bottom, box.right, box.top))
 
 
 def main():
@@ -15,16 +21,18 @@ def main():
     parser.add_argument("--lyt", required=True, help="KLayout technology with the layer map")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--gds", nargs="+", required=True, help="cell layouts")
+    parser.add_argument("--block-gds", nargs="+", default=[],
+                        help="layouts of hardened blocks, each with its own cells")
     parser.add_argument("--top", required=True)
     parser.add_argument("--allow-empty", default="", help="cells that may stay without a layout")
     arguments = parser.parse_args()
 
     # The technology's LEF paths count from the DEF's folder, so they are
-    # replaced by the absolute paths given here.
+    # replaced by the paths given here, made absolute for the same reason.
     technology = db.Technology()
     technology.load(arguments.lyt)
     options = technology.load_layout_options
-    options.lefdef_config.lef_files = arguments.lef
+    options.lefdef_config.lef_files = [os.path.abspath(path) for path in arguments.lef]
     options.lefdef_config.read_lef_with_def = False
 
     layout = db.Layout()
@@ -39,6 +47,25 @@ def main():
             cell.clear()
     for path in arguments.gds:
         layout.read(path)
+
+    # A block's layout brings its own copies of the kit's cells and of its
+    # vias. Read over what is there, so that every cell is defined once,
+    # and only where a cell of the same name already has the same extent.
+    overwrite = db.LoadLayoutOptions()
+    overwrite.cell_conflict_resolution = db.LoadLayoutOptions.OverwriteCell
+    for path in arguments.block_gds:
+        block = db.Layout()
+        block.read(path)
+        clashes = []
+        for cell in block.each_cell():
+            mine = layout.cell(cell.name)
+            if mine is None or mine.is_empty():
+                continue
+            if extent(mine) != extent(cell):
+                clashes.append(cell.name)
+        if clashes:
+            sys.exit(f"{path}: cells {', '.join(clashes[:10])} differ from the ones of the same name")
+        layout.read(path, overwrite)
 
     streamed = db.Layout()
     streamed.dbu = layout.dbu

@@ -40,6 +40,11 @@ set bump_layer M9
 set signal_layers M2-M7
 set clock_layers M4-M7
 
+# Global routing capacity held back on each layer from the clock tree on.
+# Over the partitions only M7 is free, so the strips, channels and spine
+# carry every horizontal wire.
+set routing_adjustments {M2 0.5 M3 0.4 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
+
 # scan: the top's own flops go on the last chains
 set scan_enable_port scan_en
 set scan_first_chain 16
@@ -47,3 +52,33 @@ set scan_chains 4
 
 # placement
 set place_density 0.60
+
+# Analysis corners from the clock tree on, as in the partition
+set analysis_corners {slow fast}
+
+# Clock tree, as in the partition: LVT buffers on M5 wire estimates
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_wire_layer M5
+
+# The partitions' clk pins get a tree of BUFx12, with a repeater at least
+# every tree_span um.
+set tree_span 120
+
+# Clock trunks up the spine, one repeater per trunk_span um at least.
+# Register trunks are lengthened by up to trunk_limit buffers to meet the
+# partitions' insertion, timed against a trial with trunk_trial more.
+set trunk_buffer BUFx4_ASAP7_75t_L
+set trunk_span 60
+set trunk_trial 10
+set trunk_limit 60
+set port_clock_window 30
+
+# Hold margins in ps. Every crossing into a partition is timed against an
+# abstract here, and flat timing reads it a few ps worse, so the top keeps
+# more margin than the partition does.
+set hold_margin 10
+set port_hold_margin 15
+
+# finish
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

@@ -1,0 +1,54 @@
+# cfr_top from the clock tree to GDS, with cfr_partition as a hardened block
+
+# The partition's timing views, one a corner, and its layout. The stages
+# read the views of the corners that they time.
+PARTITION_VIEW_DIR ?= $(BUILD)/cfr_partition/views
+PARTITION_GDS ?= $(BUILD)/cfr_partition/final.gds
+TOP_VIEW_CORNERS := slow fast
+PARTITION_VIEWS := $(TOP_VIEW_CORNERS:%=$(PARTITION_VIEW_DIR)/cfr_partition_%.lib)
+TOP_INPUTS := flow/cfr_top/partition_views.tcl $(PARTITION_VIEWS) $(PARTITION_LEF)
+TOP_ENV = $(call TOOL_ENV,cfr_top) PARTITION_VIEW_DIR=$(PARTITION_VIEW_DIR)
+
+$(BUILD)/cfr_partition/views/cfr_partition_%.lib: $(BUILD)/cfr_partition/views/done ;
+
+.PHONY: cts-cfr_top route-cfr_top final-cfr_top
+cts-cfr_top: $(BUILD)/cfr_top/4_cts.odb
+route-cfr_top: $(BUILD)/cfr_top/5_route.odb
+final-cfr_top: $(BUILD)/cfr_top/final.odb
+
+# stamps, with the partition's views and abstract among the inputs
+$(BUILD)/cfr_top/cts.stamp: $(BUILD)/cfr_top/3_place.odb $(PARTITION_VIEWS) FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(call CTS_INPUTS,cfr_top) $(TOP_INPUTS)
+
+$(BUILD)/cfr_top/grt.stamp: $(BUILD)/cfr_top/4_cts.odb $(PARTITION_VIEWS) FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(call GRT_INPUTS,cfr_top) $(TOP_INPUTS)
+
+$(BUILD)/cfr_top/route.stamp: $(BUILD)/cfr_top/5_1_global_route.odb $(PARTITION_VIEWS) FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(call ROUTE_INPUTS,cfr_top) $(TOP_INPUTS)
+
+$(BUILD)/cfr_top/final.stamp: $(BUILD)/cfr_top/5_route.odb $(PARTITION_VIEWS) $(PARTITION_GDS) FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(call FINAL_INPUTS,cfr_top) $(TOP_INPUTS) $(PARTITION_GDS)
+
+# clock tree balanced to the partitions, setup and hold repair at both corners
+$(BUILD)/cfr_top/4_cts.odb: $(BUILD)/cfr_top/cts.stamp
+	$(TOP_ENV) $(OPENROAD) -log $(@D)/logs/4_cts.log flow/cfr_top/clock.tcl
+
+# global route and repair on its parasitics
+$(BUILD)/cfr_top/5_1_global_route.odb: $(BUILD)/cfr_top/grt.stamp
+	$(TOP_ENV) $(OPENROAD) -log $(@D)/logs/5_1_global_route.log flow/cfr_top/global_route.tcl
+
+# detailed route and extraction
+$(BUILD)/cfr_top/5_route.odb: $(BUILD)/cfr_top/route.stamp
+	$(TOP_ENV) $(OPENROAD) -log $(@D)/logs/5_route.log flow/cfr_top/route.tcl
+
+# Fill, final database, netlist and parasitics, and the GDS with the
+# partition's own layout under each copy
+$(BUILD)/cfr_top/final.odb: $(BUILD)/cfr_top/final.stamp
+	$(TOP_ENV) $(OPENROAD) -log $(@D)/logs/6_final.log flow/cfr_top/finish.tcl
+	$(KLAYOUT_PYTHON) scripts/stream_gds.py --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+	  $(SRAMS:%=$(PLATFORM_DIR)/lef/%.lef) $(PARTITION_LEF) \
+	  --gds $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds) --block-gds $(PARTITION_GDS) \
+	  --allow-empty 'fake.*' --top cfr_top $(@D)/final.def $(@D)/final.gds > $(@D)/logs/6_gds.log 2>&1 \
+	  || (tail -20 $(@D)/logs/6_gds.log; exit 1)
+	$(KLAYOUT_PYTHON) scripts/layout_image.py $(@D)/final.def $(@D)/reports/final.png $(IMAGE_ARGS_cfr_top)
