@@ -6,8 +6,8 @@ One row per run that reached a stage worth keeping. Timing is setup at the
 slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps uncertainty, on the
 placed database with estimated wire parasitics and ideal clocks, unless the
 row says otherwise. Hold at placement has no clock tree and is only a
-sanity figure. Overflow is global route's, and no run has finished
-detailed routing yet. SRAM timing rests on the kit's typical-only views, so every
+sanity figure. Overflow is global route's, and DRC is the
+detailed router's own count. SRAM timing rests on the kit's typical-only views, so every
 slack here is an estimate.
 
 .. list-table::
@@ -93,3 +93,13 @@ slack here is an estimate.
      -
      - 71,987 placed cells, 53.0%
      - this table; CI run of ``make check``, 11 of 11 passed
+   * - r08
+     - partition, 5da3993 (finish of the commit adding r08)
+     - detailed route, extracted parasitics
+     - +58.1 / +19.1 (propagated clock)
+     - 0
+     - −5.4 fast, −0.5 slow (three paths)
+     - 0
+     - 0, antennas 0
+     - 78,152 cells before fill, 10,932 um², 56.1%
+     - ``r08_partition_route.rst``

@@ -6,7 +6,13 @@ open_stage_corners 5_route $analysis_corners
 set block [ord::get_db_block]
 
 # Every row filled, so that the wells run unbroken between taps
-filler_placement $filler_cells
+# The rows hold RVT and LVT cells, and each flavour's implant needs
+# fillers of its own (DPL-0050).
+set fillers {}
+foreach cell $filler_cells {
+  lappend fillers $cell [regsub {_R$} $cell _L]
+}
+filler_placement [lsort -unique $fillers]
 global_connect
 check_placement -verbose
 check_supplies

@@ -10,7 +10,7 @@ antennas, with the peak arbiter and the configuration parser in a spine
 between partitions 3 and 4. The clock is 1.02 GHz at netlist freeze and
 1.0625 GHz after the timing ECO.
 
-![placed cfr_partition](runs/images/cfr_partition_place.png)
+![routed cfr_partition, cells by unit, fillers grey](runs/images/cfr_partition_route.png)
 
 The design is **not signed off**. The state of each target is below, and
 every open item stands in `signoff/pending` with its figure.
@@ -23,19 +23,19 @@ slack rests on the kit's typical-only SRAM views and is an estimate.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Clock at netlist freeze | 1.02 GHz (0.980 ns) | partition placed, ideal clock: WNS +46.0 ps, TNS 0; after clock tree and global route, propagated clock: +39.1 ps, hold +5.0 ps at the fast corner | c8255b5, r07; c8255b5, r06 |
-| Clock after ECO | 1.0625 GHz (0.941 ns), repaired in the base flow | partition placed: WNS +7.0 ps, no instance on a failing path; after global route +0.1 ps | c8255b5, r07; c8255b5, r06 |
+| Clock at netlist freeze | 1.02 GHz (0.980 ns) | partition routed, extracted parasitics, propagated clock: WNS +58.1 ps, TNS 0; hold −5.4 ps at the fast corner on three paths | 5da3993, r08 |
+| Clock after ECO | 1.0625 GHz (0.941 ns), repaired in the base flow | partition routed: WNS +19.1 ps, no instance on a failing path | 5da3993, r08 |
 | Top's own logic | 0.980 ns | synthesized, ideal clock: WNS +55.2 ps | 9d90efd, r04 |
 | Sample latency | at most 72 cycles, equal on every antenna | 72 on all 64 antennas, in all 12 bench runs | 8c69e19, bench |
 | Throughput | 64 samples per cycle | 64.00 (workload run) | 8c69e19, bench |
 | Partition size | about 28,000 cells, ceiling 56,000 | 69,727 synthesized, 72,053 placed, with GENERATORS = 2 | 9d90efd, r03 |
 | Top's own size | about 14,000 cells, ceiling 28,000 | 11,671 synthesized | 9d90efd, r04 |
-| SLVT share | at most 35% per level | 0% at both levels | 9d90efd, r03, r04 |
-| Partition utilization | 52%, about 1 : 2.5 | 53.0% placed, core 95.04 × 237.60 um | 9d90efd, r03 |
+| SLVT share | at most 35% per level | 0% at both levels; routed partition 0% (`make slvt-cfr_partition`) | 9d90efd, r03, r04; 5da3993, r08 |
+| Partition utilization | 52%, about 1 : 2.5 | 53.0% placed, 56.1% routed before fill, core 95.04 × 237.60 um | 9d90efd, r03; 5da3993, r08 |
 | Scan | full scan, eight chains per partition | 9,389 scan flops in eight chains of 1,173 or 1,174 | 9d90efd, r03 |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 15 of 20 | 9d90efd, CI |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.4% of branches | 9d90efd, sign-off coverage |
-| Setup and hold after routing, IR drop, DRC, LVS | per the limits in `signoff/` | not run: the partition's detailed route has not finished | |
+| Routing, DRC, LVS, IR drop | per the limits in `signoff/` | partition: detailed route with 0 violations and 0 antenna violations; the full `signoff` run is in `signoff/pending` | 5da3993, r08 |
 | Top floorplan | one row of eight, east four mirrored, channels at most 12 um | die 919.35 × 292.95 um, channels 9.94 um, floorplan check met; own paths +48.6 ps at 0.980 ns | working tree after 3fb2217, r05 |
 
 The partition is well above the plan's estimate of 28,000 cells, even with
@@ -47,14 +47,18 @@ of it. The synthesized count stays within the 84,000 that sign-off accepts
 
 ### What is open
 
-* Detailed routing of the partition (its first attempt crowded M2 and M3,
-  run record r06), GDS, timing views and the full `signoff` run at both
-  levels.
-* The top's clock tree and routing, lockup latches where chains cross
-  levels, and flat timing across the levels.
-* The clock spread at the partition's port registers, which the clock tree
-  leaves up to 100 ps late on the clip's valid pipeline.
-* The ECO revision at 1.0625 GHz.
+* Hold at the fast corner of the routed partition (three paths, −5.4 ps
+  worst): two scan-shift paths from registers whose clock feed was added
+  after hold repair, and one SRAM read enable. The feed belongs in the
+  clock-tree stage, and the rest is for a hold ECO on the routed database.
+* The failures of the partition's full `signoff` run, each listed in
+  `signoff/pending`.
+* The top's clock tree and routing. Its scripts exist but stop in hold
+  repair at the buffer limit, and pin access finds no access point on the
+  partition's clk pin. Lockup latches where chains cross levels, flat timing
+  across the levels (`scripts/flat_timing.tcl`, `make flat-timing`) and the
+  top's port-register spread (`scripts/port_clocks.tcl`) wait for it.
+* RTL freeze and the ECO revision at 1.0625 GHz.
 
 ## Layout of the repository
 
@@ -101,10 +105,14 @@ cover only what it does not:
 | `scripts/check_floorplan.tcl` (`make check-cfr_partition`) | utilization, aspect, macro columns and orientation, keep-outs, pin sides, routing layers, chains, taps |
 | `scripts/check_floorplan_top.tcl` (`make check-cfr_top`) | one row of partitions, the east four mirrored, channels at most 12 um, pins on their sides and on track, straps, bumps, top chains |
 | `scripts/check_cases.py` | the committed cases equal what `model/gen_cases.py` writes |
+| `scripts/slvt_share.py` (`make slvt-cfr_partition`) | the SLVT share of the routed partition's standard cells, by count and area, at most 35% |
+| `scripts/flat_timing.tcl` (`make flat-timing`) | the top with every partition copy on its routed netlist and SPEF, both corners, both modes; not yet run, since the top is not routed |
 
 Each was seen to fail on a bad input: a swapped or cut chain, a valid
 register without its reset, a rotated macro, a partition moved 2 um off
-its track, an edited case file.
+its track, an edited case file, a DEF with its flops swapped to SLVT
+(40% of the area). The flat timing script has only been seen to fail on
+a missing netlist.
 
 Other targets:
 
@@ -113,6 +121,10 @@ Other targets:
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make synth-cfr_partition`, `make place-cfr_partition` | the partition's netlist and placed database under `build/cfr_partition/` |
 | `make cts-cfr_partition`, `make route-cfr_partition` | the partition's clock tree and routed database |
+| `make final-cfr_partition`, `make views-cfr_partition` | the partition's filled database, GDS, netlist, SPEF, and its LEF and one Liberty view a corner |
+| `make signoff-cfr_partition` | the full `signoff` run of the routed partition, in `build/signoff/cfr_partition/` |
+| `make handoff-cfr_partition` | GDS, LEF, Liberty, netlist, SPEF and SDC of the partition, in `build/handoff/` |
+| `make signoff` | every level from a clean checkout: the partition to GDS and sign-off with the own checks, the top placed and its early sign-off (the top is not routed yet) |
 | `make synth-cfr_top`, `make place-cfr_top` | the top's netlist and placed database, partitions as abstracts |
 
 `build/` holds every result and is rebuilt from committed files.
