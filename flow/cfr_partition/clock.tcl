@@ -88,6 +88,12 @@ write_report 4_cts_sram_clocks.txt [join $hung \n]\n
 set ::clock_tree_built 1
 read_constraints $repair_period
 estimate_parasitics -placement
+
+# Port registers far from the mean clock arrival get a clock feed of their
+# own, ahead of repair, so that hold is repaired with the feeds in place.
+source $flow_dir/lib/clocks.tcl
+set feeds [balance_port_registers clk 30 BUFx4_ASAP7_75t_L]
+write_report 4_cts_port_clocks.txt [join $feeds \n]\n
 repair_design
 repair_timing -setup
 repair_hold $hold_margin $port_hold_margin $repair_period

@@ -5,21 +5,6 @@ set ::clock_tree_built 1
 open_stage_corners 5_1_global_route $analysis_corners
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Port registers far from the mean clock arrival get a clock feed of their
-# own. The global route is then run again for the new nets.
-source $flow_dir/lib/clocks.tcl
-set_wire_rc -clock -layer $clock_wire_layer
-estimate_parasitics -placement
-set feeds [balance_port_registers clk 30 BUFx4_ASAP7_75t_L]
-write_report 5_route_port_clocks.txt [join $feeds \n]\n
-detailed_placement
-global_connect
-dict for {layer adjustment} $routing_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-pin_access
-global_route -congestion_report_file $report_dir/5_congestion_route.rpt
-
 # detailed route
 set_thread_count $::env(NUM_THREADS)
 detailed_route -output_drc $report_dir/5_route_drc.rpt -verbose 1
