@@ -95,3 +95,27 @@ Finish
 The first finish run stopped in filler placement, ``[ERROR DPL-0050] No
 fillers found for LVTN``: the rows hold LVT cells as well as RVT, and
 each flavour needs its own fillers. The finish stage now fills with both.
+
+Sign-off
+========
+
+``signoff run signoff/cfr_partition.toml`` on this database, every check,
+both modes. Passed: design, size, structure, crossings, placement, equiv,
+grid, bench, macros, coverage, parasitics, electrical, corners, lvs,
+exceptions, constrained, sdc, routing. Failed:
+
+.. code-block:: text
+
+   FAIL  slack   30 of 36 items passed
+         hold/func/FF: -0.00535 ns, g_clip[5].u_clip/valid[71]$_SDFF_PN0_/QN to
+         g_clip[5].u_clip/out_data[5]$_DFF_P_/SI; 6 of 19285 endpoints miss, by 0.01733 ns in all
+         (the same paths at SS, -0.5 ps, and TT, -3.7 ps, in both modes)
+   FAIL  clocks  8 of 10 items passed
+         slew/func/TT: 102 ps (at most 60), g_clip[7].u_clip/valid[71]$_SDFF_PN0_/CLK; 3 of 9389 pins over
+
+Setup passes at every corner in both modes, and the port-register window
+passes. Both failures come from the clock feeds of the three out_valid
+registers: added after hold repair, and driven by a BUFx4 over about
+140 um of wire. The clock-tree stage now adds the feeds ahead of repair,
+with BUFx12, and the route stage no longer touches them. That flow has not
+been run yet.

@@ -91,8 +91,10 @@ estimate_parasitics -placement
 
 # Port registers far from the mean clock arrival get a clock feed of their
 # own, ahead of repair, so that hold is repaired with the feeds in place.
+# A BUFx4 feed drove its 140 um of wire at 102 ps of slew at the register
+# (r08), over the kit's 60 ps for clock pins, so the feeds are BUFx12.
 source $flow_dir/lib/clocks.tcl
-set feeds [balance_port_registers clk 30 BUFx4_ASAP7_75t_L]
+set feeds [balance_port_registers clk 30 BUFx12_ASAP7_75t_L]
 write_report 4_cts_port_clocks.txt [join $feeds \n]\n
 repair_design
 repair_timing -setup
