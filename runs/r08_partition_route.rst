@@ -102,7 +102,9 @@ Sign-off
 ``signoff run signoff/cfr_partition.toml`` on this database, every check,
 both modes. Passed: design, size, structure, crossings, placement, equiv,
 grid, bench, macros, coverage, parasitics, electrical, corners, lvs,
-exceptions, constrained, sdc, routing. Failed:
+exceptions, constrained, sdc, routing, rtl, gatesim, drc, mutants and
+power. The IR check and those after it had not finished when the session
+ended (37 minutes into the run), so they are not judged here. Failed:
 
 .. code-block:: text
 
