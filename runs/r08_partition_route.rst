@@ -102,9 +102,11 @@ Sign-off
 ``signoff run signoff/cfr_partition.toml`` on this database, every check,
 both modes. Passed: design, size, structure, crossings, placement, equiv,
 grid, bench, macros, coverage, parasitics, electrical, corners, lvs,
-exceptions, constrained, sdc, routing, rtl, gatesim, drc, mutants and
-power. The IR check and those after it had not finished when the session
-ended (37 minutes into the run), so they are not judged here. Failed:
+exceptions, constrained, sdc, routing, rtl, gatesim, drc, mutants, power
+and ir (static, supplies ideal at the 44 M6 pin shapes of each net). The
+run took 41 minutes with 10 jobs. The record check stops with an error,
+since the run was made without ``--record`` and runs/signoff.csv has no
+row yet. Failed:
 
 .. code-block:: text
 
