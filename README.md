@@ -35,7 +35,7 @@ slack rests on the kit's typical-only SRAM views and is an estimate.
 | Scan | full scan, eight chains per partition | 9,389 scan flops in eight chains of 1,173 or 1,174 | 9d90efd, r03 |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 15 of 20 | 9d90efd, CI |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.4% of branches | 9d90efd, sign-off coverage |
-| Routing, DRC, LVS, IR drop | per the limits in `signoff/` | partition: detailed route with 0 violations and 0 antenna violations; the full `signoff` run is in `signoff/pending` | 5da3993, r08 |
+| Routing, DRC, LVS, IR drop | per the limits in `signoff/` | partition: detailed route with 0 violations, 0 antenna violations; sign-off passes drc, lvs, ir and 22 other checks, and fails hold (−5.35 ps) and clock slew, both in `signoff/pending` | 5da3993, r08 |
 | Top floorplan | one row of eight, east four mirrored, channels at most 12 um | die 919.35 × 292.95 um, channels 9.94 um, floorplan check met; own paths +48.6 ps at 0.980 ns | working tree after 3fb2217, r05 |
 
 The partition is well above the plan's estimate of 28,000 cells, even with
