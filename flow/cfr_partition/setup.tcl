@@ -13,9 +13,11 @@ set repair_period 941
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_SL}
 set tap_cell TAPCELL_ASAP7_75t_R
 
-# Floorplan. The core follows from the netlist's area until the outline is
-# fixed in core_size (width and height in um, multiples of 2.16).
-set core_size {}
+# Floorplan. The outline is fixed from the routed partition of r08: 10,932
+# um2 of cells and 1,639 um2 of SRAMs at 52% give 24,175 um2, so the core is
+# 97.20 x 246.24 um (45 and 114 steps of 2.16 um, 1 : 2.53, 52.5%).
+# core_size {} sizes the core from the netlist's area instead.
+set core_size {97.20 246.24}
 set core_utilization 0.52
 set core_aspect 2.5
 set core_margin 2.16
