@@ -196,6 +196,14 @@ scan-cfr_partition: $(BUILD)/own_checks/cfr_partition_place.v
 	$(PYTHON) scripts/scan_shift.py --netlist $< --chains $(BUILD)/cfr_partition/reports/scan_chains.txt \
 	  --out $(BUILD)/own_checks/scan_cfr_partition --threads $(NUM_THREADS)
 
+# The top's chains, each partition in them replaced by a model of its
+# chains at the lengths and parities that scan-cfr_partition measured
+.PHONY: scan-cfr_top
+scan-cfr_top: $(BUILD)/own_checks/cfr_top_place.v scan-cfr_partition
+	$(PYTHON) scripts/scan_shift.py --netlist $< --chains $(BUILD)/cfr_top/reports/scan_chains.txt \
+	  --partition-figures $(BUILD)/own_checks/scan_cfr_partition/chain_figures.json \
+	  --out $(BUILD)/own_checks/scan_cfr_top --threads $(NUM_THREADS)
+
 reset-check:
 	$(PYTHON) scripts/reset_check.py --out $(BUILD)/own_checks/reset_check --threads $(NUM_THREADS)
 

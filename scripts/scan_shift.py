@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
-"""Scan shift simulation through every chain of a placed netlist."""
+"""Scan shift simulation through every chain of a placed netlist, the
+partition's or the top's."""
 
 import argparse
+import json
 import os
 import random
 import re
@@ -9,6 +11,7 @@ import shutil
 import subprocess
 import sys
 import time
+from collections import namedtuple
 from pathlib import Path
 
 KIT_MODEL_DIR = "platforms/asap7/verilog/stdcell"
@@ -28,7 +31,12 @@ CLOCK_GATE = re.compile(r"^ICGx\w+_ASAP7_75t_(R|L|SL)$")
 BUFFER = re.compile(r"^(BUFx\w+|HB\dxp\d+)_ASAP7_75t_(R|L|SL)$")
 INVERTER = re.compile(r"^INVx\w+_ASAP7_75t_(R|L|SL)$")
 KIT_CELL = re.compile(r"^(\w+)_ASAP7_75t_(R|L|SL)$")
+LATCH = re.compile(r"^(DLL|DHL)x\w+_ASAP7_75t_(R|L|SL)$")
 CHAIN_LINE = re.compile(r"^chain (\d+): (\d+) flops, (\S+) to (\S+)$")
+TOP_CHAIN_LINE = re.compile(r"^chain (\d+): (\d+) flops, (\d+) lockup latches, (\d+) partition segments, "
+                            r"scan_in\[(\d+)\] to scan_out\[(\d+)\]$")
+ELEMENT_LINE = re.compile(r"^\s+(\d+) (flop|lockup|partition)\s+(chain \d+|\S+)\s+(\S+)$")
+Chain = namedtuple("Chain", "flops first last elements")
 
 TOKEN = re.compile(r"\\(\S+)|([A-Za-z_][A-Za-z0-9_$]*)|(\d+'[bBhHdD][0-9a-fA-FxXzZ_]+)|(\d+)|(\S)")
 
@@ -48,12 +56,21 @@ class Netlist:
         self.cells = {}
         self.pins = {}
         self.spans = {}
+        self.buses = {}
         self.alias = {}
         self._parse()
-        self.scan_out_bits = set(self.port_bits("scan_out")) if "scan_out" in self.ports else set()
+        # an output port can stand on the far side of an assign
+        bits = self.port_bits("scan_out") if "scan_out" in self.ports else []
+        self.scan_out_bits = {self.net(bit): bit for bit in bits}
         self.loads = {}
         for instance, connections in self.pins.items():
+            buses = self.buses.get(instance, {})
             for pin, nets in connections.items():
+                if pin in buses:
+                    for bit, (net, _, _) in enumerate(reversed(buses[pin])):
+                        if "'" not in net:
+                            self.loads.setdefault(self.net(net), []).append((instance, f"{pin}[{bit}]"))
+                    continue
                 for net in nets:
                     self.loads.setdefault(self.net(net), []).append((instance, pin))
 
@@ -155,6 +172,7 @@ class Netlist:
                 take("(")
                 connections = {}
                 spans = {}
+                buses = {}
                 while peek()[1] == ".":
                     take(".")
                     pin = take()[1]
@@ -164,6 +182,9 @@ class Netlist:
                     connections[pin] = [part[0] for part in parts if "'" not in part[0]]
                     if len(parts) == 1:
                         spans[pin] = (parts[0][1], parts[0][2])
+                    elif parts:
+                        # bit positions of a concatenation, constants included
+                        buses[pin] = parts
                     if peek()[1] == ",":
                         take(",")
                 take(")")
@@ -171,6 +192,8 @@ class Netlist:
                 self.cells[instance] = cell
                 self.pins[instance] = connections
                 self.spans[instance] = spans
+                if buses:
+                    self.buses[instance] = buses
         if not self.cells:
             raise CheckError("netlist: no cell instances")
 
@@ -181,8 +204,22 @@ class Netlist:
         return [f"{name}[{bit}]" for bit in range(width)]
 
     def output(self, instance, pin):
+        bus = re.match(r"^(\w+)\[(\d+)\]$", pin)
+        if bus and bus.group(1) in self.buses.get(instance, {}):
+            parts = self.buses[instance][bus.group(1)]
+            bit = int(bus.group(2))
+            if bit >= len(parts) or "'" in parts[-1 - bit][0]:
+                return None
+            return self.net(parts[-1 - bit][0])
         nets = self.pins[instance].get(pin, [])
         return self.net(nets[0]) if nets else None
+
+    def bus_span(self, instance, pin, bit):
+        parts = self.buses[instance][pin]
+        return parts[-1 - bit][1], parts[-1 - bit][2]
+
+    def pin_width(self, instance, pin):
+        return len(self.buses[instance][pin]) if pin in self.buses.get(instance, {}) else 1
 
 
 def kit_modules(files):
@@ -213,11 +250,12 @@ def kit_model_files():
     return kit_files
 
 
-def cell_models(netlist, out, own_flop):
+def cell_models(netlist, out, own_flop, block=None):
     """Every cell type must have a model. Scan flops take the project's
     model in Verilator, L and SL cells a wrapper around the kit's R model
-    (the kit models only R), and macros the project's models. Everything
-    else is the kit's own."""
+    (the kit models only R), macros the project's models and partitions
+    their chain model. Everything else, lockup latches included, is the
+    kit's own."""
     kit_files = kit_model_files()
     modules = kit_modules(kit_files)
     macro_files = sorted(Path(MACRO_MODELS).glob("*.sv"))
@@ -229,6 +267,8 @@ def cell_models(netlist, out, own_flop):
     for cell in used:
         match = KIT_CELL.match(cell)
         base = f"{match.group(1)}_ASAP7_75t_R" if match else None
+        if cell == block:
+            continue
         if SCAN_FLOP.match(cell) and own_flop:
             if base not in modules:
                 missing.append(cell)
@@ -258,8 +298,10 @@ def cell_models(netlist, out, own_flop):
                             + "\n".join(wrappers))
     flops = sorted(cell for cell in used if SCAN_FLOP.match(cell)) if own_flop else []
     where = f"{', '.join(flops)} on {FLOP_MODEL_FILE}" if own_flop else "scan flops on the kit's model"
-    print(f"cell models: {len(used)} cell types, {len(wrappers) - len(flops)} flavour wrappers, "
-          f"{where}, macros {', '.join(sorted(macros & set(used)))} from {MACRO_MODELS}")
+    used_macros = sorted(macros & set(used))
+    where += f", macros {', '.join(used_macros)} from {MACRO_MODELS}" if used_macros else ""
+    where += f", {block} on its chain model" if block else ""
+    print(f"cell models: {len(used)} cell types, {len(wrappers) - len(flops)} flavour wrappers, {where}")
     own = [FLOP_MODEL_FILE] if own_flop else []
     return [str(wrapper_file)] + own + [str(path) for path in kit_files] + [str(path) for path in macro_files]
 
@@ -309,20 +351,50 @@ def unescape(name):
 
 
 def read_chain_list(path):
+    """Chains by number: flop count, first and last flop, and for the top
+    the listed elements in shift order (kind, cell or partition chain,
+    instance)."""
     chains = {}
+    current = None
     for line in Path(path).read_text().splitlines():
         match = CHAIN_LINE.match(line.strip())
+        top = TOP_CHAIN_LINE.match(line.strip())
+        element = ELEMENT_LINE.match(line)
         if match:
             chain, length, first, last = match.groups()
-            chains[int(chain)] = (int(length), unescape(first), unescape(last))
+            chains[int(chain)] = Chain(int(length), unescape(first), unescape(last), None)
+            current = None
+        elif top:
+            chain, flops, latches, segments, scan_in, scan_out = map(int, top.groups())
+            if scan_in != chain or scan_out != chain:
+                raise CheckError(f"{path}: chain {chain} is listed from scan_in[{scan_in}] to scan_out[{scan_out}]")
+            current = Chain(flops, None, None, [])
+            chains[chain] = current
+            counts = {"flop": flops, "lockup": latches, "partition": segments}
+        elif element and current is not None:
+            index, kind, detail, name = element.groups()
+            if int(index) != len(current.elements) + 1:
+                raise CheckError(f"{path}: chain {chain} element {index} is out of order")
+            current.elements.append((kind, detail, unescape(name)))
+            counts[kind] -= 1
+            if not any(counts.values()):
+                current = None
+        elif line.strip():
+            raise CheckError(f"{path}: unreadable line: {line.strip()}")
     if not chains:
         raise CheckError(f"no chains in {path}")
+    for chain, listed in chains.items():
+        if listed.elements is not None:
+            kinds = [kind for kind, _, _ in listed.elements]
+            if kinds.count("flop") != listed.flops or not kinds:
+                raise CheckError(f"{path}: chain {chain} lists {len(kinds)} elements against its header")
     return chains
 
 
-def successors(netlist, net):
+def successors(netlist, net, block=None):
     """Scan inputs and output ports that a net reaches through buffers and
-    inverters, with the number of inverters passed."""
+    inverters, with the number of inverters passed. On the top a chain also
+    enters lockup latches and the scan inputs of partition instances."""
     found = []
     queue = [(netlist.net(net), 0)]
     seen = set()
@@ -332,7 +404,7 @@ def successors(netlist, net):
             continue
         seen.add(current)
         if current in netlist.scan_out_bits:
-            found.append(("port", current, inversions))
+            found.append(("port", netlist.scan_out_bits[current], inversions))
         for instance, pin in netlist.loads.get(current, []):
             cell = netlist.cells[instance]
             if SCAN_FLOP.match(cell) and pin == "SI":
@@ -341,36 +413,54 @@ def successors(netlist, net):
                 following = netlist.output(instance, "Y")
                 if following:
                     queue.append((following, inversions + (1 if INVERTER.match(cell) else 0)))
+            elif block and LATCH.match(cell) and pin == "D":
+                found.append(("lockup", instance, inversions))
+            elif block and cell == block and pin.startswith("scan_in["):
+                found.append(("partition", f"{instance}/{pin}", inversions))
     return found
 
 
-def trace_chain(netlist, chain):
-    """Flops of one chain in order, from scan_in[chain] to scan_out[chain],
-    and the inversions along it (every SDFH stage inverts)."""
-    order = []
+def trace_chain(netlist, chain, block=None):
+    """Elements of one chain in order, from scan_in[chain] to
+    scan_out[chain], and the inversions along it outside the partitions
+    (every SDFH stage inverts)."""
+    elements = []
     inversions = 0
     net = f"scan_in[{chain}]"
     visited = set()
     while True:
-        found = successors(netlist, net)
+        found = successors(netlist, net, block)
         if len(found) != 1:
             names = ", ".join(target for _, target, _ in found) or "nothing"
-            where = order[-1] if order else f"scan_in[{chain}]"
-            raise CheckError(f"chain {chain}: after {where} (position {len(order)}) the chain reaches {names}")
+            where = elements[-1][2] if elements else f"scan_in[{chain}]"
+            raise CheckError(f"chain {chain}: after {where} (position {len(elements)}) the chain reaches {names}")
         kind, target, passed = found[0]
         inversions += passed
         if kind == "port":
             if target != f"scan_out[{chain}]":
                 raise CheckError(f"chain {chain} ends on {target}")
-            return order, inversions
+            return elements, inversions
         if target in visited:
             raise CheckError(f"chain {chain} loops back to {target}")
         visited.add(target)
-        order.append(target)
-        inversions += 1
-        net = netlist.output(target, "QN")
+        if kind == "partition":
+            instance, pin = target.split("/")
+            bit = int(pin[len("scan_in["):-1])
+            elements.append((kind, f"chain {bit}", instance))
+            net = netlist.output(instance, f"scan_out[{bit}]")
+        elif kind == "lockup":
+            elements.append((kind, netlist.cells[target], target))
+            net = netlist.output(target, "Q")
+        else:
+            elements.append((kind, netlist.cells[target], target))
+            inversions += 1
+            net = netlist.output(target, "QN")
         if net is None:
-            raise CheckError(f"chain {chain}: {target} has no QN net")
+            raise CheckError(f"chain {chain}: {target} has no output net")
+
+
+def flops_of(elements):
+    return [name for kind, _, name in elements if kind == "flop"]
 
 
 def enable_source(netlist, net):
@@ -394,41 +484,69 @@ def enable_source(netlist, net):
     return None, inversions
 
 
-def check_structure(netlist, chain_list, enable_port):
+def check_structure(netlist, chain_list, enable_port, block=None):
     problems = []
     traced = {}
     for chain in sorted(chain_list):
         try:
-            order, inversions = trace_chain(netlist, chain)
+            elements, inversions = trace_chain(netlist, chain, block)
         except CheckError as error:
             problems.append(str(error))
             continue
-        traced[chain] = (order, inversions)
-        length, first, last = chain_list[chain]
-        if len(order) != length:
-            problems.append(f"chain {chain}: {len(order)} flops in the netlist, {length} in the chain list")
-        elif order[0] != first or order[-1] != last:
-            problems.append(f"chain {chain}: runs from {order[0]} to {order[-1]}, the chain list says {first} to {last}")
+        traced[chain] = (elements, inversions)
+        listed = chain_list[chain]
+        order = flops_of(elements)
+        if listed.elements is not None:
+            mismatch = next((index for index, pair in enumerate(zip(elements, listed.elements)) if pair[0] != pair[1]),
+                            min(len(elements), len(listed.elements)))
+            if len(elements) != len(listed.elements) or mismatch < len(elements):
+                found = " ".join(elements[mismatch]) if mismatch < len(elements) else "the end"
+                expected = " ".join(listed.elements[mismatch]) if mismatch < len(listed.elements) else "the end"
+                problems.append(f"chain {chain}: element {mismatch + 1} is {found} in the netlist, "
+                                f"{expected} in the chain list")
+        elif len(order) != listed.flops:
+            problems.append(f"chain {chain}: {len(order)} flops in the netlist, {listed.flops} in the chain list")
+        elif order[0] != listed.first or order[-1] != listed.last:
+            problems.append(f"chain {chain}: runs from {order[0]} to {order[-1]}, "
+                            f"the chain list says {listed.first} to {listed.last}")
 
     flops = [instance for instance, cell in netlist.cells.items() if SCAN_FLOP.match(cell)]
-    chained = sum(len(order) for order, _ in traced.values())
+    chained = sum(len(flops_of(elements)) for elements, _ in traced.values())
     if len(traced) == len(chain_list) and chained != len(flops):
         problems.append(f"{len(flops) - chained} scan flops are on no chain")
 
-    # Every scan enable, of the flops and of the clock gates, comes from the
-    # scan_en port without inversion.
+    # every partition chain and lockup latch on one top chain
+    partitions = []
+    if block:
+        partitions = sorted(instance for instance, cell in netlist.cells.items() if cell == block)
+        all_segments = {(instance, f"chain {bit}") for instance in partitions
+                        for bit in range(netlist.pin_width(instance, "scan_in"))}
+        all_latches = {instance for instance, cell in netlist.cells.items() if LATCH.match(cell)}
+        elements = [element for chain_elements, _ in traced.values() for element in chain_elements]
+        segments = {(name, detail) for kind, detail, name in elements if kind == "partition"}
+        latches = {name for kind, _, name in elements if kind == "lockup"}
+        if len(traced) == len(chain_list):
+            if segments != all_segments:
+                problems.append(f"{len(all_segments - segments)} partition chains are on no top chain")
+            if latches != all_latches:
+                problems.append(f"{len(all_latches - latches)} lockup latches are on no chain")
+
+    # Every scan enable, of the flops, the clock gates and the partitions,
+    # comes from the scan_en port without inversion.
     wrong = []
     gates = [instance for instance, cell in netlist.cells.items() if CLOCK_GATE.match(cell)]
-    for instance in flops + gates:
-        nets = netlist.pins[instance].get("SE", [])
+    enables = [(instance, "SE") for instance in flops + gates] + [(instance, "scan_en") for instance in partitions]
+    for instance, pin in enables:
+        nets = netlist.pins[instance].get(pin, [])
         source, inversions = enable_source(netlist, nets[0]) if nets else (None, 0)
         if source != enable_port or inversions % 2:
             wrong.append(instance)
     if wrong:
         problems.append(f"{len(wrong)} SE pins are not driven from {enable_port}, first {wrong[0]}")
-    print(f"netlist: {len(netlist.cells)} cells, {len(flops)} scan flops, {len(gates)} clock gates, "
+    held = f"{len(partitions)} partitions, " if block else ""
+    print(f"netlist: {len(netlist.cells)} cells, {len(flops)} scan flops, {len(gates)} clock gates, {held}"
           f"{len(traced)} of {len(chain_list)} chains traced, SE from {enable_port} on "
-          f"{len(flops) + len(gates) - len(wrong)} of {len(flops) + len(gates)} pins")
+          f"{len(enables) - len(wrong)} of {len(enables)} pins")
     return traced, gates, problems
 
 
@@ -438,7 +556,7 @@ def make_fault(netlist, traced, kind, path):
     chain = 3 if kind == "swap" else 5
     if chain not in traced:
         raise CheckError(f"fault: chain {chain} could not be traced in the good netlist")
-    order = traced[chain][0]
+    order = flops_of(traced[chain][0])
     text = netlist.text
     if kind == "swap":
         first, second = order[len(order) // 2], order[len(order) // 2 + 1]
@@ -455,6 +573,132 @@ def make_fault(netlist, traced, kind, path):
         text = text[:start] + replacement + text[end:]
     path.write_text(text)
     print(f"fault: {path} has the {description}")
+
+
+def make_top_fault(netlist, traced, kind, path):
+    """A bad copy of the top netlist with one hop between partitions
+    broken: two chains crossed at a partition's scan inputs, a lockup latch
+    input tied low, a lockup latch bypassed, or a lockup latch that is open
+    while clk is high."""
+    chain, number = {"swap": (2, 1), "cut": (5, 2), "latch": (6, 1), "phase": (7, 2)}[kind]
+    if chain not in traced:
+        raise CheckError(f"fault: chain {chain} could not be traced in the good netlist")
+    elements = traced[chain][0]
+    hops = [(elements[index][2], elements[index + 1][2]) for index in range(len(elements) - 1)
+            if elements[index][0] == "lockup" and elements[index + 1][0] == "partition"]
+    if len(hops) <= number:
+        raise CheckError(f"fault: chain {chain} has {len(hops)} hops between partitions")
+    latch, partition = hops[number]
+    bit = int(elements[[name for _, _, name in elements].index(partition)][1].split()[1])
+    text = netlist.text
+
+    # Escaped names end at white space, so every replacement gets a space.
+    if kind == "swap":
+        (a_start, a_end), (b_start, b_end) = (netlist.bus_span(partition, "scan_in", bit),
+                                              netlist.bus_span(partition, "scan_in", bit + 1))
+        edits = [(a_start, a_end, text[b_start:b_end] + " "), (b_start, b_end, text[a_start:a_end] + " ")]
+        description = f"scan inputs {bit} and {bit + 1} of {partition} swapped (chains {chain} and {chain + 1})"
+    elif kind == "cut":
+        start, end = netlist.spans[latch]["D"]
+        edits = [(start, end, "1'b0 ")]
+        description = f"D of {latch} (chain {chain}, ahead of {partition}) tied low"
+    elif kind == "latch":
+        start, end = netlist.bus_span(partition, "scan_in", bit)
+        source_start, source_end = netlist.spans[latch]["D"]
+        edits = [(start, end, text[source_start:source_end] + " "), (source_start, source_end, "1'b0 ")]
+        description = f"lockup latch {latch} bypassed (chain {chain}, {partition}/scan_in[{bit}] on its D net)"
+    else:
+        cell = netlist.cells[latch]
+        found = list(re.finditer(rf"(?m)^\s*({re.escape(cell)})\s+{re.escape(latch)}\s*\(", text))
+        if len(found) != 1:
+            raise CheckError(f"fault: {latch} is declared {len(found)} times")
+        edits = [(found[0].start(1), found[0].end(1), cell.replace("DLL", "DHL"))]
+        description = f"lockup latch {latch} (chain {chain}, ahead of {partition}) open while clk is high"
+    for start, end, replacement in sorted(edits, reverse=True):
+        text = text[:start] + replacement + text[end:]
+    path.write_text(text)
+    print(f"fault: {path} has the {description}")
+
+
+def write_figures(netlist, chains_file, shifted, path):
+    figures = {
+        "design": netlist.name,
+        "chain_list": str(chains_file),
+        "ports": {name: [direction, width] for name, (direction, width) in netlist.ports.items()},
+        "chains": [{"chain": chain, "length": shifted[chain][0], "parity": shifted[chain][1]} for chain in sorted(shifted)],
+    }
+    path.write_text(json.dumps(figures, indent=1) + "\n")
+    print(f"chain figures: {path}")
+
+
+def read_figures(path):
+    """Measured chains of a partition: its name, ports, and chain -> (length, parity)."""
+    try:
+        data = json.loads(path.read_text())
+        design, ports = data["design"], {name: tuple(value) for name, value in data["ports"].items()}
+        figures = {int(entry["chain"]): (int(entry["length"]), int(entry["parity"])) for entry in data["chains"]}
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        raise CheckError(f"unreadable chain figures {path}: {error}")
+    count = len(figures)
+    if sorted(figures) != list(range(count)) or any(length < 2 or parity not in (0, 1) for length, parity in figures.values()):
+        raise CheckError(f"{path}: the chain figures are incomplete or out of range")
+    for name, direction in (("clk", "input"), ("scan_en", "input"), ("scan_in", "input"), ("scan_out", "output")):
+        if ports.get(name, ("", 0))[0] != direction:
+            raise CheckError(f"{path}: {design} has no {direction} {name}")
+    if ports["scan_in"][1] != count or ports["scan_out"][1] != count:
+        raise CheckError(f"{path}: {count} chains for {ports['scan_in'][1]} scan inputs")
+    return design, ports, figures
+
+
+def write_partition_model(netlist, design, ports, figures, path, longer=None):
+    """A module in place of every partition instance, with one shift
+    register per chain at the partition's measured length and parity.
+    longer names a chain that is given one stage too many."""
+    instances = [instance for instance, cell in netlist.cells.items() if cell == design]
+    if not instances:
+        raise CheckError(f"the netlist has no {design} instance")
+    for instance in instances:
+        connected = {pin: netlist.pin_width(instance, pin) for pin in netlist.pins[instance]}
+        expected = {name: width for name, (_, width) in ports.items()}
+        if connected != expected:
+            different = sorted(set(connected.items()) ^ set(expected.items()))
+            raise CheckError(f"{instance} does not match the ports of the measured {design}: {different[:4]}")
+
+    declarations = []
+    for name, (direction, width) in ports.items():
+        vector = f"[{width - 1}:0] " if width > 1 else ""
+        declarations.append(f"  {direction} logic {vector}{name}")
+    lines = ["// Generated by scripts/scan_shift.py: chains of the measured partition", "`timescale 1ns/1ps",
+             f"module {design} (", ",\n".join(declarations), ");"]
+    stages = {chain: length + (1 if chain == longer else 0) for chain, (length, _) in figures.items()}
+    for chain, length in stages.items():
+        vector = f"[{length - 2}:0] " if length > 2 else ""
+        lines.append(f"  logic {vector}chain_{chain};")
+    lines += [
+        "",
+        "  // Outputs change 0.5 ns after the clock edge and scan_in is sampled",
+        "  // 2 ns after it, as if the next partition's clock arrived 1.5 ns",
+        "  // late. A hop without a lockup latch, or with a latch that is open",
+        "  // while clk is high, then loses one stage.",
+        "  always @(posedge clk) begin",
+        "    #0.5;",
+    ]
+    for chain, length in stages.items():
+        last = f"[{length - 2}]" if length > 2 else ""
+        lines.append(f"    scan_out[{chain}] = chain_{chain}{last} ^ 1'b{figures[chain][1]};")
+    for name, (direction, width) in ports.items():
+        if direction == "output" and name != "scan_out":
+            words = ", ".join(["$urandom"] * ((width + 31) // 32))
+            lines.append(f"    {name} = {width}'({{{words}}});")
+    lines.append("    #1.5;")
+    for chain, length in stages.items():
+        shifted = f"{{chain_{chain}[{length - 3}:0], " if length > 2 else "{"
+        lines.append(f"    chain_{chain} = {shifted}scan_en ? scan_in[{chain}] : 1'($urandom)}};")
+    lines += ["  end", "", "endmodule", ""]
+    path.write_text("\n".join(lines))
+    extra = f", chain {longer} one stage longer than measured" if longer is not None else ""
+    print(f"partition model: {len(instances)} {design} instances, {len(figures)} chains of "
+          f"{min(stages.values())} to {max(stages.values())} stages{extra}")
 
 
 def write_bench(netlist, gates, cycles, pattern_file, path, enable_port):
@@ -584,7 +828,20 @@ def measure(stimulus, outputs, chain):
     return matches
 
 
-def check_shift(output, stimulus, chain_list, traced, gates):
+def segment_figures(elements, figures):
+    """Stages and inversions of the partition segments among elements."""
+    stages = parity = 0
+    for kind, detail, name in elements:
+        if kind == "partition":
+            if int(detail.split()[1]) not in figures:
+                raise CheckError(f"{name} has no measured {detail}")
+            length, inverted = figures[int(detail.split()[1])]
+            stages += length
+            parity += inverted
+    return stages, parity
+
+
+def check_shift(output, stimulus, chain_list, traced, gates, figures=None):
     chains = len(stimulus[0])
     outputs = {}
     gate_edges = {}
@@ -609,17 +866,27 @@ def check_shift(output, stimulus, chain_list, traced, gates):
     ordered = [outputs[cycle] for cycle in range(cycles + 1)]
 
     problems = []
+    shifted = {}
     print(f"{'chain':>5} {'listed':>7} {'traced':>7} {'shifted':>8} {'parity':>7} {'inverted':>9} {'result':>7}")
     for chain in range(chains):
-        length = chain_list[chain][0] if chain in chain_list else None
-        order, inversions = traced.get(chain, (None, None))
+        listed = chain_list.get(chain)
+        elements, inversions = traced.get(chain, (None, None))
+        order = flops_of(elements) if elements is not None else None
 
-        # expected inversions: one per listed flop, and the netlist's
-        # inverters between them where the chain could be traced
-        inverters = inversions - len(order) if order is not None else 0
-        parity = (length + inverters) % 2 if length is not None else None
+        # Expected stages: the listed flops and the partition segments at
+        # their measured length. Expected inversions: one per listed flop,
+        # the segments' own, and the netlist's inverters between them where
+        # the chain could be traced.
+        length = parity = None
+        if listed is not None:
+            stages, inverted = segment_figures(listed.elements or [], figures)
+            length = listed.flops + stages
+            inverters = inversions - len(order) if order is not None else 0
+            parity = (listed.flops + inverted + inverters) % 2
 
         matches = measure(stimulus, ordered, chain)
+        if len(matches) == 1:
+            shifted[chain] = matches[0]
         measured, polarity = matches[0] if len(matches) == 1 else ("none" if not matches else "several", "-")
         verdict = "ok"
         if length is None:
@@ -632,7 +899,7 @@ def check_shift(output, stimulus, chain_list, traced, gates):
             problems.append(f"chain {chain}: shifts through {measured} stages with parity {polarity}, "
                             f"expected {length} with parity {parity}")
             verdict = "FAIL"
-        netlist_length = len(order) if order is not None else "broken"
+        netlist_length = len(order) + segment_figures(elements, figures)[0] if order is not None else "broken"
         print(f"{chain:>5} {length if length is not None else '-':>7} {netlist_length:>7} {measured:>8} "
               f"{parity if parity is not None else '-':>7} {polarity:>9} {verdict:>7}")
 
@@ -640,7 +907,7 @@ def check_shift(output, stimulus, chain_list, traced, gates):
     print(f"clock gates: {len(gates) - len(stopped)} of {len(gates)} passed all {clock_edges} shift edges")
     if stopped:
         problems.append(f"{len(stopped)} clock gates stopped the clock in shift, first {stopped[0]}")
-    return problems
+    return problems, shifted
 
 
 def main():
@@ -653,17 +920,25 @@ def main():
     parser.add_argument("--seed", default=1, type=int)
     parser.add_argument("--simulator", choices=["verilator", "icarus"], default="verilator",
                         help="icarus runs the kit's own scan flop model, in about five minutes")
-    parser.add_argument("--fault", choices=["swap", "cut"],
-                        help="check a bad copy of the netlist made in the output folder")
+    parser.add_argument("--partition-figures", type=Path,
+                        help="chain figures of a passing partition run, for a top netlist")
+    parser.add_argument("--fault", choices=["swap", "cut", "latch", "phase", "length"],
+                        help="check a bad copy of the netlist or, for length, of the partition model")
     args = parser.parse_args()
 
     # paths below are the repository's own
     args.netlist, args.chains, args.out = args.netlist.resolve(), args.chains.resolve(), args.out.resolve()
+    top = args.partition_figures is not None
+    if top:
+        args.partition_figures = args.partition_figures.resolve()
+    figures_file = args.out / "chain_figures.json"
     os.chdir(Path(__file__).resolve().parent.parent)
 
     start = time.monotonic()
     problems = []
     try:
+        if not top and not args.fault:
+            figures_file.unlink(missing_ok=True)
         tools = ["verilator", "iverilog", "vvp"] if args.simulator == "verilator" else ["iverilog", "vvp"]
         missing = [tool for tool in tools if shutil.which(tool) is None]
         if missing:
@@ -672,15 +947,22 @@ def main():
             if not path.is_file():
                 raise CheckError(f"{path} is missing")
         args.out.mkdir(parents=True, exist_ok=True)
+        if not top and args.fault in ("latch", "phase", "length"):
+            raise CheckError(f"the {args.fault} fault needs a top netlist")
+        block, figures = None, {}
+        if top:
+            if not args.partition_figures.is_file():
+                raise CheckError(f"{args.partition_figures} is missing, so the partition check has not passed")
+            block, block_ports, figures = read_figures(args.partition_figures)
         chain_list = read_chain_list(args.chains)
         netlist = Netlist(args.netlist.read_text())
         netlist_file = args.netlist.resolve()
-        if args.fault:
-            good_traced, _, good_problems = check_structure(netlist, chain_list, args.enable)
+        if args.fault and args.fault != "length":
+            good_traced, _, good_problems = check_structure(netlist, chain_list, args.enable, block)
             if good_problems:
                 raise CheckError("the good netlist fails already: " + "; ".join(good_problems))
             netlist_file = (args.out / f"fault_{args.fault}.v").resolve()
-            make_fault(netlist, good_traced, args.fault, netlist_file)
+            (make_top_fault if top else make_fault)(netlist, good_traced, args.fault, netlist_file)
             netlist = Netlist(netlist_file.read_text())
         for port in ("clk", "scan_in", "scan_out", args.enable):
             if port not in netlist.ports:
@@ -688,13 +970,18 @@ def main():
         if netlist.ports["scan_in"][1] != len(chain_list):
             raise CheckError(f"{netlist.ports['scan_in'][1]} scan inputs, {len(chain_list)} chains in the list")
 
-        traced, gates, structure_problems = check_structure(netlist, chain_list, args.enable)
+        traced, gates, structure_problems = check_structure(netlist, chain_list, args.enable, block)
         problems += structure_problems
-        models = cell_models(netlist, args.out, args.simulator == "verilator")
+        models = cell_models(netlist, args.out, args.simulator == "verilator", block)
+        if top:
+            model = args.out / "partition_model.sv"
+            longer = 4 if args.fault == "length" else None
+            write_partition_model(netlist, block, block_ports, figures, model, longer)
+            models.append(str(model))
         if args.simulator == "verilator":
             check_flop_model(args.out, args.seed)
 
-        longest = max(length for length, _, _ in chain_list.values())
+        longest = max(listed.flops + segment_figures(listed.elements or [], figures)[0] for listed in chain_list.values())
         cycles = longest + EXTRA_CYCLES
         generator = random.Random(args.seed)
         stimulus = [[generator.getrandbits(1) for _ in chain_list] for _ in range(cycles)]
@@ -704,7 +991,10 @@ def main():
         write_bench(netlist, gates, cycles, pattern_file.resolve(), bench, args.enable)
 
         output = simulate(args.simulator, netlist_file, models, bench, args.out, args.threads, args.seed)
-        problems += check_shift(output, stimulus, chain_list, traced, gates)
+        shift_problems, shifted = check_shift(output, stimulus, chain_list, traced, gates, figures)
+        problems += shift_problems
+        if not top and not args.fault and not problems:
+            write_figures(netlist, args.chains, shifted, figures_file)
     except CheckError as error:
         problems.append(str(error))
 
