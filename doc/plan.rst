@@ -485,8 +485,29 @@ The partition is drawn for a west copy, with the spine to its east. The
 outline follows from the measured area: about 1 wide by 2.5 tall at 52%
 utilization, on metal 1 to 6. The plan started from an estimate of 28,000
 cells and seven SRAMs (1,990 um², 3 × 8.36 × 42 plus 4 × 8.36 × 28), which
-gave a core of about 73 × 182 um. The outline is recomputed from every
-synthesis until RTL freeze and is then fixed.
+gave a core of about 73 × 182 um. The synthesized partition is far larger
+(about 70,000 cells with two generators), so the outline was fixed at RTL
+freeze from the routed partition of run r08 instead:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Cells after routing, before fill (r08)
+     - 10,932 um²
+   * - SRAMs, two kernel copies and four delay-line macros
+     - 1,639 um²
+   * - Core at 52%
+     - 12,571 / 0.52 = 24,175 um²
+   * - Core, on the 2.16 um grid
+     - 97.20 × 246.24 um (1 : 2.53), 23,935 um²
+   * - Die, with a 2.16 um margin
+     - 101.52 × 250.56 um
+
+The 2.16 um step is a whole number of sites (0.054 um), rows (0.27 um) and
+M4/M5 tracks (0.048 um), so the macros and pins placed on it stay on every
+grid.
 
 .. list-table::
    :header-rows: 1
@@ -529,8 +550,8 @@ registers are at the west edge.
 
    * - Item
      - Size (um)
-   * - Partition die, first estimate
-     - 76 × 186
+   * - Partition die, fixed at RTL freeze (first estimate 76 × 186)
+     - 101.52 × 250.56
    * - Channels between partitions
      - 10 (at most 12)
    * - Spine
@@ -539,8 +560,14 @@ registers are at the west edge.
      - 20, 5
    * - North and south strips
      - 25 each
-   * - Die
+   * - Die, first estimate
      - 8 × 76 + 6 × 10 + 40 + 20 + 5 = 733 wide, 186 + 2 × 25 = 236 tall
+   * - Die, with the fixed partition outline
+     - 936.63 × 301.59
+
+The floorplan script moves each size to the nearest value that keeps every
+partition copy on the site, row and track grids, so the channels come out
+at 9.936 um, the spine at 39.96 um and the west margin at 19.872 um.
 
 Clock tree
 ==========

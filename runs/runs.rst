@@ -103,3 +103,13 @@ slack here is an estimate.
      - 0, antennas 0
      - 78,152 cells before fill, 10,932 um², 56.1%
      - ``r08_partition_route.rst``
+   * - r09
+     - partition, ebf22d2
+     - detailed route, extracted parasitics; full sign-off
+     - +55.4 / +16.4 (propagated clock)
+     - 0
+     - −22.6 fast (13 endpoints), +4.2 slow
+     - 0
+     - 0, antennas 0
+     - 78,448 cells before fill, 10,943 um², 53.0% of the fixed core
+     - ``r09_partition_outline.rst``
