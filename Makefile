@@ -175,6 +175,9 @@ route-cfr_partition: $(BUILD)/cfr_partition/5_route.odb
 final-cfr_partition: $(BUILD)/cfr_partition/final.odb
 views-cfr_partition: $(BUILD)/cfr_partition/views/done
 
+# the top from its clock tree to GDS
+include flow/cfr_top/rules.mk
+
 # Stage results are kept when a later stage fails.
 .PRECIOUS: $(BUILD)/%/synth.v $(BUILD)/%/2_floorplan.odb $(BUILD)/%/3_place.odb $(BUILD)/%/synth.stamp \
 	$(BUILD)/%/synth_report.stamp $(BUILD)/%/floorplan.stamp $(BUILD)/%/place.stamp $(BUILD)/%/check.stamp \
@@ -221,13 +224,15 @@ own-checks-cfr_partition: slvt-cfr_partition
 
 # Flat timing of the top with every partition copy from its routed netlist
 # and parasitics, at both corners in both modes, one sta session each
+PARTITION_NETLIST ?= $(BUILD)/cfr_partition/final.v
+PARTITION_SPEF ?= $(BUILD)/cfr_partition/final.spef
 .PHONY: flat-timing
-flat-timing: $(BUILD)/cfr_partition/final.odb
+flat-timing: $(BUILD)/cfr_top/final.odb $(PARTITION_NETLIST) $(PARTITION_SPEF)
 	@mkdir -p $(BUILD)/own_checks
 	status=0; for corner in slow fast; do for mode in func shift; do \
 	  $(call TOOL_ENV,cfr_top) FLAT_CORNER=$$corner FLAT_MODE=$$mode \
 	    FLAT_TOP_NETLIST=$(BUILD)/cfr_top/final.v FLAT_TOP_SPEF=$(BUILD)/cfr_top/final.spef \
-	    FLAT_PARTITION_NETLIST=$(BUILD)/cfr_partition/final.v FLAT_PARTITION_SPEF=$(BUILD)/cfr_partition/final.spef \
+	    FLAT_PARTITION_NETLIST=$(PARTITION_NETLIST) FLAT_PARTITION_SPEF=$(PARTITION_SPEF) \
 	    FLAT_REPORT=$(BUILD)/own_checks/flat_timing_$${corner}_$$mode.txt \
 	    sta -exit -no_init -no_splash -threads $(NUM_THREADS) scripts/flat_timing.tcl \
 	    > $(BUILD)/own_checks/flat_timing_$${corner}_$$mode.log 2>&1 || status=1; \

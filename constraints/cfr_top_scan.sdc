@@ -15,6 +15,16 @@ set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max [expr {0.50 * $period}] [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
+# The partition chains begin and end up to 900 um from their pins on the
+# west edge, so these port paths take more than half a functional period.
+# They carry data only while scan_en is 1: in func it is held at 0, and
+# every scan flop inside the partitions then takes D, not SI. Their setup
+# is timed in shift alone, at 10 ns, and their hold in every mode.
+if {$mode ne "shift"} {
+  set_false_path -setup -from [get_ports {scan_in[*]}] -through [get_pins {u_partition_*/scan_in[*]}]
+  set_false_path -setup -through [get_pins {u_partition_*/scan_out[*]}] -to [get_ports {scan_out[*]}]
+}
+
 # The flow leaves scan_en free, so that shift paths get hold repair at the
 # functional period. Its setup is left out there, because scan_en changes
 # only between shift and capture, and sign-off times it at the shift

@@ -358,6 +358,81 @@ for {set chain $scan_first_chain} {$chain < $scan_first_chain + $scan_chains} {i
   }
   result [expr {$broken eq "" && $length > 0}] "chain $chain" [expr {$broken eq "" ? "$length flops, ends on [string map {\\ {}} $name]" : $broken}]
 }
+
+# Partition chains: chain 8g + j from scan_in through chain j of
+# partitions 4g to 4g + 3 to scan_out, with one lockup latch (transparent
+# while clk is low) on every hop from one partition to the next
+proc next_chain_element {net} {
+  set found {}
+  set ports {}
+  set nets [list $net]
+  set seen {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      lappend ports [$bterm getName]
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set pin [[$iterm getMTerm] getName]
+      if {[regexp {^(BUF|HB)} [$master getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[$master isBlock] || [string match SDFH* [$master getName]] ||
+                ([$master isSequential] && $pin eq "D")} {
+        lappend found [list $inst $pin]
+      }
+    }
+  }
+  return [list $found $ports]
+}
+set latch_cell $scan_lockup_cell
+set partition_chain_count [expr {[llength $partitions] / 4 * 8}]
+set lockups_seen 0
+for {set chain 0} {$chain < $partition_chain_count} {incr chain} {
+  set group [expr {$chain / 8}]
+  set bit [expr {$chain % 8}]
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set broken ""
+  for {set step 0} {$step < 4 && $broken eq ""} {incr step} {
+    set partition [expr {4 * $group + $step}]
+    if {$step > 0} {
+      lassign [next_chain_element $net] found ports
+      lassign [lindex $found 0] inst pin
+      if {[llength $found] != 1 || [[$inst getMaster] getName] ne $latch_cell || $pin ne "D"} {
+        set broken "no lockup latch ahead of u_partition_$partition"
+        break
+      }
+      incr lockups_seen
+      set net [[$inst findITerm Q] getNet]
+    }
+    lassign [next_chain_element $net] found ports
+    lassign [lindex $found 0] inst pin
+    if {[llength $found] != 1 || [$inst getName] ne "u_partition_$partition" || $pin ne "scan_in\[$bit\]"} {
+      set broken "does not reach u_partition_$partition/scan_in\[$bit\]"
+      break
+    }
+    set net [[$inst findITerm "scan_out\[$bit\]"] getNet]
+  }
+  if {$broken eq ""} {
+    lassign [next_chain_element $net] found ports
+    if {[llength $found] || "scan_out\[$chain\]" ni $ports} {
+      set broken "does not end on scan_out\[$chain\]"
+    }
+  }
+  result [expr {$broken eq ""}] "chain $chain" [expr {$broken eq "" ? "partitions [expr {4 * $group}] to [expr {4 * $group + 3}], 3 lockup latches" : $broken}]
+}
+set latches 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $latch_cell} {
+    incr latches
+  }
+}
+result [expr {$latches == $lockups_seen}] "lockup latches" "$latches placed, $lockups_seen on partition chain hops"
+
 set missed 0
 dict for {name seen} $flops {
   if {!$seen} {

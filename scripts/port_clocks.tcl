@@ -3,6 +3,7 @@
 # register is further than PORT_CLOCK_WINDOW_PS from the mean.
 source $::env(FLOW_DIR)/lib/stage.tcl
 source $flow_dir/lib/clocks.tcl
+source $flow_dir/$level/partition_views.tcl
 
 set corner $::env(CHECK_CORNER)
 set window $::env(PORT_CLOCK_WINDOW_PS)
@@ -16,6 +17,7 @@ foreach file [list $db_file $spef_file] {
 
 read_platform_lef
 read_corner_liberty [list $corner]
+read_partition_views [list $corner]
 read_db $db_file
 set ::clock_tree_built 1
 read_constraints

@@ -88,6 +88,13 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "an outside pin, synchronized by cfr_sync in cfr_reset_ctrl"
 
+# Lockup latches on the scan chain hops from one partition to the next,
+# added with the chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches (DLLx1, transparent while clk is low), one on each of the 48 chain hops between partitions"
+
 # scan chains are stitched after synthesis
 [[inserted]]
 hold = { scan_en = 0 }

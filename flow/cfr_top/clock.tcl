@@ -1,8 +1,9 @@
 # cfr_top clock tree: partition tree, register trees hung from it, repair at both corners
 source $::env(FLOW_DIR)/lib/stage.tcl
-source $flow_dir/lib/repair.tcl
 source $flow_dir/lib/clocks.tcl
 source $flow_dir/$level/partition_views.tcl
+source $flow_dir/$level/constrained.tcl
+source $flow_dir/$level/hold.tcl
 
 open_top_stage 3_place $analysis_corners
 set_flow_dont_use $dont_use
@@ -140,11 +141,15 @@ proc tree_buffer {x net} {
 }
 
 # Branch from a node at x on net to the pins {x iterm} of one half, with
-# repeaters on a run longer than tree_span um.
+# repeaters on a run longer than tree_span um. Each clk pin has a buffer
+# of its own beside it: fed straight from a node 55 um away, with the
+# register trunks on the same net, a pin saw 165 ps of slew and its node
+# took 124 ps (slow).
 proc partition_branch {net x pins} {
   global dbu tree_span
   if {[llength $pins] == 1} {
-    [lindex $pins 0 1] connect $net
+    lassign [lindex $pins 0] pin_x iterm
+    $iterm connect [tree_buffer $pin_x $net]
     return
   }
   set centre 0
@@ -170,12 +175,10 @@ foreach iterm $partition_sinks {
 set pins [lsort -integer -index 0 $pins]
 set partition_root [region_root partitions $spine_x $tree_y {}]
 [$partition_root findITerm A] connect $port_net
-set centre 0
-foreach pin $pins {
-  incr centre [lindex $pin 0]
+set half [expr {[llength $pins] / 2}]
+foreach side [list [lrange $pins 0 [expr {$half - 1}]] [lrange $pins $half end]] {
+  partition_branch [$block findNet clk_partitions] $spine_x $side
 }
-set centre [expr {$centre / [llength $pins]}]
-partition_branch [$block findNet clk_partitions] $centre $pins
 puts "clock: partition tree of $tree_index buffers"
 
 set group_roots {}
@@ -220,7 +223,6 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list $clock_buffers -r
   -sink_clustering_enable -repair_clock_nets -no_insertion_delay
 detailed_placement
 
-# Trunk of the partition tree: repeaters up the spine from the clock pin.
 set trunk_master [[ord::get_db] findMaster $trunk_buffer]
 set trunk_index 0
 proc trunk {feed root points} {
@@ -255,9 +257,17 @@ proc line_points {count x0 y0 x1 y1} {
   return $points
 }
 
+# Trunk of the partition tree: root buffers up the spine from the clock
+# pin, one per tree_span um. A chain of the small trunk buffer every
+# trunk_span um took 300 ps (slow) for these 270 um, a third of the top's
+# latency, and the 5% derates on each port path's hold grow with it.
 lassign [$partition_root getLocation] root_x root_y
-set count [expr {max(1, int(ceil(($root_y - $port_y) / double($dbu) / $trunk_span)))}]
-trunk $port_net $partition_root [line_points $count $root_x $port_y $root_x $root_y]
+set count [expr {max(1, int(ceil(($root_y - $port_y) / double($dbu) / $tree_span)))}]
+set points {}
+for {set index 0} {$index < $count} {incr index} {
+  lappend points [list $root_x [expr {$port_y + ($root_y - $port_y) * $index / $count}] root]
+}
+trunk $port_net $partition_root $points
 
 # A column's trunk starts beside its partition's clk pin, and the spine's
 # at the north end of the spine. A south column's trunk then crosses the
@@ -506,13 +516,14 @@ estimate_parasitics -placement
 set feeds [balance_port_registers clk $port_clock_window BUFx4_ASAP7_75t_L]
 detailed_placement
 global_connect
+save_stage 4_1_tree
 
 # Port budgets now count from the tree's mean arrival.
 read_constraints $repair_period
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
-repair_hold $hold_margin $port_hold_margin $repair_period
+repair_top_hold
 
 # legalization
 detailed_placement
@@ -544,7 +555,7 @@ lappend lines "" [format "port registers: worst offset %+.1f ps, %d outside %d p
 write_report 4_cts_balance.txt [join $lines \n]\n
 puts [join [lrange $lines 0 end-[llength $outside]] \n]
 
-check_constrained
+check_top_constrained
 report_stage 4_cts [list $signoff_period $repair_period]
 puts "cells: $cells_before before the tree, [llength [std_cells]] after repair"
 

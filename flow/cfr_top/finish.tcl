@@ -2,12 +2,19 @@
 source $::env(FLOW_DIR)/lib/stage.tcl
 source $flow_dir/lib/clocks.tcl
 source $flow_dir/$level/partition_views.tcl
+source $flow_dir/$level/constrained.tcl
 
 set ::clock_tree_built 1
 open_top_stage 5_route $analysis_corners
 
-# Every row filled, so that the wells run unbroken between taps
-filler_placement $filler_cells
+# Every row filled, so that the wells run unbroken between taps. The rows
+# hold RVT and LVT cells, and each flavour's implant needs fillers of its
+# own (DPL-0050).
+set fillers {}
+foreach cell $filler_cells {
+  lappend fillers $cell [regsub {_R$} $cell _L]
+}
+filler_placement [lsort -unique $fillers]
 global_connect
 check_placement -verbose
 check_supplies
@@ -33,7 +40,7 @@ set read_parasitics {}
 foreach corner $analysis_corners {
   append read_parasitics "read_spef -corner $corner $level_dir/final.spef\n"
 }
-check_constrained
+check_top_constrained
 report_stage final [list $signoff_period $repair_period] $read_parasitics
 
 # clock balance against the partitions, and the port registers' spread

@@ -1,7 +1,8 @@
 # cfr_top global route and repair on its parasitics
 source $::env(FLOW_DIR)/lib/stage.tcl
-source $flow_dir/lib/repair.tcl
 source $flow_dir/$level/partition_views.tcl
+source $flow_dir/$level/constrained.tcl
+source $flow_dir/$level/hold.tcl
 
 set ::clock_tree_built 1
 open_top_stage 4_cts $analysis_corners
@@ -28,9 +29,11 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_congestion_repair_design.rpt
 
+# Setup repair on global-route parasitics is left out. One pass over the
+# 1,253 failing endpoints had not ended after 25 minutes, nor one held to
+# 1,000 moves after 7, where the clock-tree stage's pass took 3.
 estimate_parasitics -global_routing
-repair_timing -setup
-repair_hold $hold_margin $port_hold_margin $repair_period
+repair_top_hold
 
 # design rules once more after timing repair, as in the partition
 repair_design
@@ -39,7 +42,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_congestion_repair_timing.rpt
 
 read_constraints
-check_constrained
+check_top_constrained
 report_stage 5_2_global_route_repaired [list $signoff_period $repair_period] {estimate_parasitics -global_routing}
 puts "cells: $cells_before after the tree, [llength [std_cells]] after global-route repair"
 check_macros

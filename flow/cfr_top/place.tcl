@@ -179,7 +179,50 @@ foreach order $orders {
   incr chain
 }
 puts [join $report \n]
-write_report scan_chains.txt [join $report \n]\n
+
+# Lockup latches. A partition chain leaves one partition and enters the
+# next through the top, so each hop gets a latch that is transparent while
+# clk is low. It stands in the north strip beside the scan_out pin, and the
+# clock tree puts it with the top registers balanced to that partition.
+set latch_master [[ord::get_db] findMaster $scan_lockup_cell]
+set clock_net [[$block findBTerm clk] getNet]
+set lockups 0
+foreach inst $partitions {
+  regexp {(\d+)$} [$inst getName] -> partition
+  foreach iterm [$inst getITerms] {
+    if {![regexp {^scan_out\[(\d+)\]$} [[$iterm getMTerm] getName] -> bit]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      fail "[$inst getName]/scan_out\[$bit\] is not connected"
+    }
+    set loads {}
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && [[[$load getInst] getMaster] isBlock]} {
+        lappend loads $load
+      }
+    }
+    if {![llength $loads]} continue
+    if {[llength $loads] != 1 || [llength [$net getITerms]] != 2 || [$net getBTermCount]} {
+      fail "[$net getName] does not run from one partition to the next alone"
+    }
+    set latch [odb::dbInst_create $block $latch_master scan_lockup_${partition}_$bit]
+    set out [odb::dbNet_create $block scan_lockup_${partition}_${bit}_q]
+    set load [lindex $loads 0]
+    $load disconnect
+    $load connect $out
+    [$latch findITerm D] connect $net
+    [$latch findITerm Q] connect $out
+    [$latch findITerm CLK] connect $clock_net
+    lassign [$iterm getAvgXY] found x y
+    $latch setLocation $x [expr {[[$inst getBBox] yMax] + round(($partition_halo_y + 0.5) * $dbu)}]
+    $latch setPlacementStatus PLACED
+    incr lockups
+  }
+}
+if {$lockups != $partition_chain_hops} {
+  fail "$lockups lockup latches inserted, $partition_chain_hops chain hops between partitions expected"
+}
+puts "place: $lockups lockup latches"
 save_stage 3_1_global_place
 
 # Repair to the ECO period, so that the base build keeps the 39 ps between
@@ -241,6 +284,74 @@ if {[llength $unconstrained]} {
 puts "place: [llength $behind_partitions] endpoints behind partition pins, untimed"
 
 report_stage 3_place [list $signoff_period $repair_period]
+
+# Chain description for a shift test: every element from scan_in to
+# scan_out in shift order. Each scan flop drives its successor from QN,
+# so it inverts. A partition segment is that partition's chain of the
+# same number, and a lockup latch passes its data unchanged.
+proc chain_elements {chain} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set elements {}
+  set seen {}
+  while {1} {
+    set next {}
+    set ended 0
+    set nets [list $net]
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq "scan_out\[$chain\]"} {
+          set ended 1
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {[string match BUF* $master] || [string match HB* $master]} {
+          lappend nets [[$inst findITerm Y] getNet]
+        } elseif {[string match SDFH* $master] && $pin eq "SI"} {
+          lappend next [list [$inst getName] flop $master QN]
+        } elseif {[string match DLL* $master] && $pin eq "D"} {
+          lappend next [list [$inst getName] lockup $master Q]
+        } elseif {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> bit]} {
+          lappend next [list [$inst getName] partition "chain $bit" scan_out\[$bit\]]
+        }
+      }
+    }
+    if {$ended && ![llength $next]} {
+      return $elements
+    }
+    if {[llength $next] != 1} {
+      fail "scan chain $chain splits or stops after [llength $elements] elements"
+    }
+    lassign [lindex $next 0] name kind detail output
+    lappend elements [list $name $kind $detail]
+    set net [[[$block findInst $name] findITerm $output] getNet]
+  }
+}
+
+set lines [list "# shift order from scan_in; a flop drives the next element from QN and inverts, a lockup latch does not" \
+  "# a partition segment is that partition's chain of the given number, described in its own report"]
+foreach bterm [lsort -dictionary [lmap bterm [$block getBTerms] {$bterm getName}]] {
+  if {![regexp {^scan_in\[(\d+)\]$} $bterm -> chain]} continue
+  set elements [chain_elements $chain]
+  set counts [dict create flop 0 lockup 0 partition 0]
+  foreach element $elements {
+    dict incr counts [lindex $element 1]
+  }
+  lappend lines [format "chain %d: %d flops, %d lockup latches, %d partition segments, scan_in\[%d\] to scan_out\[%d\]" \
+    $chain [dict get $counts flop] [dict get $counts lockup] [dict get $counts partition] $chain $chain]
+  set index 0
+  foreach element $elements {
+    lappend lines [format "  %5d %-9s %-24s %s" [incr index] [lindex $element 1] [lindex $element 2] [lindex $element 0]]
+  }
+}
+write_report scan_chains.txt [join $lines \n]\n
 
 save_stage 3_place
 write_def $level_dir/3_place.def

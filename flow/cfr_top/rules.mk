@@ -6,7 +6,7 @@ PARTITION_VIEW_DIR ?= $(BUILD)/cfr_partition/views
 PARTITION_GDS ?= $(BUILD)/cfr_partition/final.gds
 TOP_VIEW_CORNERS := slow fast
 PARTITION_VIEWS := $(TOP_VIEW_CORNERS:%=$(PARTITION_VIEW_DIR)/cfr_partition_%.lib)
-TOP_INPUTS := flow/cfr_top/partition_views.tcl $(PARTITION_VIEWS) $(PARTITION_LEF)
+TOP_INPUTS := flow/cfr_top/partition_views.tcl flow/cfr_top/hold.tcl flow/cfr_top/constrained.tcl $(PARTITION_VIEWS) $(PARTITION_LEF)
 TOP_ENV = $(call TOOL_ENV,cfr_top) PARTITION_VIEW_DIR=$(PARTITION_VIEW_DIR)
 
 $(BUILD)/cfr_partition/views/cfr_partition_%.lib: $(BUILD)/cfr_partition/views/done ;
@@ -52,3 +52,13 @@ $(BUILD)/cfr_top/final.odb: $(BUILD)/cfr_top/final.stamp
 	  --allow-empty 'fake.*' --top cfr_top $(@D)/final.def $(@D)/final.gds > $(@D)/logs/6_gds.log 2>&1 \
 	  || (tail -20 $(@D)/logs/6_gds.log; exit 1)
 	$(KLAYOUT_PYTHON) scripts/layout_image.py $(@D)/final.def $(@D)/reports/final.png $(IMAGE_ARGS_cfr_top)
+
+# Port registers against the mean clock arrival on the routed top, one
+# corner a session
+.PHONY: port-clocks-cfr_top
+port-clocks-cfr_top: $(BUILD)/cfr_top/final.odb
+	for corner in $(TOP_VIEW_CORNERS); do \
+	  $(TOP_ENV) CHECK_DB=$(BUILD)/cfr_top/final.odb CHECK_SPEF=$(BUILD)/cfr_top/final.spef CHECK_CORNER=$$corner \
+	    PORT_CLOCK_WINDOW_PS=30 CHECK_REPORT=$(BUILD)/cfr_top/reports/port_clocks_$$corner.txt \
+	    $(OPENROAD) -log $(BUILD)/cfr_top/logs/port_clocks_$$corner.log scripts/port_clocks.tcl || exit 1; \
+	done

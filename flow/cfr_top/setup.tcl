@@ -50,6 +50,11 @@ set scan_enable_port scan_en
 set scan_first_chain 16
 set scan_chains 4
 
+# Chains 8g + j run through chain j of partitions 4g to 4g + 3, so six of
+# the eight partitions pass each of their eight chains on to a neighbour.
+set scan_lockup_cell DLLx1_ASAP7_75t_L
+set partition_chain_hops 48
+
 # placement
 set place_density 0.60
 
@@ -74,11 +79,24 @@ set trunk_trial 10
 set trunk_limit 60
 set port_clock_window 30
 
-# Hold margins in ps. Every crossing into a partition is timed against an
-# abstract here, and flat timing reads it a few ps worse, so the top keeps
-# more margin than the partition does.
+# Hold margin in ps, for the change from estimated to extracted wires. The
+# 15 ps that the partition adds on its ports is already in its views, so
+# the top's crossings need no more, and the top's own ports are timed here
+# as sign-off times them.
 set hold_margin 10
-set port_hold_margin 15
+
+# Each upc and dpd path needs about one hold buffer, because its budget
+# counts from a reference register whose clock path gets no pessimism
+# removal against the port register's, so the 5% derates apply to the
+# whole latency on both sides. Hold repair may therefore use the kit's
+# hold buffers, which the platform's *xp* pattern bars with the weak
+# cells, and add buffers up to 40% of the instances rather than 20%.
+# The same derates leave a upc path with one HB4 about 26 ps short of
+# setup at the slow corner and the repair period, so repair adds no
+# second one, and about 1,300 of these paths stay up to 70 ps short of
+# hold. Only a shorter latency removes both.
+set hold_buffer_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}
+set hold_buffer_percent 40
 
 # finish
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
