@@ -486,8 +486,8 @@ outline follows from the measured area: about 1 wide by 2.5 tall at 52%
 utilization, on metal 1 to 6. The plan started from an estimate of 28,000
 cells and seven SRAMs (1,990 um², 3 × 8.36 × 42 plus 4 × 8.36 × 28), which
 gave a core of about 73 × 182 um. The synthesized partition is far larger
-(about 70,000 cells with two generators), so the outline was fixed at RTL
-freeze from the routed partition of run r08 instead:
+(about 70,000 cells with two generators), so the outline was fixed with the
+partition's RTL freeze, from the routed partition of run r08:
 
 .. list-table::
    :header-rows: 1
@@ -550,7 +550,7 @@ registers are at the west edge.
 
    * - Item
      - Size (um)
-   * - Partition die, fixed at RTL freeze (first estimate 76 × 186)
+   * - Partition die, fixed (first estimate 76 × 186)
      - 101.52 × 250.56
    * - Channels between partitions
      - 10 (at most 12)
@@ -681,3 +681,19 @@ and the handshakes and register values of the configuration lane.
        15, then pulses on every generator armed after 9, 10 and 11 gaps, one
        waiting behind another on its antenna, generators left free past the
        index wrap, and every partition register read twice during the pulses
+
+RTL freeze
+==========
+
+The partition's RTL is frozen at commit c822180, together with its outline
+(see Floorplan). Its runs since then, r03 to r09 with the routed partition
+and its full sign-off, called for no change to it.
+The top's RTL is not frozen yet. Its first global route misses setup on
+the configuration broadcast to partitions 6 and 7 and on the response path
+to the west edge, about 450 um in one cycle, and a register stage there
+would change the configuration lane's timing, so the top waits for its
+routed timing.
+
+After a freeze, an RTL change needs a reason from a report, a review or a
+failing test, and is listed here with that reason.
+

@@ -113,3 +113,13 @@ slack here is an estimate.
      - 0, antennas 0
      - 78,448 cells before fill, 10,943 um², 53.0% of the fixed core
      - ``r09_partition_outline.rst``
+   * - r10
+     - top, 4202068, r08 partition views
+     - global route, hold repaired
+     - −117.6 / −156.6 (propagated clock, estimate)
+     - −5,232
+     - −67.9 slow, −52.1 fast
+     - 0
+     -
+     - 23,923 cells, 3,682 um² of the top's own cells
+     - ``r10_top_global_route.rst``

@@ -23,20 +23,20 @@ slack rests on the kit's typical-only SRAM views and is an estimate.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Clock at netlist freeze | 1.02 GHz (0.980 ns) | partition routed, extracted parasitics, propagated clock: WNS +58.1 ps, TNS 0; hold −5.4 ps at the fast corner on three paths | 5da3993, r08 |
-| Clock after ECO | 1.0625 GHz (0.941 ns), repaired in the base flow | partition routed: WNS +19.1 ps, no instance on a failing path | 5da3993, r08 |
+| Clock at netlist freeze | 1.02 GHz (0.980 ns) | partition routed, extracted parasitics, propagated clock: WNS +55.4 ps, TNS 0; sign-off hold −22.6 ps at FF on 13 endpoints | ebf22d2, r09 |
+| Clock after ECO | 1.0625 GHz (0.941 ns), repaired in the base flow | partition routed: WNS +16.4 ps, no instance on a failing path | ebf22d2, r09 |
 | Top's own logic | 0.980 ns | synthesized, ideal clock: WNS +55.2 ps | 9d90efd, r04 |
 | Sample latency | at most 72 cycles, equal on every antenna | 72 on all 64 antennas, in all 12 bench runs | 8c69e19, bench |
 | Throughput | 64 samples per cycle | 64.00 (workload run) | 8c69e19, bench |
 | Partition size | about 28,000 cells, ceiling 56,000 | 69,727 synthesized, 72,053 placed, with GENERATORS = 2 | 9d90efd, r03 |
 | Top's own size | about 14,000 cells, ceiling 28,000 | 11,671 synthesized | 9d90efd, r04 |
-| SLVT share | at most 35% per level | 0% at both levels; routed partition 0% (`make slvt-cfr_partition`) | 9d90efd, r03, r04; 5da3993, r08 |
-| Partition utilization | 52%, about 1 : 2.5 | 53.0% placed, 56.1% routed before fill, core 95.04 × 237.60 um | 9d90efd, r03; 5da3993, r08 |
+| SLVT share | at most 35% per level | 0% at both levels; routed partition 0% | 9d90efd, r03, r04; ebf22d2, r09 |
+| Partition utilization | 52%, about 1 : 2.5 | outline fixed at RTL freeze: core 97.20 × 246.24 um (1 : 2.53), 50.1% placed, 53.0% routed before fill | ebf22d2, r09 |
 | Scan | full scan, eight chains per partition | 9,389 scan flops in eight chains of 1,173 or 1,174 | 9d90efd, r03 |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 15 of 20 | 9d90efd, CI |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.4% of branches | 9d90efd, sign-off coverage |
-| Routing, DRC, LVS, IR drop | per the limits in `signoff/` | partition: detailed route with 0 violations, 0 antenna violations; sign-off passes drc, lvs, ir and 22 other checks, and fails hold (−5.35 ps) and clock slew, both in `signoff/pending` | 5da3993, r08 |
-| Top floorplan | one row of eight, east four mirrored, channels at most 12 um | die 919.35 × 292.95 um, channels 9.94 um, floorplan check met; own paths +48.6 ps at 0.980 ns | working tree after 3fb2217, r05 |
+| Routing, DRC, LVS, IR drop | per the limits in `signoff/` | partition: detailed route with 0 violations, 0 antenna violations; full sign-off passes drc, lvs, equiv, gatesim, mutants and 18 other checks, and fails hold (−22.6 ps), clock-pin slew (186 ps), two scan ports without a buffer and IR drop (0.57% against 0.5%), each in `signoff/pending` | ebf22d2, r09 |
+| Top floorplan | one row of eight, east four mirrored, channels at most 12 um | die 936.63 × 301.59 um with the fixed partition outline, channels 9.94 um, floorplan check met; placed +29.9 ps at 0.980 ns; global route without overflow, −117.6 ps setup and −67.9 ps hold (estimates on the r08 partition views) | 4202068, r10 |
 
 The partition is well above the plan's estimate of 28,000 cells, even with
 GENERATORS at 2, the smallest value the plan accepts. Its multipliers (a
@@ -47,18 +47,24 @@ of it. The synthesized count stays within the 84,000 that sign-off accepts
 
 ### What is open
 
-* Hold at the fast corner of the routed partition (three paths, −5.4 ps
-  worst): two scan-shift paths from registers whose clock feed was added
-  after hold repair, and one SRAM read enable. The feed belongs in the
-  clock-tree stage, and the rest is for a hold ECO on the routed database.
-* The failures of the partition's full `signoff` run, each listed in
-  `signoff/pending`.
-* The top's clock tree and routing. Its scripts exist but stop in hold
-  repair at the buffer limit, and pin access finds no access point on the
-  partition's clk pin. Lockup latches where chains cross levels, flat timing
-  across the levels (`scripts/flat_timing.tcl`, `make flat-timing`) and the
-  top's port-register spread (`scripts/port_clocks.tcl`) wait for it.
-* RTL freeze and the ECO revision at 1.0625 GHz.
+* The partition's RTL is frozen at c822180 with its outline (core 97.20 ×
+  246.24 um, die 101.52 × 250.56 um). The top's RTL is not frozen yet.
+* The partition's sign-off (r09) fails hold at FF by 22.6 ps on 13
+  endpoints, clock-pin slew on one port-register clock feed (186 ps against
+  60), two scan ports without a port buffer, and static IR drop (0.57%
+  against the partition's 0.5%). The place stage now adds the port buffers;
+  the rest needs a hold ECO stage on the routed database, a feed buffer
+  near its registers, and a closer look at the grid beside the kernel
+  column. Each stands in `signoff/pending`.
+* The top runs through make to global route: no overflow, but setup
+  −117.6 ps and hold −67.9 ps. About 1,300 upc input paths cannot take the
+  second hold buffer they need without missing setup, because of the
+  clock latency (854 ps at slow) under 5% derates. Its detailed route,
+  GDS, sign-off, flat timing (`make flat-timing`) and port-register check
+  (`make port-clocks-cfr_top`) have not run yet.
+* The top chains through four partitions are 4,692 or 4,696 stages long,
+  above the plan's figure of about 4,000.
+* The ECO revision at 1.0625 GHz.
 
 ## Layout of the repository
 
@@ -69,7 +75,7 @@ of it. The synthesized count stays within the 84,000 that sign-off accepts
 | `model/` | the bit-exact reference model and the generator of `tests/cases/` |
 | `tests/cases/` | stimulus and expected outputs, generated by `model/gen_cases.py` |
 | `constraints/` | SDC by level and mode |
-| `flow/` | the Tcl flow: a small library and setup, floorplan, place (and later clock and ECO) scripts per level |
+| `flow/` | the Tcl flow: a small library, and setup, floorplan, place, clock, global route, route and finish scripts per level |
 | `scripts/` | Python and Tcl scripts of the flow, and the project's own checks |
 | `signoff/` | sign-off configurations, the specification's limits, and pending items |
 | `doc/` | specification, interface, design review |
@@ -101,14 +107,15 @@ cover only what it does not:
 | Script | What it checks |
 |---|---|
 | `scripts/reset_check.py` (`make reset-check`) | Icarus, four-state: no control output of `cfr_top` is unknown after reset, in mid-traffic and after a second reset; the same run compared with Verilator |
-| `scripts/scan_shift.py` (`make scan-cfr_partition`) | the placed netlist shifts a pattern through all eight chains with the listed lengths and inversions, and every clock gate passes the shift clock |
+| `scripts/scan_shift.py` (`make scan-cfr_partition`, `make scan-cfr_top`) | the placed netlist shifts a pattern through every chain with the listed lengths and inversions, and every clock gate passes the shift clock; at the top, each partition is a model of its chains at the lengths and parities that the partition's own run measured, and the lockup latches use the kit's model |
 | `scripts/check_floorplan.tcl` (`make check-cfr_partition`) | utilization, aspect, macro columns and orientation, keep-outs, pin sides, routing layers, chains, taps |
 | `scripts/check_floorplan_top.tcl` (`make check-cfr_top`) | one row of partitions, the east four mirrored, channels at most 12 um, pins on their sides and on track, straps, bumps, top chains |
 | `scripts/check_cases.py` | the committed cases equal what `model/gen_cases.py` writes |
 | `scripts/slvt_share.py` (`make slvt-cfr_partition`) | the SLVT share of the routed partition's standard cells, by count and area, at most 35% |
 | `scripts/flat_timing.tcl` (`make flat-timing`) | the top with every partition copy on its routed netlist and SPEF, both corners, both modes; not yet run, since the top is not routed |
 
-Each was seen to fail on a bad input: a swapped or cut chain, a valid
+Each was seen to fail on a bad input: a swapped or cut chain, a bypassed
+or wrong-phase lockup latch, a partition chain model one stage long, a valid
 register without its reset, a rotated macro, a partition moved 2 um off
 its track, an edited case file, a DEF with its flops swapped to SLVT
 (40% of the area). The flat timing script has only been seen to fail on
@@ -126,5 +133,6 @@ Other targets:
 | `make handoff-cfr_partition` | GDS, LEF, Liberty, netlist, SPEF and SDC of the partition, in `build/handoff/` |
 | `make signoff` | every level from a clean checkout: the partition to GDS and sign-off with the own checks, the top placed and its early sign-off (the top is not routed yet) |
 | `make synth-cfr_top`, `make place-cfr_top` | the top's netlist and placed database, partitions as abstracts |
+| `make cts-cfr_top`, `make route-cfr_top`, `make final-cfr_top` | the top's clock tree, routed database and GDS with the partition's layout under each copy; `PARTITION_LEF`, `PARTITION_VIEW_DIR` and `PARTITION_GDS` select other partition views |
 
 `build/` holds every result and is rebuilt from committed files.
