@@ -67,6 +67,13 @@ foreach {iterm registers} $sram_clocks {
   set leaf_buffer [$leaf getInst]
   set parent [[$leaf_buffer findITerm A] getNet]
 
+  # Placed at the pin, the buffer landed at the end of a row cut by the
+  # macro's halo and gave the partition's worst IR drop (3.9 mV, r09), so
+  # it stands two strap pitches further into the core.
+  set step [expr {round(10.8 * [$block getDbUnitsPerMicron])}]
+  set core [$block getCoreArea]
+  set x [expr {$x > ([$core xMin] + [$core xMax]) / 2 ? $x - $step : $x + $step}]
+
   set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_sram_$index]
   set net [odb::dbNet_create $block clknet_sram_$index]
   $net setSigType CLOCK
