@@ -115,11 +115,11 @@ slack here is an estimate.
      - ``r09_partition_outline.rst``
    * - r10
      - top, 4202068, r08 partition views
-     - global route, hold repaired
-     - −117.6 / −156.6 (propagated clock, estimate)
-     - −5,232
-     - −67.9 slow, −52.1 fast
+     - detailed route, finish and GDS, extracted parasitics
+     - −93.2 / −132.2 (propagated clock, estimate)
+     - −8,103
+     - −68.2 slow, −74.0 fast
      - 0
-     -
+     - 0, antennas 0
      - 23,923 cells, 3,682 um² of the top's own cells
-     - ``r10_top_global_route.rst``
+     - ``r10_top_route.rst``

@@ -1,5 +1,5 @@
 ====================================
-r10: top to global route
+r10: top routed
 ====================================
 
 ``make final-cfr_top NUM_THREADS=4`` in a build folder of its own, with
@@ -73,9 +73,53 @@ Diagnosis
   long nets into the partitions slow (one reached 2.2 ns at the placement
   estimate).
 
+Detailed route
+==============
+
+The make run's detailed route was stopped in its first pass. A second
+run of the same route stage on the same global-route database, 6 threads
+in a folder of its own, reached zero violations in 1 h 15 min (5,642, 662,
+342, 21, 13, 10, 10, 3, ..., 1, 0), 16.8 GB at its peak, 368,566 um of
+wire. The antenna check found 0 net and 0 pin violations.
+
+.. code-block:: text
+
+   period_ps   wns_ps    tns_ps    hold_slow_ps   hold_fast_ps
+   980          -93.2   -8103.4          -68.2          -74.0
+   941         -132.2   -4405.1         -101.3          -74.0
+
+The route stage's own port-register feeds found nothing to improve: the
+worst port registers stay at +30.6 and +31.2 ps (five dpd_valid registers
+of column 5), just outside the 30 ps target.
+
+Finish
+======
+
+The top's finish stage and GDS ran in the same folder, with the r09
+partition's GDS under each copy (``stream_gds.py --block-gds``): 1,599,595
+fillers, 182 cells in the GDS, the SRAMs left as black boxes as in the
+partition's own GDS. On the final parasitics the top stands at -93.2 ps
+(0.980 ns) and -132.2 ps (0.941 ns), hold -52.1 ps slow and -74.0 ps fast.
+
+Extracted wires move the clock arrivals far from the tree stage's
+estimates:
+
+.. code-block:: text
+
+   partition        slow_pin  slow_regs   slow_off   fast_off
+   u_partition_0       496.1      815.8       -9.2       -0.4
+   u_partition_2       541.0      860.7      +35.7      +36.2
+   u_partition_3       528.8      848.5      +23.4      +25.1
+   u_partition_7       504.0      823.7       -1.4       +7.2
+   top mean                       825.1
+   port registers: worst offset -99.7 ps, 2582 outside 30 ps
+
+The tree stage balanced on M5 wire estimates, and the routed clock nets
+are slower and uneven; the balance has to be judged on routed or at
+least globally routed clock nets.
+
 Not run
 =======
 
-Detailed route was stopped in its first pass (70%, 2,677 violations after
-30 minutes). No GDS, sign-off, flat timing or port-register check of the
-routed top yet.
+No sign-off, flat timing, port-register check (scripts/port_clocks.tcl)
+or IR run of the routed top yet.

@@ -36,7 +36,7 @@ slack rests on the kit's typical-only SRAM views and is an estimate.
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 15 of 20 | 9d90efd, CI |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.4% of branches | 9d90efd, sign-off coverage |
 | Routing, DRC, LVS, IR drop | per the limits in `signoff/` | partition: detailed route with 0 violations, 0 antenna violations; full sign-off passes drc, lvs, equiv, gatesim, mutants and 18 other checks, and fails hold (−22.6 ps), clock-pin slew (186 ps), two scan ports without a buffer and IR drop (0.57% against 0.5%), each in `signoff/pending` | ebf22d2, r09 |
-| Top floorplan | one row of eight, east four mirrored, channels at most 12 um | die 936.63 × 301.59 um with the fixed partition outline, channels 9.94 um, floorplan check met; placed +29.9 ps at 0.980 ns; global route without overflow, −117.6 ps setup and −67.9 ps hold (estimates on the r08 partition views) | 4202068, r10 |
+| Top floorplan | one row of eight, east four mirrored, channels at most 12 um | die 936.63 × 301.59 um with the fixed partition outline, channels 9.94 um, floorplan check met; placed +29.9 ps at 0.980 ns; routed with 0 violations and streamed to GDS, −93.2 ps setup and −74.0 ps hold, port registers up to 99.7 ps from their mean (estimates on the r08 partition views) | 4202068, r10 |
 
 The partition is well above the plan's estimate of 28,000 cells, even with
 GENERATORS at 2, the smallest value the plan accepts. Its multipliers (a
@@ -56,12 +56,14 @@ of it. The synthesized count stays within the 84,000 that sign-off accepts
   the rest needs a hold ECO stage on the routed database, a feed buffer
   near its registers, and a closer look at the grid beside the kernel
   column. Each stands in `signoff/pending`.
-* The top runs through make to global route: no overflow, but setup
-  −117.6 ps and hold −67.9 ps. About 1,300 upc input paths cannot take the
-  second hold buffer they need without missing setup, because of the
-  clock latency (854 ps at slow) under 5% derates. Its detailed route,
-  GDS, sign-off, flat timing (`make flat-timing`) and port-register check
-  (`make port-clocks-cfr_top`) have not run yet.
+* The top is routed with 0 violations and streamed to GDS (r10), but at
+  −93.2 ps setup and −74.0 ps hold, and once extracted its port registers
+  spread up to 99.7 ps from their mean against the 30 ps target. About 1,300 upc input paths cannot take the second hold
+  buffer they need without missing setup, because of the clock latency
+  (854 ps at slow) under 5% derates, and the configuration broadcast to
+  the far partitions misses setup. Its sign-off, flat timing
+  (`make flat-timing`) and port-register check (`make port-clocks-cfr_top`)
+  have not run yet.
 * The top chains through four partitions are 4,692 or 4,696 stages long,
   above the plan's figure of about 4,000.
 * The ECO revision at 1.0625 GHz.
