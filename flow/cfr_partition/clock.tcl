@@ -99,9 +99,12 @@ estimate_parasitics -placement
 # Port registers far from the mean clock arrival get a clock feed of their
 # own, ahead of repair, so that hold is repaired with the feeds in place.
 # A BUFx4 feed drove its 140 um of wire at 102 ps of slew at the register
-# (r08), over the kit's 60 ps for clock pins, so the feeds are BUFx12.
+# (r08), over the kit's 60 ps for clock pins, so the feeds are BUFx12; one
+# BUFx12 that drove 145 um still gave 186 ps once routed (r09), so no driver
+# of a feed drives more than 60 um, and a feed may start up to 150 ps ahead
+# of the mean to leave room for the longer chains.
 source $flow_dir/lib/clocks.tcl
-set feeds [balance_port_registers clk 30 BUFx12_ASAP7_75t_L]
+set feeds [balance_port_registers clk 30 BUFx12_ASAP7_75t_L 10 150 60]
 write_report 4_cts_port_clocks.txt [join $feeds \n]\n
 repair_design
 repair_timing -setup

@@ -138,20 +138,34 @@ proc registers_offset {insts clock means} {
   return $worst
 }
 
-# Place a chain of count buffers of master, the first beside the driver
-# of feed at (x0 y0) and the last at (x1 y1), so that the tree's own nets
-# take one more input and no wire; returns {instances output-net}. Names
-# count from the global ::port_clock_index.
-proc clock_chain {master feed count x0 y0 x1 y1} {
+# Place a chain of count buffers of master from the driver of feed at
+# (x0 y0) to the registers at (x1 y1); returns {instances output-net}.
+# Layout "driver" puts the first buffer beside the driver and the last
+# among the registers, so that the tree's own nets take one more input and
+# no wire; layout "even" spaces the buffers so that the tree's net and
+# each buffer drive an equal share of the distance. Names count from the
+# global ::port_clock_index.
+proc chain_shares {count layout} {
+  set shares {}
+  for {set i 0} {$i < $count} {incr i} {
+    if {$layout eq "even"} {
+      lappend shares [expr {double($i + 1) / $count}]
+    } else {
+      lappend shares [expr {$count == 1 ? 0.0 : double($i) / ($count - 1)}]
+    }
+  }
+  return $shares
+}
+
+proc clock_chain {master feed count x0 y0 x1 y1 {layout driver}} {
   set block [ord::get_db_block]
   set instances {}
   set net $feed
-  for {set i 0} {$i < $count} {incr i} {
+  foreach share [chain_shares $count $layout] {
     set index [incr ::port_clock_index]
     set buffer [odb::dbInst_create $block $master clkbuf_port_$index]
     set out [odb::dbNet_create $block clknet_port_$index]
     $out setSigType CLOCK
-    set share [expr {$count == 1 ? 0.0 : double($i) / ($count - 1)}]
     $buffer setLocation [expr {round($x0 + ($x1 - $x0) * $share)}] [expr {round($y0 + ($y1 - $y0) * $share)}]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
@@ -160,6 +174,27 @@ proc clock_chain {master feed count x0 y0 x1 y1} {
     set net $out
   }
   return [list $instances $net]
+}
+
+# The longest wire, in database units, that one driver of a chain must
+# drive: the tree's net to the first buffer, each buffer to the next, and
+# the last to its farthest register (Manhattan distances).
+proc chain_span {count layout x0 y0 x1 y1 insts} {
+  set span 0
+  set px $x0
+  set py $y0
+  foreach share [chain_shares $count $layout] {
+    set bx [expr {round($x0 + ($x1 - $x0) * $share)}]
+    set by [expr {round($y0 + ($y1 - $y0) * $share)}]
+    set span [expr {max($span, abs($bx - $px) + abs($by - $py))}]
+    set px $bx
+    set py $by
+  }
+  foreach inst $insts {
+    lassign [$inst getLocation] ix iy
+    set span [expr {max($span, abs($ix - $px) + abs($iy - $py))}]
+  }
+  return $span
 }
 
 proc remove_clock_chain {instances} {
@@ -188,11 +223,24 @@ proc move_clock_pins {pins net} {
 # early ones from the leaf itself. Every candidate is timed in place; the
 # first within half the window, or else the best, is kept. Returns one
 # line a leaf.
-proc balance_port_registers {clock window_ps buffer {min_chain_ps 10} {max_chain_ps 100}} {
+#
+# With max_span_um above zero, chains of up to four buffers are also tried
+# with the buffers spaced evenly, and a chain in which one driver (the
+# tree's net, a buffer, or the last buffer to its farthest register) would
+# drive more than max_span_um of wire is not tried: a single BUFx12 feed
+# that drove 145 um gave 186 ps of slew at its registers once routed (r09).
+proc balance_port_registers {clock window_ps buffer {min_chain_ps 10} {max_chain_ps 100} {max_span_um 0}} {
   set block [ord::get_db_block]
   lassign [register_offsets $clock] offsets means
   set master [[ord::get_db] findMaster $buffer]
   if {![info exists ::port_clock_index]} { set ::port_clock_index 0 }
+  set dbu [$block getDbUnitsPerMicron]
+  set max_span [expr {round($max_span_um * $dbu)}]
+  if {$max_span_um > 0} {
+    set candidates {1 driver 1 even 2 driver 2 even 3 driver 3 even 4 driver 4 even}
+  } else {
+    set candidates {1 driver 2 driver 3 driver}
+  }
 
   # registers outside the window, by leaf and side
   set groups {}
@@ -232,6 +280,7 @@ proc balance_port_registers {clock window_ps buffer {min_chain_ps 10} {max_chain
         set driver [$net getFirstOutput]
         if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
         set net [[[$driver getInst] findITerm A] getNet]
+        if {$net eq "NULL"} break
         lappend feeds $net
       }
     }
@@ -244,6 +293,7 @@ proc balance_port_registers {clock window_ps buffer {min_chain_ps 10} {max_chain
       set driver [$feed getFirstOutput]
       if {$driver eq "NULL"} continue
       set pin [sta::find_pin [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+      if {$pin eq "NULL" || $pin eq ""} continue
       set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
       if {![dict exists $times $clock]} continue
       set room 1
@@ -253,14 +303,16 @@ proc balance_port_registers {clock window_ps buffer {min_chain_ps 10} {max_chain
       }
       if {!$room} continue
       lassign [[$driver getInst] getLocation] feed_x feed_y
-      foreach count {1 2 3} {
-        lassign [clock_chain $master $feed $count $feed_x $feed_y $x $y] chain end
+      foreach {count layout} $candidates {
+        if {$max_span > 0 &&
+            [chain_span $count $layout $feed_x $feed_y $x $y $insts] > $max_span} continue
+        lassign [clock_chain $master $feed $count $feed_x $feed_y $x $y $layout] chain end
         move_clock_pins $pins $end
         set offset [registers_offset $insts $clock $means]
         move_clock_pins $pins $leaf
         remove_clock_chain $chain
         if {abs($offset) < abs($best_offset)} {
-          set best [list $feed $count $feed_x $feed_y]
+          set best [list $feed $count $feed_x $feed_y $layout]
           set best_offset $offset
         }
         if {abs($offset) <= $window_ps / 2.0} break
@@ -272,11 +324,12 @@ proc balance_port_registers {clock window_ps buffer {min_chain_ps 10} {max_chain
         [llength $insts] $leaf_name $before]
       continue
     }
-    lassign $best feed count feed_x feed_y
-    lassign [clock_chain $master $feed $count $feed_x $feed_y $x $y] chain end
+    lassign $best feed count feed_x feed_y layout
+    lassign [clock_chain $master $feed $count $feed_x $feed_y $x $y $layout] chain end
     move_clock_pins $pins $end
-    lappend lines [format "%d registers on %s from %+.1f to %+.1f ps: %d buffers from %s" \
-      [llength $insts] $leaf_name $before $best_offset $count [$feed getName]]
+    lappend lines [format "%d registers on %s from %+.1f to %+.1f ps: %d buffers (%s) from %s, %.1f um a driver at most" \
+      [llength $insts] $leaf_name $before $best_offset $count $layout [$feed getName] \
+      [expr {double([chain_span $count $layout $feed_x $feed_y $x $y $insts]) / $dbu}]]
   }
   estimate_parasitics -placement
   return $lines
