@@ -20,6 +20,7 @@
     "rtl/cfr_sample_regs.sv",
     "rtl/cfr_peak_arbiter.sv",
     "rtl/cfr_cfg_parser.sv",
+    "rtl/cfr_ctl_stage.sv",
     "rtl/cfr_top.sv"
   ],
   "inc": [],

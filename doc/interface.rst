@@ -95,8 +95,10 @@ Partition ports
 
 Every partition port is registered inside the partition, and every
 top-side end is registered in the top, so each crossing is one flop-to-flop
-hop. The partition is drawn for a west copy, so its spine-facing edge is
-east.
+hop. The ``ctl_*`` ports have one more register stage in each direction,
+with a copy for each partition (``cfr_ctl_stage``), because the parser in the
+spine is about half the die away from the end partitions. The partition is
+drawn for a west copy, so its spine-facing edge is east.
 
 .. list-table::
    :header-rows: 1
@@ -282,7 +284,7 @@ Timing of commands
      - Effect
      - ``cfg_ready``
    * - Partition register write
-     - the register holds the new value from cycle c + 4
+     - the register holds the new value from cycle c + 5
      - stays 1
    * - ``BUDGET`` write
      - the register holds the new value from cycle c + 2
@@ -291,34 +293,37 @@ Timing of commands
      - see below
      - 0 from c + 1 until the word is in every memory
    * - Read, any target
-     - the register's value in cycle c + 3 is returned; ``rsp_valid`` is 1
-       from cycle c + 6 until the response is taken
+     - the register's value in cycle c + 4 is returned; ``rsp_valid`` is 1
+       from cycle c + 8 until the response is taken
      - 0 from c + 1 through the cycle in which the response is taken
 
-A register read in cycle c + 3 sees every write whose new value is held by
+A register read in cycle c + 4 sees every write whose new value is held by
 then. A counter's value in cycle x counts exactly the events of its kind
 whose event cycle is before x. The event cycles are: for a detected peak,
 its detection cycle *d*; for a grant, cycle *q* + 5, when the grant is in
 the partition's input register; for a drop, the arming cycle *a*; for a
 clipped sample, the cycle in which it is at stage 70. ``ACTIVE`` returns
-the arbiter's count as registered in cycle c + 3.
+the arbiter's count as registered in cycle c + 4.
 
 Kernel writes run as follows. The word reaches every partition's input
-register in cycle c + 3, and from cycle c + 4 every copy in the partition
+register in cycle c + 4, and from cycle c + 5 every copy in the partition
 has the write pending. A pending copy is written in the first cycle x ≥
-c + 4 in which its generator is free, and the generator is eligible for
+c + 5 in which its generator is free, and the generator is eligible for
 peaks again from x + 1. If the last copy of a partition is written in cycle
-y, that partition's ``ctl_done`` is 1 in cycle y + 1 only. The top
-registers the eight ``ctl_done`` in cycle y + 2 and counts them by cycle
-y + 3. In the first cycle z in which the count reaches eight, the word is
-in every memory, and ``cfg_ready`` is 1 again from cycle z + 1. With every
-generator free, that is c + 8.
+y, that partition's ``ctl_done`` is 1 in cycle y + 1 only. The lane stage
+holds it in cycle y + 2, the parser registers the eight in cycle y + 3 and
+counts them by cycle y + 4. In the first cycle z in which the count
+reaches eight, the word is in every memory, and ``cfg_ready`` is 1 again
+from cycle z + 1. With every generator free, that is c + 10.
 
-Inside the array the command reaches a partition as one ``ctl_valid``
-cycle on its port in cycle c + 2, with ``ctl_write``, ``ctl_addr`` and
-``ctl_wdata``. A kernel word keeps its top address (0x100 to 0x1FF) on
+Inside the array the parser sends the command in cycle c + 2, and it
+reaches a partition as one ``ctl_valid`` cycle on its port in cycle c + 3,
+with ``ctl_write``, ``ctl_addr`` and ``ctl_wdata``. The lane stage is one
+register deep for every partition, so a broadcast reaches all eight in the
+same cycle. A kernel word keeps its top address (0x100 to 0x1FF) on
 ``ctl_addr``. A read is answered by the partition with ``ctl_rvalid`` and
-``ctl_rdata`` on its port in cycle c + 4.
+``ctl_rdata`` on its port in cycle c + 5, and the answer is back at the
+parser in cycle c + 6.
 
 Response lane
 -------------
@@ -353,7 +358,7 @@ Where requests meet
        with a write pending takes no peak, so every pulse reads one
        kernel from its first tap to its last.
    * - Counter read against increment
-     - The read returns the count as registered in cycle c + 3; an event
+     - The read returns the count as registered in cycle c + 4; an event
        in that cycle or later is not in it.
    * - Threshold write against a peak in flight
      - The peak keeps the cancel threshold of its compare cycle through the

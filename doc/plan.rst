@@ -472,6 +472,9 @@ Top units
        count
    * - ``cfr_cfg_parser``
      - packet decode, top registers, kernel broadcast, reads, response lane
+   * - ``cfr_ctl_stage``
+     - one per partition: a register stage each way on the partition's
+       ``ctl_*`` ports, between the parser and the port
    * - ``cfr_reset_ctrl``
      - ``cfr_sync`` on ``rst_n`` and the equal-depth reset pipeline
 
@@ -688,11 +691,15 @@ RTL freeze
 The partition's RTL is frozen at commit c822180, together with its outline
 (see Floorplan). Its runs since then, r03 to r09 with the routed partition
 and its full sign-off, called for no change to it.
-The top's RTL is not frozen yet. Its first global route misses setup on
-the configuration broadcast to partitions 6 and 7 and on the response path
-to the west edge, about 450 um in one cycle, and a register stage there
-would change the configuration lane's timing, so the top waits for its
-routed timing.
+The top's RTL is not frozen yet. Its routed run (r10) misses setup on the
+configuration broadcast to partitions 6 and 7 and on the response path to
+the west edge, about 450 um in one cycle. The configuration lane is not
+latency critical, so each partition now has its own register stage in
+each direction between the parser and its ``ctl_*`` ports, all of the same
+depth. A partition register write takes effect one cycle later, and a
+read response or the end of a kernel write comes two cycles later (the
+cycles are in the interface specification). The sample latency is
+unchanged.
 
 After a freeze, an RTL change needs a reason from a report, a review or a
 failing test, and is listed here with that reason.

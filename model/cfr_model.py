@@ -57,6 +57,15 @@ ADDRESS_ACTIVE = 0x001
 ADDRESS_CONFIG = 0x002
 ADDRESS_KERNEL = 0x100
 
+# configuration lane, cycles after the cycle c in which a packet's data word is taken
+REGISTER_WRITE_CYCLE = 5
+BUDGET_WRITE_CYCLE = 2
+KERNEL_PENDING_CYCLE = 5
+READ_SAMPLE_CYCLE = 4
+RESPONSE_CYCLE = 8
+# ctl_done is 1 in y + 1 for a last copy written in y, and counted by y + 4
+DONE_COUNT_DELAY = 4
+
 
 # arithmetic
 
@@ -338,7 +347,7 @@ class CfrModel:
 
         for target, address in self.read_captures.pop(cycle, []):
             value = self._read(target, address)
-            self._at(cycle + 3, lambda value=value: self._respond(value))
+            self._at(cycle + RESPONSE_CYCLE - READ_SAMPLE_CYCLE, lambda value=value: self._respond(value))
 
         self._configuration_lane(cycle, cfg_valid, cfg_data, rsp_ready)
         for partition in self.partitions:
@@ -386,7 +395,7 @@ class CfrModel:
 
         if read:
             self.read_wait = True
-            self.read_captures.setdefault(cycle + 3, []).append((target, address))
+            self.read_captures.setdefault(cycle + READ_SAMPLE_CYCLE, []).append((target, address))
             return
 
         if target < PARTITIONS or target == TARGET_BROADCAST:
@@ -394,17 +403,18 @@ class CfrModel:
                 return
             chosen = self.partitions if target == TARGET_BROADCAST else [self.partitions[target]]
             for partition in chosen:
-                self._at(cycle + 4, lambda p=partition: p.write_register(address, data))
+                self._at(cycle + REGISTER_WRITE_CYCLE, lambda p=partition: p.write_register(address, data))
         elif target == TARGET_TOP:
             if address == ADDRESS_BUDGET:
                 value = min(data, self.max_budget)
-                self._at(cycle + 2, lambda: setattr(self, "budget", value))
+                self._at(cycle + BUDGET_WRITE_CYCLE, lambda: setattr(self, "budget", value))
             elif ADDRESS_KERNEL <= address < ADDRESS_KERNEL + 0x100:
                 self.kernel_wait = True
                 self.done_count = 0
                 word = data & 0xFFFFFF
                 for partition in self.partitions:
-                    self._at(cycle + 4, lambda p=partition: p.start_kernel_write(address & 0xFF, word))
+                    self._at(cycle + KERNEL_PENDING_CYCLE,
+                             lambda p=partition: p.start_kernel_write(address & 0xFF, word))
 
     def _read(self, target, address):
         if target < PARTITIONS:
@@ -562,7 +572,7 @@ class CfrModel:
         # kernel word in every copy
         if partition.kernel_busy and all(g.pending is None for g in generators):
             partition.kernel_busy = False
-            self._at(cycle + 3, self._kernel_done)
+            self._at(cycle + DONE_COUNT_DELAY, self._kernel_done)
 
         # read-port indices
         for lane in range(ANTENNAS_PER_PARTITION):

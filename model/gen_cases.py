@@ -285,7 +285,7 @@ def fill_carrier(case, carrier, rms, antennas=range(ANTENNAS), start=0, end=None
 # cases
 
 def case_workload():
-    case = Case("workload", 1500, seed=101)
+    case = Case("workload", 1680, seed=101)
     carrier = 1
     case.valid[:, :] = True
     fill_carrier(case, carrier, rms=6500)
@@ -297,22 +297,22 @@ def case_workload():
     case.write(0, BROADCAST, CANCEL_THRESHOLD, 12000)
     case.write(0, TOP, BUDGET, 24)
     enable = case.write(0, BROADCAST, CTRL, ctrl_value(cancel=1, clip=1, carrier=carrier))
-    for cycle in range(700, 1200, 100):
+    for cycle in range(828, 1328, 100):
         case.read(cycle, TOP, ACTIVE)
     for partition in range(PARTITIONS):
-        case.reads(1200, partition, [PEAK_COUNT, GRANT_COUNT, DROP_COUNT, CLIP_COUNT])
+        case.reads(1328, partition, [PEAK_COUNT, GRANT_COUNT, DROP_COUNT, CLIP_COUNT])
     case.window = (300, case.length - 100)
     case.clip_check = 16000
 
     case.run()
-    case.expect(enable.accepted < 620, "cancellation enabled late")
+    case.expect(enable.accepted < 748, "cancellation enabled late")
     stats = case.model.statistics
     case.expect(stats["pulses"] > 150, "too few pulses")
     return case
 
 
 def case_config():
-    case = Case("config", 1500, seed=202)
+    case = Case("config", 1850, seed=202)
     carrier = 3
     case.valid[:, :] = True
     fill_carrier(case, carrier, rms=6000)
@@ -398,9 +398,10 @@ def case_config():
     # response lane patterns
     pattern = case.rng.random(case.length) < 0.4
     case.rsp_ready[:] = 1
-    case.rsp_ready[800:830] = 0
-    case.rsp_ready[900:1000] = pattern[900:1000]
-    case.rsp_ready[1390:1420] = 0
+    case.rsp_ready[1006:1036] = 0
+    case.rsp_ready[1084:1244] = pattern[1084:1244]
+    case.rsp_ready[1406:1436] = 0
+    case.rsp_ready[1722:1752] = 0
 
     case.run()
     held = sum(1 for cycle, lane in enumerate(case.expect_lane)
@@ -449,8 +450,8 @@ def case_kernel():
     case = Case("kernel", 1500, seed=404)
     carrier = 2
     case.valid[:, :] = True
-    fill_carrier(case, carrier, rms=5200, end=1000)
-    fill_carrier(case, carrier, rms=7000, start=1000)
+    fill_carrier(case, carrier, rms=5200, end=1128)
+    fill_carrier(case, carrier, rms=7000, start=1128)
     start_case(case, [carrier])
     case.write(0, BROADCAST, CANCEL_THRESHOLD, 12500)
     case.write(0, BROADCAST, CTRL, ctrl_value(cancel=1, carrier=carrier))
@@ -458,7 +459,7 @@ def case_kernel():
     # new words of the carrier in use while pulses read it
     narrow = kernel_words(carrier, bands=[(0.12, 0.11)])
     taps = [28, 31, 33, 36]
-    rewrites = [case.write(650, TOP, KERNEL + carrier * 64 + tap, narrow[tap]) for tap in taps]
+    rewrites = [case.write(778, TOP, KERNEL + carrier * 64 + tap, narrow[tap]) for tap in taps]
     for partition in (0, 3, 6):
         case.reads(0, partition, [GRANT_COUNT, DROP_COUNT])
 
@@ -473,7 +474,7 @@ def case_kernel():
     waited = set()
     for packet in rewrites:
         for cycle, number, _, address in model_run.kernel_writes:
-            if address == (packet.header & 0xFF) and cycle > packet.accepted + 4:
+            if address == (packet.header & 0xFF) and cycle > packet.accepted + model.KERNEL_PENDING_CYCLE:
                 waited.add(number)
     case.expect(len(waited) == PARTITIONS, "some partition never held a kernel word for a busy generator")
     return case
@@ -491,14 +492,14 @@ def case_mute():
     def peak(antenna, following, value=(26000, 9000)):
         case.data_i[following - 1, antenna], case.data_q[following - 1, antenna] = value
 
-    peak(48, 700)
-    case.valid[701:1000, 48] = False
-    peak(56, 712)
-    case.valid[727:1100, 56] = False
-    peak(57, 724)
-    case.valid[744:764, 57] = False
-    later = [(49, 760), (58, 790), (50, 830), (59, 850), (51, 880), (60, 905), (52, 940), (61, 960),
-             (53, 1000), (62, 1030), (54, 1080), (63, 1120)]
+    peak(48, 828)
+    case.valid[829:1128, 48] = False
+    peak(56, 840)
+    case.valid[855:1228, 56] = False
+    peak(57, 852)
+    case.valid[872:892, 57] = False
+    later = [(49, 888), (58, 918), (50, 958), (59, 978), (51, 1008), (60, 1033), (52, 1068), (61, 1088),
+             (53, 1128), (62, 1158), (54, 1208), (63, 1248)]
     for antenna, following in later:
         peak(antenna, following, (-21000, 17000))
 
@@ -510,26 +511,26 @@ def case_mute():
     case.write(0, 6, CTRL, ctrl_value(cancel=1, clip=1, carrier=carrier))
     case.write(0, 7, CTRL, ctrl_value(cancel=1, clip=1, carrier=carrier))
     # a kernel word of an unused carrier, written while the muted pulses hold their generators
-    kernel = case.write(716, TOP, KERNEL + 3 * 64 + 5, 0xABC123)
+    kernel = case.write(844, TOP, KERNEL + 3 * 64 + 5, 0xABC123)
     after = case.read(0, TOP, ACTIVE)
-    for cycle in (800, 900, 1000, 1100, 1200):
+    for cycle in (928, 1028, 1128, 1228, 1328):
         case.read(cycle, TOP, ACTIVE)
     for partition in (6, 7):
-        case.reads(1250, partition, [PEAK_COUNT, GRANT_COUNT, DROP_COUNT])
+        case.reads(1378, partition, [PEAK_COUNT, GRANT_COUNT, DROP_COUNT])
 
     case.run()
     stats = case.model.statistics
     case.expect(stats["timeouts"] == 2, f"expected two timeouts, got {stats['timeouts']}")
     case.expect(after.accepted is not None and after.accepted > kernel.accepted + 90,
                 "kernel write did not wait for the muted pulses")
-    granted_late = sum(any(start > 830 for start in g.starts)
+    granted_late = sum(any(start > 958 for start in g.starts)
                        for p in (6, 7) for g in case.model.partitions[p].generators)
     case.expect(granted_late >= 2, "later peaks not granted")
     return case
 
 
 def case_threshold():
-    case = Case("threshold", 1500, seed=606)
+    case = Case("threshold", 1628, seed=606)
     carrier = 0
     case.valid[:, :] = True
     fill_carrier(case, carrier, rms=1500)
@@ -547,7 +548,7 @@ def case_threshold():
         ("clip", CLIP_THRESHOLD, [(offset, up) for offset in range(-4, 9) for up in (True, False)]),
     ]
     lead = 6
-    cycle = 640
+    cycle = 768
     expected = {}
     for kind, address, trials in groups:
         for number in range(min(lead, len(trials))):
@@ -558,15 +559,16 @@ def case_threshold():
             partition = number % PARTITIONS
             antenna = partition * 8 + (number // PARTITIONS) % 8
             written = cycle + 4
+            held = written + model.REGISTER_WRITE_CYCLE
             if kind == "cancel":
-                # compare in u + 4 against the value held from written + 4
-                following = written - offset
+                # compare in u + 4, offset cycles before the new value is held
+                following = held - 4 - offset
                 case.data_i[following - 1, antenna] = 25000
                 case.data_q[following - 1, antenna] = 0
                 expected[kind] = expected.get(kind, 0) + ((offset > 0) if up else (offset <= 0))
             else:
                 # clip settings taken at stage 63
-                entered = written + 4 - offset - 63
+                entered = held - offset - model.SUBTRACT_STAGE
                 case.data_i[entered, antenna] = 17678
                 case.data_q[entered, antenna] = -17678
                 expected[kind] = expected.get(kind, 0) + ((offset > 0) if up else (offset <= 0))
@@ -633,7 +635,7 @@ def case_clip():
 
 
 def case_ties():
-    case = Case("ties", 1500, seed=808)
+    case = Case("ties", 1628, seed=808)
     carrier = 3
     case.valid[:, :] = True
     fill_carrier(case, carrier, rms=1500)
@@ -643,7 +645,7 @@ def case_ties():
     case.write(0, BROADCAST, CTRL, ctrl_value(cancel=1, carrier=carrier))
 
     # equal peaks on lanes 2 and 5 of every partition, every 83 cycles
-    for following in range(660, 1390, 83):
+    for following in range(788, 1518, 83):
         for partition in range(PARTITIONS):
             for lane in (2, 5):
                 antenna = partition * 8 + lane
@@ -654,7 +656,7 @@ def case_ties():
                 case.data_i[following, antenna] = 3000
                 case.data_q[following, antenna] = 0
     for partition in range(PARTITIONS):
-        case.read(1410, partition, GRANT_COUNT)
+        case.read(1530, partition, GRANT_COUNT)
     case.read(0, 0, PEAK_COUNT)
 
     case.run()
@@ -664,7 +666,7 @@ def case_ties():
 
 
 def case_budget():
-    case = Case("budget", 1500, seed=909)
+    case = Case("budget", 1628, seed=909)
     carrier = 0
     case.valid[:, :] = True
 
@@ -688,20 +690,20 @@ def case_budget():
     case.write(0, BROADCAST, CANCEL_THRESHOLD, 25000)
     case.write(0, BROADCAST, CLIP_THRESHOLD, 32767)
     case.write(0, BROADCAST, CTRL, ctrl_value(cancel=1, clip=1, carrier=carrier))
-    case.reads(660, TOP, [ACTIVE, BUDGET])
-    case.write(700, TOP, BUDGET, 24)
-    for cycle in (720, 760, 800):
+    case.reads(788, TOP, [ACTIVE, BUDGET])
+    case.write(828, TOP, BUDGET, 24)
+    for cycle in (848, 888, 928):
         case.read(cycle, TOP, ACTIVE)
-    case.write(830, TOP, BUDGET, 10)
-    for cycle in range(840, 1000, 20):
+    case.write(958, TOP, BUDGET, 10)
+    for cycle in range(968, 1128, 20):
         case.read(cycle, TOP, ACTIVE)
-    case.write(1010, TOP, BUDGET, 0)
-    for cycle in range(1020, 1150, 25):
+    case.write(1138, TOP, BUDGET, 0)
+    for cycle in range(1148, 1278, 25):
         case.read(cycle, TOP, ACTIVE)
-    case.write(1160, TOP, BUDGET, 24)
-    case.write(1300, BROADCAST, HOLDOFF, 4)
+    case.write(1288, TOP, BUDGET, 24)
+    case.write(1428, BROADCAST, HOLDOFF, 4)
     for partition in (0, 7):
-        case.reads(1340, partition, [PEAK_COUNT, GRANT_COUNT, DROP_COUNT, CLIP_COUNT])
+        case.reads(1468, partition, [PEAK_COUNT, GRANT_COUNT, DROP_COUNT, CLIP_COUNT])
 
     case.run()
     case.expect(case.model.statistics["saturated"] > 0, "no saturation in the subtract")
@@ -709,7 +711,7 @@ def case_budget():
 
 
 def case_reset():
-    case = Case("reset", 1500, seed=1010)
+    case = Case("reset", 1628, seed=1010)
     carrier = 2
     case.valid[:, :] = True
     fill_carrier(case, carrier, rms=6500)
@@ -724,8 +726,8 @@ def case_reset():
 
     # first reset, with a kernel word waiting for busy generators
     word = kernel_words(carrier, bands=[(0.12, 0.14)])[40]
-    case.write(700, TOP, KERNEL + carrier * 64 + 40, word)
-    first_low = 712
+    case.write(828, TOP, KERNEL + carrier * 64 + 40, word)
+    first_low = 840
     case.reset(first_low, 4)
     after_first = first_low + 3 + 6
     case.read(after_first, 0, CTRL, note="read after the first reset")
@@ -734,9 +736,9 @@ def case_reset():
     setup(0, threshold=25000)
 
     # second reset, with a read response held
-    held = case.read(900, 2, CANCEL_THRESHOLD, note="response lost in reset")
-    second_low = 915
-    case.rsp_ready[900:second_low + 6] = 0
+    held = case.read(1028, 2, CANCEL_THRESHOLD, note="response lost in reset")
+    second_low = 1043
+    case.rsp_ready[1028:second_low + 6] = 0
     case.reset(second_low, 1)
 
     # Designed peaks, the only ones above the threshold until the second reset. In every
@@ -769,9 +771,9 @@ def case_reset():
     count_after = case.read(0, TOP, ACTIVE, note="count after the second reset")
     case.write(0, BROADCAST, CLIP_THRESHOLD, 16000)
     case.write(0, BROADCAST, CTRL, ctrl_value(cancel=1, clip=1, carrier=carrier))
-    for cycle in (1100, 1200, 1300):
+    for cycle in (1228, 1328, 1428):
         case.read(cycle, TOP, ACTIVE)
-    case.reads(1320, 0, [PEAK_COUNT, GRANT_COUNT])
+    case.reads(1448, 0, [PEAK_COUNT, GRANT_COUNT])
 
     state = {}
 
@@ -812,7 +814,7 @@ def case_reset():
 
 
 def case_widepeak():
-    case = Case("widepeak", 1500, seed=1111)
+    case = Case("widepeak", 1628, seed=1111)
     carrier = 0
     case.valid[:, :] = True
 
@@ -820,8 +822,8 @@ def case_widepeak():
     # where the estimate reads low, so its two neighbours read as two maxima.
     samples = np.arange(case.length)
     spacing = 5 * 18
-    centres = list(range(660, 1400, spacing))
-    holdoff_change = 1060
+    centres = list(range(788, 1528, spacing))
+    holdoff_change = 1188
     offset = np.arange(-8, 9)
     bump = 22000 * (0.5 + 0.5 * np.cos(np.pi * offset / 9))
     for antenna in range(ANTENNAS):
@@ -841,7 +843,7 @@ def case_widepeak():
     case.write(0, BROADCAST, CTRL, ctrl_value(cancel=1, carrier=carrier))
     case.write(holdoff_change - 1, BROADCAST, HOLDOFF, 0, exact=holdoff_change)
     for partition in (0, 5):
-        case.reads(1420, partition, [PEAK_COUNT, GRANT_COUNT])
+        case.reads(1548, partition, [PEAK_COUNT, GRANT_COUNT])
 
     case.run()
     for partition in case.model.partitions:
@@ -905,7 +907,7 @@ def spread_kernel():
 
 
 def case_arming():
-    case = Case("arming", 1400, seed=1212)
+    case = Case("arming", 1700, seed=1212)
     carrier = 2
     threshold = 20000
     case.valid[:, :] = True
@@ -942,13 +944,13 @@ def case_arming():
     enable = case.write(0, BROADCAST, CTRL, ctrl_value(cancel=1, carrier=carrier))
 
     # Kernel words, with each holdoff change in the quiet stretch before its slice. The
-    # detections keep generators reserved now and then, so a word takes about ten cycles
-    # instead of nine; the holdoff writes are placed at that pace and checked after the run.
+    # detections keep generators reserved now and then, so a word takes about twelve cycles
+    # instead of eleven; the holdoff writes are placed at that pace and checked after the run.
     words = spread_kernel()
     holdoff_writes = []
     loaded = 0
     for holdoff, start in slices[1:]:
-        upto = min(64, max(loaded, (start - quiet - 30) // 10))
+        upto = min(64, max(loaded, (start - quiet - 30) // 12))
         for tap in range(loaded, upto):
             case.write(0, TOP, KERNEL + carrier * 64 + tap, words[tap])
         loaded = upto
@@ -965,7 +967,7 @@ def case_arming():
     # cycles after the first and last rounds, every generator stays free while the start
     # index it holds comes round again. The partitions are staggered so that the arbiter
     # sees one request a cycle.
-    base = 700
+    base = 828
     stagger = 12
     rounds = [
         (0, [(0, [(8, 10)], 0, 0, 0, True), (3, [(8, 10)], 0, 4, 1, True)]),
@@ -1010,9 +1012,10 @@ def case_arming():
 
     case.run()
     model_run = case.model
-    case.expect(enable.accepted + 4 <= first_sample + 5, "cancellation enabled after the first compare")
+    case.expect(enable.accepted + model.REGISTER_WRITE_CYCLE <= first_sample + 5,
+                "cancellation enabled after the first compare")
     for packet, start in holdoff_writes:
-        case.expect(start - quiet < packet.accepted and packet.accepted + 4 <= start,
+        case.expect(start - quiet < packet.accepted and packet.accepted + model.REGISTER_WRITE_CYCLE <= start,
                     f"holdoff write in cycle {packet.accepted}, slice from {start}")
     case.expect(state["peaks"] == expected_peaks, f"detector phase peaks {state['peaks']}, not {expected_peaks}")
     last_word = max(cycle for cycle, _, _, _ in model_run.kernel_writes)

@@ -79,3 +79,57 @@ def arming_case(gaps):
 def test_arming_margin_of_ten_gaps():
     assert arming_case(10) == (1, 0, 1)
     assert arming_case(11) == (1, 1, 0)
+
+
+class Lane:
+    """Drives the configuration lane of the model with no samples."""
+
+    def __init__(self):
+        self.model = model.CfrModel()
+        self.idle = [0] * model.ANTENNAS
+        for _ in range(model.RESET_DELAY + 2):
+            self.step(rst_n=0)
+        while not self.model.cfg_ready:
+            self.step()
+
+    def step(self, rst_n=1, cfg_valid=0, cfg_data=0, rsp_ready=1):
+        return self.model.step(rst_n, self.idle, self.idle, self.idle, cfg_valid, cfg_data, rsp_ready)
+
+    def send(self, header, data):
+        """Returns the cycle c of the data word."""
+        self.step(cfg_valid=1, cfg_data=header)
+        c = self.model.cycle
+        self.step(cfg_valid=1, cfg_data=data)
+        return c
+
+    def run_to(self, cycle, **options):
+        rows = {}
+        while self.model.cycle <= cycle:
+            now = self.model.cycle
+            rows[now] = self.step(**options)
+        return rows
+
+
+def test_register_write_held_from_c_plus_5():
+    lane = Lane()
+    c = lane.send((2 << 24) | model.ADDRESS_HOLDOFF, 9)
+    lane.run_to(c + 3)
+    assert lane.model.partitions[2].holdoff == model.HOLDOFF_RESET
+    lane.run_to(c + 4)
+    assert lane.model.partitions[2].holdoff == 9
+
+
+def test_read_response_from_c_plus_8():
+    lane = Lane()
+    c = lane.send((1 << 31) | (model.TARGET_TOP << 24) | model.ADDRESS_CONFIG, 0)
+    rows = lane.run_to(c + 9, rsp_ready=0)
+    assert [rows[c + k]["rsp_valid"] for k in range(1, 10)] == [0] * 7 + [1, 1]
+    assert rows[c + 8]["rsp_data"] == model.GENERATORS | (model.PARTITIONS << 8)
+    assert not any(rows[c + k]["cfg_ready"] for k in range(1, 10))
+
+
+def test_kernel_write_ready_at_c_plus_10():
+    lane = Lane()
+    c = lane.send((model.TARGET_TOP << 24) | model.ADDRESS_KERNEL, 0x123456)
+    rows = lane.run_to(c + 10)
+    assert [rows[c + k]["cfg_ready"] for k in range(1, 11)] == [0] * 9 + [1]

@@ -4,9 +4,12 @@
 // reads come back on the response lane. A read or a kernel word holds
 // cfg_ready low until its response is taken or all eight partitions have
 // reported the word written, so at most one of them is ever in flight.
+// The top puts LANE_STAGES registers each way between the ctl ports and
+// every partition, and the read pipeline is timed for that depth.
 module cfr_cfg_parser
   import cfr_pkg::*;
 #(
+  parameter int LANE_STAGES = 1,
   localparam int COUNT_WIDTH = $clog2(MAX_BUDGET + 1)
 ) (
   input  logic clk,
@@ -190,24 +193,31 @@ module cfr_cfg_parser
     ctl_wdata <= word;
   end
 
-  // read pipeline, read_cycle[k] set in cycle c + k
-  logic [5:2] read_cycle;
+  // Read pipeline, read_cycle[k] set in cycle c + k. A partition reads its
+  // registers in READ_CYCLE and its answer reaches the end registers in
+  // RETURN_CYCLE. The top registers are sampled in READ_CYCLE too, so every
+  // target returns its value of the same cycle.
+  localparam int READ_CYCLE = 3 + LANE_STAGES;
+  localparam int RETURN_CYCLE = READ_CYCLE + 1 + LANE_STAGES;
+  localparam int RESPONSE_CYCLE = RETURN_CYCLE + 1;
+
+  logic [RESPONSE_CYCLE:2] read_cycle;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       read_cycle <= '0;
     end else begin
-      read_cycle <= {read_cycle[4:2], command & header_read};
+      read_cycle <= {read_cycle[RESPONSE_CYCLE-1:2], command & header_read};
     end
   end
 
-  // top registers, sampled in c + 3
+  // top registers
   logic top_read_clk;
   logic [TOP_READ_WIDTH-1:0] top_read_data;
 
   cfr_clock_gate u_top_read_gate (
     .clk(clk),
-    .enable(read_cycle[3]),
+    .enable(read_cycle[READ_CYCLE]),
     .test_enable(scan_en),
     .gated_clk(top_read_clk)
   );
@@ -218,7 +228,7 @@ module cfr_cfg_parser
                    | (CONFIG_VALUE & {TOP_READ_WIDTH{header_read_config}});
   end
 
-  // partition read data end registers, loaded in c + 4
+  // partition read data end registers
   logic [PARTITIONS-1:0] partition_rvalid;
   logic partition_read_clk;
   logic [PARTITIONS*CTL_DATA_WIDTH-1:0] partition_rdata;
@@ -233,7 +243,7 @@ module cfr_cfg_parser
 
   cfr_clock_gate u_partition_read_gate (
     .clk(clk),
-    .enable(read_cycle[4]),
+    .enable(read_cycle[RETURN_CYCLE]),
     .test_enable(scan_en),
     .gated_clk(partition_read_clk)
   );
@@ -257,13 +267,13 @@ module cfr_cfg_parser
     if (!reset_n) begin
       rsp_valid <= 1'b0;
     end else begin
-      rsp_valid <= read_cycle[5] | (rsp_valid & !rsp_ready);
+      rsp_valid <= read_cycle[RESPONSE_CYCLE] | (rsp_valid & !rsp_ready);
     end
   end
 
   cfr_clock_gate u_response_gate (
     .clk(clk),
-    .enable(read_cycle[5]),
+    .enable(read_cycle[RESPONSE_CYCLE]),
     .test_enable(scan_en),
     .gated_clk(response_clk)
   );

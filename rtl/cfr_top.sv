@@ -1,7 +1,10 @@
 // The wasp-cfr top level holds eight cfr_partition copies in one row, the
 // spine logic between partitions 3 and 4, and the sample-bus registers on the
 // north and south strips. Every partition port is registered on the top side
-// as well, so each crossing is one flop-to-flop hop.
+// as well, so each crossing is one flop-to-flop hop. The configuration ports
+// have one more stage of their own per partition, between the parser in the
+// spine and the port, because the parser is about half the die away from the
+// end partitions.
 module cfr_top
   import cfr_pkg::*;
 (
@@ -99,7 +102,9 @@ module cfr_top
   logic [PARTITIONS-1:0] ctl_rvalid;
   logic [PARTITIONS*CTL_DATA_WIDTH-1:0] ctl_rdata;
 
-  cfr_cfg_parser u_cfg_parser (
+  cfr_cfg_parser #(
+    .LANE_STAGES(1)
+  ) u_cfg_parser (
     .clk(clk),
     .reset_n(top_reset_n),
     .scan_en(scan_en),
@@ -121,6 +126,36 @@ module cfr_top
     .budget(budget),
     .active(active)
   );
+
+  // configuration lane stages
+  logic [PARTITIONS-1:0] partition_valid;
+  logic [PARTITIONS-1:0] partition_write;
+  logic [CTL_ADDR_WIDTH-1:0] partition_addr [PARTITIONS];
+  logic [CTL_DATA_WIDTH-1:0] partition_wdata [PARTITIONS];
+  logic [PARTITIONS-1:0] partition_done;
+  logic [PARTITIONS-1:0] partition_rvalid;
+  logic [CTL_DATA_WIDTH-1:0] partition_rdata [PARTITIONS];
+
+  for (genvar p = 0; p < PARTITIONS; p++) begin : g_ctl_stage
+    cfr_ctl_stage u_ctl_stage (
+      .clk(clk),
+      .reset_n(top_reset_n),
+      .parser_valid(ctl_valid[p]),
+      .parser_write(ctl_write),
+      .parser_addr(ctl_addr),
+      .parser_wdata(ctl_wdata),
+      .parser_done(ctl_done[p]),
+      .parser_rvalid(ctl_rvalid[p]),
+      .parser_rdata(ctl_rdata[p*CTL_DATA_WIDTH +: CTL_DATA_WIDTH]),
+      .partition_valid(partition_valid[p]),
+      .partition_write(partition_write[p]),
+      .partition_addr(partition_addr[p]),
+      .partition_wdata(partition_wdata[p]),
+      .partition_done(partition_done[p]),
+      .partition_rvalid(partition_rvalid[p]),
+      .partition_rdata(partition_rdata[p])
+    );
+  end
 
   // Scan chains. Top chain 8g + j runs through chain j of partitions 4g to
   // 4g + 3 in turn. The last four top chains hold the top's own flops and
@@ -154,13 +189,13 @@ module cfr_top
     .req_mag(req_mag[0*MAG_WIDTH +: MAG_WIDTH]),
     .gnt_valid(gnt_valid[0]),
     .rel_count(rel_count[0*RELEASE_WIDTH +: RELEASE_WIDTH]),
-    .ctl_valid(ctl_valid[0]),
-    .ctl_write(ctl_write),
-    .ctl_addr(ctl_addr),
-    .ctl_wdata(ctl_wdata),
-    .ctl_done(ctl_done[0]),
-    .ctl_rvalid(ctl_rvalid[0]),
-    .ctl_rdata(ctl_rdata[0*CTL_DATA_WIDTH +: CTL_DATA_WIDTH]),
+    .ctl_valid(partition_valid[0]),
+    .ctl_write(partition_write[0]),
+    .ctl_addr(partition_addr[0]),
+    .ctl_wdata(partition_wdata[0]),
+    .ctl_done(partition_done[0]),
+    .ctl_rvalid(partition_rvalid[0]),
+    .ctl_rdata(partition_rdata[0]),
     .scan_en(scan_en),
     .scan_in(partition_scan_in[0]),
     .scan_out(partition_scan_out[0])
@@ -177,13 +212,13 @@ module cfr_top
     .req_mag(req_mag[1*MAG_WIDTH +: MAG_WIDTH]),
     .gnt_valid(gnt_valid[1]),
     .rel_count(rel_count[1*RELEASE_WIDTH +: RELEASE_WIDTH]),
-    .ctl_valid(ctl_valid[1]),
-    .ctl_write(ctl_write),
-    .ctl_addr(ctl_addr),
-    .ctl_wdata(ctl_wdata),
-    .ctl_done(ctl_done[1]),
-    .ctl_rvalid(ctl_rvalid[1]),
-    .ctl_rdata(ctl_rdata[1*CTL_DATA_WIDTH +: CTL_DATA_WIDTH]),
+    .ctl_valid(partition_valid[1]),
+    .ctl_write(partition_write[1]),
+    .ctl_addr(partition_addr[1]),
+    .ctl_wdata(partition_wdata[1]),
+    .ctl_done(partition_done[1]),
+    .ctl_rvalid(partition_rvalid[1]),
+    .ctl_rdata(partition_rdata[1]),
     .scan_en(scan_en),
     .scan_in(partition_scan_in[1]),
     .scan_out(partition_scan_out[1])
@@ -200,13 +235,13 @@ module cfr_top
     .req_mag(req_mag[2*MAG_WIDTH +: MAG_WIDTH]),
     .gnt_valid(gnt_valid[2]),
     .rel_count(rel_count[2*RELEASE_WIDTH +: RELEASE_WIDTH]),
-    .ctl_valid(ctl_valid[2]),
-    .ctl_write(ctl_write),
-    .ctl_addr(ctl_addr),
-    .ctl_wdata(ctl_wdata),
-    .ctl_done(ctl_done[2]),
-    .ctl_rvalid(ctl_rvalid[2]),
-    .ctl_rdata(ctl_rdata[2*CTL_DATA_WIDTH +: CTL_DATA_WIDTH]),
+    .ctl_valid(partition_valid[2]),
+    .ctl_write(partition_write[2]),
+    .ctl_addr(partition_addr[2]),
+    .ctl_wdata(partition_wdata[2]),
+    .ctl_done(partition_done[2]),
+    .ctl_rvalid(partition_rvalid[2]),
+    .ctl_rdata(partition_rdata[2]),
     .scan_en(scan_en),
     .scan_in(partition_scan_in[2]),
     .scan_out(partition_scan_out[2])
@@ -223,13 +258,13 @@ module cfr_top
     .req_mag(req_mag[3*MAG_WIDTH +: MAG_WIDTH]),
     .gnt_valid(gnt_valid[3]),
     .rel_count(rel_count[3*RELEASE_WIDTH +: RELEASE_WIDTH]),
-    .ctl_valid(ctl_valid[3]),
-    .ctl_write(ctl_write),
-    .ctl_addr(ctl_addr),
-    .ctl_wdata(ctl_wdata),
-    .ctl_done(ctl_done[3]),
-    .ctl_rvalid(ctl_rvalid[3]),
-    .ctl_rdata(ctl_rdata[3*CTL_DATA_WIDTH +: CTL_DATA_WIDTH]),
+    .ctl_valid(partition_valid[3]),
+    .ctl_write(partition_write[3]),
+    .ctl_addr(partition_addr[3]),
+    .ctl_wdata(partition_wdata[3]),
+    .ctl_done(partition_done[3]),
+    .ctl_rvalid(partition_rvalid[3]),
+    .ctl_rdata(partition_rdata[3]),
     .scan_en(scan_en),
     .scan_in(partition_scan_in[3]),
     .scan_out(partition_scan_out[3])
@@ -246,13 +281,13 @@ module cfr_top
     .req_mag(req_mag[4*MAG_WIDTH +: MAG_WIDTH]),
     .gnt_valid(gnt_valid[4]),
     .rel_count(rel_count[4*RELEASE_WIDTH +: RELEASE_WIDTH]),
-    .ctl_valid(ctl_valid[4]),
-    .ctl_write(ctl_write),
-    .ctl_addr(ctl_addr),
-    .ctl_wdata(ctl_wdata),
-    .ctl_done(ctl_done[4]),
-    .ctl_rvalid(ctl_rvalid[4]),
-    .ctl_rdata(ctl_rdata[4*CTL_DATA_WIDTH +: CTL_DATA_WIDTH]),
+    .ctl_valid(partition_valid[4]),
+    .ctl_write(partition_write[4]),
+    .ctl_addr(partition_addr[4]),
+    .ctl_wdata(partition_wdata[4]),
+    .ctl_done(partition_done[4]),
+    .ctl_rvalid(partition_rvalid[4]),
+    .ctl_rdata(partition_rdata[4]),
     .scan_en(scan_en),
     .scan_in(partition_scan_in[4]),
     .scan_out(partition_scan_out[4])
@@ -269,13 +304,13 @@ module cfr_top
     .req_mag(req_mag[5*MAG_WIDTH +: MAG_WIDTH]),
     .gnt_valid(gnt_valid[5]),
     .rel_count(rel_count[5*RELEASE_WIDTH +: RELEASE_WIDTH]),
-    .ctl_valid(ctl_valid[5]),
-    .ctl_write(ctl_write),
-    .ctl_addr(ctl_addr),
-    .ctl_wdata(ctl_wdata),
-    .ctl_done(ctl_done[5]),
-    .ctl_rvalid(ctl_rvalid[5]),
-    .ctl_rdata(ctl_rdata[5*CTL_DATA_WIDTH +: CTL_DATA_WIDTH]),
+    .ctl_valid(partition_valid[5]),
+    .ctl_write(partition_write[5]),
+    .ctl_addr(partition_addr[5]),
+    .ctl_wdata(partition_wdata[5]),
+    .ctl_done(partition_done[5]),
+    .ctl_rvalid(partition_rvalid[5]),
+    .ctl_rdata(partition_rdata[5]),
     .scan_en(scan_en),
     .scan_in(partition_scan_in[5]),
     .scan_out(partition_scan_out[5])
@@ -292,13 +327,13 @@ module cfr_top
     .req_mag(req_mag[6*MAG_WIDTH +: MAG_WIDTH]),
     .gnt_valid(gnt_valid[6]),
     .rel_count(rel_count[6*RELEASE_WIDTH +: RELEASE_WIDTH]),
-    .ctl_valid(ctl_valid[6]),
-    .ctl_write(ctl_write),
-    .ctl_addr(ctl_addr),
-    .ctl_wdata(ctl_wdata),
-    .ctl_done(ctl_done[6]),
-    .ctl_rvalid(ctl_rvalid[6]),
-    .ctl_rdata(ctl_rdata[6*CTL_DATA_WIDTH +: CTL_DATA_WIDTH]),
+    .ctl_valid(partition_valid[6]),
+    .ctl_write(partition_write[6]),
+    .ctl_addr(partition_addr[6]),
+    .ctl_wdata(partition_wdata[6]),
+    .ctl_done(partition_done[6]),
+    .ctl_rvalid(partition_rvalid[6]),
+    .ctl_rdata(partition_rdata[6]),
     .scan_en(scan_en),
     .scan_in(partition_scan_in[6]),
     .scan_out(partition_scan_out[6])
@@ -315,13 +350,13 @@ module cfr_top
     .req_mag(req_mag[7*MAG_WIDTH +: MAG_WIDTH]),
     .gnt_valid(gnt_valid[7]),
     .rel_count(rel_count[7*RELEASE_WIDTH +: RELEASE_WIDTH]),
-    .ctl_valid(ctl_valid[7]),
-    .ctl_write(ctl_write),
-    .ctl_addr(ctl_addr),
-    .ctl_wdata(ctl_wdata),
-    .ctl_done(ctl_done[7]),
-    .ctl_rvalid(ctl_rvalid[7]),
-    .ctl_rdata(ctl_rdata[7*CTL_DATA_WIDTH +: CTL_DATA_WIDTH]),
+    .ctl_valid(partition_valid[7]),
+    .ctl_write(partition_write[7]),
+    .ctl_addr(partition_addr[7]),
+    .ctl_wdata(partition_wdata[7]),
+    .ctl_done(partition_done[7]),
+    .ctl_rvalid(partition_rvalid[7]),
+    .ctl_rdata(partition_rdata[7]),
     .scan_en(scan_en),
     .scan_in(partition_scan_in[7]),
     .scan_out(partition_scan_out[7])

@@ -15,6 +15,10 @@ module cfr_tb;
   localparam int PRINT_LIMIT = 10;
   localparam int NONE = -1;
 
+  // configuration lane, cycles after the data word of a packet is taken
+  localparam int RESPONSE_CYCLE = 8;
+  localparam int KERNEL_READY_CYCLE = 10;
+
   logic clk;
   logic rst_n;
   logic [ANTENNAS-1:0] upc_valid;
@@ -421,9 +425,9 @@ module cfr_tb;
         budget = value > MAX_BUDGET ? MAX_BUDGET : value;
         ready_high_cycle = c + 1;
       end else if (address >= 12'h100 && address <= 12'h1ff) begin
-        // cfg_ready returns at c + 8 at the earliest, when every generator is free.
+        // cfg_ready returns at c + 10 at the earliest, when every generator is free.
         ready_low_first = c + 1;
-        ready_low_last = c + 7;
+        ready_low_last = c + KERNEL_READY_CYCLE - 1;
       end
     end
   endtask
@@ -458,11 +462,11 @@ module cfr_tb;
       end else begin
         if (cfg_ready !== 1'b0)
           fail($sformatf("cycle %0d cfg_ready %b with a read outstanding", t, cfg_ready));
-        if (t < read_cycle + 6 && rsp_valid !== 1'b0)
-          fail($sformatf("cycle %0d rsp_valid %b before cycle c + 6 of the read in cycle %0d", t, rsp_valid, read_cycle));
-        if (t >= read_cycle + 6 && rsp_valid !== 1'b1)
-          fail($sformatf("cycle %0d rsp_valid %b, expected from cycle c + 6 of the read in cycle %0d", t, rsp_valid, read_cycle));
-        if (t == read_cycle + 6 && read_known && rsp_data !== read_value)
+        if (t < read_cycle + RESPONSE_CYCLE && rsp_valid !== 1'b0)
+          fail($sformatf("cycle %0d rsp_valid %b before cycle c + %0d of the read in cycle %0d", t, rsp_valid, RESPONSE_CYCLE, read_cycle));
+        if (t >= read_cycle + RESPONSE_CYCLE && rsp_valid !== 1'b1)
+          fail($sformatf("cycle %0d rsp_valid %b, expected from cycle c + %0d of the read in cycle %0d", t, rsp_valid, RESPONSE_CYCLE, read_cycle));
+        if (t == read_cycle + RESPONSE_CYCLE && read_known && rsp_data !== read_value)
           fail($sformatf("cycle %0d rsp_data of the read in cycle %0d expected %h seen %h", t, read_cycle, read_value, rsp_data));
       end
     end
