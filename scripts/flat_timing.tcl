@@ -2,6 +2,10 @@
 # netlist and parasitics, at one corner and in one mode (sta). The top's
 # sign-off reads each partition as its timing view; this run checks the
 # paths that cross the hierarchy with both levels' wires and trees.
+# sta names the message filter differently from OpenROAD
+if {[info commands suppress_message] eq ""} {
+  proc suppress_message {tool id} { suppress_msg $id }
+}
 source $::env(FLOW_DIR)/lib/stage.tcl
 
 set corner $::env(FLAT_CORNER)
@@ -42,9 +46,27 @@ if {[regexp -line {^(\[WARNING|Warning \d+:)[^\n]*} $log warning]} {
   fail "flat_timing: constraints: $warning"
 }
 
+# Drivers with no parasitics are allowed only where nothing loads their net
+# (the tree's dummy loads, unread SRAM outputs).
 sta::redirect_string_begin
-report_annotated_parasitics
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  fail "flat_timing: no parasitic annotation report"
+}
+set loaded {}
+foreach line [split $annotation \n] {
+  if {![regexp {^\s+(\S+)$} $line -> name]} continue
+  set net [get_nets -quiet -of_objects [get_pins $name]]
+  if {![llength $net]} continue
+  if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    lappend loaded $name
+  }
+}
+if {[llength $loaded]} {
+  fail "flat_timing: [llength $loaded] loaded drivers without parasitics, first [lindex $loaded 0]"
+}
+set annotation "$unannotated unannotated drivers, none with a load"
 
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
