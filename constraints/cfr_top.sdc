@@ -41,6 +41,11 @@ if {$mode eq "shift"} {
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# The partition's views carry no transition limit on their pins, so the
+# nets into them are held to the cells' 320 ps too. Without it, repair
+# left a 600 um net into u_partition_7 at 2.3 ns.
+set_max_transition 320 [current_design]
+
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 

@@ -392,6 +392,8 @@ proc next_chain_element {net} {
 set latch_cell $scan_lockup_cell
 set partition_chain_count [expr {[llength $partitions] / 4 * 8}]
 set lockups_seen 0
+set latch_distance 0.0
+set far_latch ""
 for {set chain 0} {$chain < $partition_chain_count} {incr chain} {
   set group [expr {$chain / 8}]
   set bit [expr {$chain % 8}]
@@ -407,6 +409,7 @@ for {set chain 0} {$chain < $partition_chain_count} {incr chain} {
         break
       }
       incr lockups_seen
+      set latch $inst
       set net [[$inst findITerm Q] getNet]
     }
     lassign [next_chain_element $net] found ports
@@ -414,6 +417,15 @@ for {set chain 0} {$chain < $partition_chain_count} {incr chain} {
     if {[llength $found] != 1 || [$inst getName] ne "u_partition_$partition" || $pin ne "scan_in\[$bit\]"} {
       set broken "does not reach u_partition_$partition/scan_in\[$bit\]"
       break
+    }
+    if {$step > 0} {
+      lassign [[$inst findITerm "scan_in\[$bit\]"] getAvgXY] found pin_x pin_y
+      lassign [$latch getLocation] latch_x latch_y
+      set distance [um [expr {abs($latch_x - $pin_x) + abs($latch_y - $pin_y)}]]
+      if {$distance > $latch_distance} {
+        set latch_distance $distance
+        set far_latch [$latch getName]
+      }
     }
     set net [[$inst findITerm "scan_out\[$bit\]"] getNet]
   }
@@ -432,6 +444,28 @@ foreach inst [$block getInsts] {
   }
 }
 result [expr {$latches == $lockups_seen}] "lockup latches" "$latches placed, $lockups_seen on partition chain hops"
+
+# Each latch drives its receiving scan_in pin, which it reaches in half a
+# cycle, so it stands beside that pin.
+set latch_limit 25
+result [expr {$lockups_seen && $latch_distance <= $latch_limit}] "lockup latch places" \
+  [format "farthest %.1f um from its scan_in pin (%s), at most %d" $latch_distance $far_latch $latch_limit]
+
+# A buffer at every port that switches: an input's buffer is the only
+# load of its net, an output's the only driver.
+set unbuffered {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] eq "clk" || $net eq "NULL"} continue
+  set iterms [$net getITerms]
+  if {![llength $iterms]} continue
+  if {[llength $iterms] != 1 || [$net getBTermCount] != 1 ||
+      ![string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    lappend unbuffered [$bterm getName]
+  }
+}
+result [expr {![llength $unbuffered]}] "port buffers" \
+  "[llength $unbuffered] ports without a buffer of their own[expr {[llength $unbuffered] ? ": [join [lrange $unbuffered 0 7] {, }]" : ""}]"
 
 set missed 0
 dict for {name seen} $flops {

@@ -1,6 +1,7 @@
 # Clock arrival of every port register against the mean of all registers,
-# at one corner, on the routed database and its parasitics. Fails when a
-# register is further than PORT_CLOCK_WINDOW_PS from the mean.
+# at one corner, on the routed database and its parasitics, or on a
+# global-route database routed again here when CHECK_SPEF is empty. Fails
+# when a register is further than PORT_CLOCK_WINDOW_PS from the mean.
 source $::env(FLOW_DIR)/lib/stage.tcl
 source $flow_dir/lib/clocks.tcl
 source $flow_dir/$level/partition_views.tcl
@@ -9,7 +10,11 @@ set corner $::env(CHECK_CORNER)
 set window $::env(PORT_CLOCK_WINDOW_PS)
 set db_file $::env(CHECK_DB)
 set spef_file $::env(CHECK_SPEF)
-foreach file [list $db_file $spef_file] {
+set files [list $db_file]
+if {$spef_file ne ""} {
+  lappend files $spef_file
+}
+foreach file $files {
   if {![file exists $file]} {
     fail "port_clocks: $file is missing"
   }
@@ -21,7 +26,17 @@ read_partition_views [list $corner]
 read_db $db_file
 set ::clock_tree_built 1
 read_constraints
-read_spef $spef_file
+if {$spef_file ne ""} {
+  read_spef $spef_file
+} else {
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  dict for {layer adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  pin_access
+  global_route
+  estimate_parasitics -global_routing
+}
 
 set registers [port_registers]
 if {![dict size $registers]} {

@@ -107,9 +107,13 @@ if {[llength $partition_sinks] != [llength $partitions]} {
 }
 
 set root_master [[ord::get_db] findMaster $clock_root_buffer]
-proc region_root {name x y iterms} {
+set tree_master [[ord::get_db] findMaster $partition_tree_buffer]
+proc region_root {name x y iterms {master ""}} {
   global block root_master
-  set root [odb::dbInst_create $block $root_master clkbuf_${name}_root]
+  if {$master eq ""} {
+    set master $root_master
+  }
+  set root [odb::dbInst_create $block $master clkbuf_${name}_root]
   set net [odb::dbNet_create $block clk_$name]
   $net setSigType CLOCK
   $root setLocation $x $y
@@ -124,32 +128,40 @@ proc region_root {name x y iterms} {
 # between its two halves gives every pin the same buffers and the same
 # wire. The tree builder's own tree for these eight pins spread them over
 # 300 ps.
-set tree_master [[ord::get_db] findMaster $clock_root_buffer]
 set tree_y [expr {$row_north + round(3 * $dbu)}]
 set tree_index 0
-proc tree_buffer {x net} {
+proc tree_buffer {x net {y ""}} {
   global block tree_master tree_y tree_index
+  if {$y eq ""} {
+    set y $tree_y
+  }
   set buffer [odb::dbInst_create $block $tree_master clkbuf_partitions_$tree_index]
   set out [odb::dbNet_create $block clknet_partitions_$tree_index]
   incr tree_index
   $out setSigType CLOCK
-  $buffer setLocation $x $tree_y
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $out
   return $out
 }
 
-# Branch from a node at x on net to the pins {x iterm} of one half, with
-# repeaters on a run longer than tree_span um. Each clk pin has a buffer
-# of its own beside it: fed straight from a node 55 um away, with the
-# register trunks on the same net, a pin saw 165 ps of slew and its node
-# took 124 ps (slow).
-proc partition_branch {net x pins} {
-  global dbu tree_span
+# Branch from a node at x on net to the pins {x sink} of one half, with
+# repeaters on a run longer than tree_span um, at height y. Each sink has
+# a buffer of its own beside it: fed straight from a node 55 um away, with
+# the register trunks on the same net, a pin saw 165 ps of slew and its
+# node took 124 ps (slow). A sink is a partition's clk pin, or a column
+# number whose net is kept in south_leaves.
+proc partition_branch {net x pins {y ""}} {
+  global dbu tree_span south_leaves
   if {[llength $pins] == 1} {
-    lassign [lindex $pins 0] pin_x iterm
-    $iterm connect [tree_buffer $pin_x $net]
+    lassign [lindex $pins 0] pin_x sink
+    set out [tree_buffer $pin_x $net $y]
+    if {[string is integer $sink]} {
+      dict set south_leaves $sink $out
+    } else {
+      $sink connect $out
+    }
     return
   }
   set centre 0
@@ -159,12 +171,12 @@ proc partition_branch {net x pins} {
   set centre [expr {$centre / [llength $pins]}]
   set steps [expr {int(ceil(abs($centre - $x) / double($dbu) / $tree_span))}]
   for {set step 1} {$step < $steps} {incr step} {
-    set net [tree_buffer [expr {round($x + ($centre - $x) * double($step) / $steps)}] $net]
+    set net [tree_buffer [expr {round($x + ($centre - $x) * double($step) / $steps)}] $net $y]
   }
-  set net [tree_buffer $centre $net]
+  set net [tree_buffer $centre $net $y]
   set half [expr {[llength $pins] / 2}]
-  partition_branch $net $centre [lrange $pins 0 [expr {$half - 1}]]
-  partition_branch $net $centre [lrange $pins $half end]
+  partition_branch $net $centre [lrange $pins 0 [expr {$half - 1}]] $y
+  partition_branch $net $centre [lrange $pins $half end] $y
 }
 
 set pins {}
@@ -173,13 +185,36 @@ foreach iterm $partition_sinks {
   $iterm disconnect
 }
 set pins [lsort -integer -index 0 $pins]
-set partition_root [region_root partitions $spine_x $tree_y {}]
+set partition_root [region_root partitions $spine_x $tree_y {} $tree_master]
 [$partition_root findITerm A] connect $port_net
 set half [expr {[llength $pins] / 2}]
 foreach side [list [lrange $pins 0 [expr {$half - 1}]] [lrange $pins $half end]] {
   partition_branch [$block findNet clk_partitions] $spine_x $side
 }
 puts "clock: partition tree of $tree_index buffers"
+
+# South tree. Fed across the row in a channel from a partition's clk pin,
+# the south strip's registers need about 150 ps more than the partitions'
+# insertion (a BUFx12 that drives the 250 um took 160 ps, and the output
+# word registers sit behind clock gates). Fed from the partition tree's
+# upper nodes instead, their long feeds slowed every partition pin by
+# 150 ps. So the south strip has a copy of the partition tree of its own,
+# fed from the spine trunk once that is built, and from the clock pin
+# until then.
+set south_y [expr {$row_south - round(3 * $dbu)}]
+set south_leaves {}
+set net [tree_buffer $spine_x $port_net $south_y]
+set south_root [[$net getFirstOutput] getInst]
+set columns {}
+set column 0
+foreach pin $pins {
+  lappend columns [list [lindex $pin 0] $column]
+  incr column
+}
+foreach side [list [lrange $columns 0 [expr {$half - 1}]] [lrange $columns $half end]] {
+  partition_branch $net $spine_x $side $south_y
+}
+puts "clock: partition and south trees of $tree_index buffers"
 
 set group_roots {}
 dict for {group iterms} $sinks {
@@ -226,12 +261,13 @@ detailed_placement
 set trunk_master [[ord::get_db] findMaster $trunk_buffer]
 set trunk_index 0
 proc trunk {feed root points} {
-  global block trunk_master root_master trunk_index
+  global block trunk_master root_master tree_master trunk_index
+  set masters [dict create root $root_master tree $tree_master trunk $trunk_master]
   set instances {}
   set net $feed
   foreach point $points {
     lassign $point x y master
-    set buffer [odb::dbInst_create $block [expr {$master eq "root" ? $root_master : $trunk_master}] clkbuf_trunk_$trunk_index]
+    set buffer [odb::dbInst_create $block [dict get $masters $master] clkbuf_trunk_$trunk_index]
     set out [odb::dbNet_create $block clknet_trunk_$trunk_index]
     incr trunk_index
     $out setSigType CLOCK
@@ -251,13 +287,13 @@ proc trunk {feed root points} {
 proc line_points {count x0 y0 x1 y1} {
   set points {}
   for {set i 0} {$i < $count} {incr i} {
-    set share [expr {$count == 1 ? 1.0 : double($i) / ($count - 1)}]
+    set share [expr {$count == 1 ? 0.0 : double($i) / ($count - 1)}]
     lappend points [list [expr {round($x0 + ($x1 - $x0) * $share)}] [expr {round($y0 + ($y1 - $y0) * $share)}] trunk]
   }
   return $points
 }
 
-# Trunk of the partition tree: root buffers up the spine from the clock
+# Trunk of the partition tree: tree buffers up the spine from the clock
 # pin, one per tree_span um. A chain of the small trunk buffer every
 # trunk_span um took 300 ps (slow) for these 270 um, a third of the top's
 # latency, and the 5% derates on each port path's hold grow with it.
@@ -265,15 +301,31 @@ lassign [$partition_root getLocation] root_x root_y
 set count [expr {max(1, int(ceil(($root_y - $port_y) / double($dbu) / $tree_span)))}]
 set points {}
 for {set index 0} {$index < $count} {incr index} {
-  lappend points [list $root_x [expr {$port_y + ($root_y - $port_y) * $index / $count}] root]
+  lappend points [list $root_x [expr {$port_y + ($root_y - $port_y) * $index / $count}] tree]
 }
-trunk $port_net $partition_root $points
+set spine_trunk [trunk $port_net $partition_root $points]
 
-# A column's trunk starts beside its partition's clk pin, and the spine's
-# at the north end of the spine. A south column's trunk then crosses the
-# row in the channel, where no cell can stand, so it begins with a root
-# buffer that drives the crossing, and its other buffers stand in the
-# south strip.
+# The south tree takes the clock from the spine trunk's last buffer, by a
+# buffer of its own beside it, so that its branches match the partition
+# tree's from there on and the south trunks only stand in for the
+# partitions' insertion. Fed from the clock pin, the south groups needed
+# 14 trunk buffers and came 25 to 40 ps late at the slow corner and 30 ps
+# early at the fast one, since a chain of buffers slows more from the fast
+# corner to the slow one than the partitions' insertion does. Fed down the
+# spine from the partition root, their leaves came 120 ps after the
+# partition pins, too late for the gated registers. A path between a
+# partition and the south strip shares the clock up to the tap.
+set tap [lindex $spine_trunk end]
+lassign [$tap getLocation] tap_x tap_y
+set input [$south_root findITerm A]
+$input disconnect
+$input connect [tree_buffer $tap_x [[$tap findITerm Y] getNet] $tap_y]
+
+# A north column's trunk starts beside its partition's clk pin, a south
+# column's beside its south leaf, and the spine's at the north end of the
+# spine. In r10 the south trunks crossed the row in a channel, where no
+# cell can stand, and one that had a single buffer drove the crossing and
+# the run to its root, 0.50 ns of slew at the root once routed.
 proc group_start {group} {
   global partition_pins spine_x row_north row_south dbu
   if {[string match spine* $group]} {
@@ -284,33 +336,30 @@ proc group_start {group} {
   if {[string match north_* $group]} {
     return [list $pin_x [expr {$row_north + round(1 * $dbu)}]]
   }
-  return [list $pin_x [expr {$row_south - round(1 * $dbu)}]]
+  return [list $pin_x [expr {$row_south - round(4 * $dbu)}]]
 }
 
 proc group_points {group count} {
-  global group_roots row_north dbu
+  global group_roots
   lassign [[dict get $group_roots $group] getLocation] root_x root_y
   lassign [group_start $group] start_x start_y
-  if {![string match south_* $group]} {
-    return [line_points $count $start_x $start_y $root_x $root_y]
-  }
-  set points [list [list $start_x [expr {$row_north + round(1 * $dbu)}] root]]
-  if {$count > 1} {
-    lappend points {*}[line_points [expr {$count - 1}] $start_x $start_y $root_x $root_y]
-  }
-  return $points
+  return [line_points $count $start_x $start_y $root_x $root_y]
 }
 
 # Nets that can feed a group's trunk, latest first: the nets from its
-# partition's clk pin up to the clock pin. The spine takes the pin of the
-# partition west of it.
+# partition's clk pin, or for the south strip its column's south leaf, up
+# to the clock pin. The spine takes the pin of the partition west of it.
 proc group_feeds {group} {
-  global block partitions port_net
+  global block partitions port_net south_leaves
   if {[string match spine* $group]} {
     set net [[[lindex $partitions [expr {[llength $partitions] / 2 - 1}]] findITerm clk] getNet]
   } else {
     regexp {_(\d+)(_gated|_gate\d+)?$} $group -> column
-    set net [[[lindex $partitions $column] findITerm clk] getNet]
+    if {[string match south_* $group]} {
+      set net [dict get $south_leaves $column]
+    } else {
+      set net [[[lindex $partitions $column] findITerm clk] getNet]
+    }
   }
   set feeds [list $net]
   while {$net ne $port_net} {
@@ -372,12 +421,21 @@ proc group_arrivals {} {
 }
 
 # The group's target: its own partition's registers, or for the spine
-# the mean of all partitions' registers.
+# the mean of all partitions' registers. The north columns hold the upc
+# input registers and are clocked port_register_skew ps early, and the
+# south columns with the dpd output registers as much late.
 proc group_target {arrivals group corner} {
-  global partitions
+  global partitions port_register_skew
   if {![string match spine* $group]} {
     regexp {_(\d+)(_gated|_gate\d+)?$} $group -> column
-    return [dict get $arrivals partition_$column $corner]
+    set target [dict get $arrivals partition_$column $corner]
+    if {[regexp {^north_\d+$} $group]} {
+      return [expr {$target - $port_register_skew}]
+    }
+    if {[regexp {^south_\d+(_gated)?$} $group]} {
+      return [expr {$target + $port_register_skew}]
+    }
+    return $target
   }
   set sum 0.0
   for {set index 0} {$index < [llength $partitions]} {incr index} {
@@ -413,9 +471,6 @@ dict for {group root} $group_roots {
   lassign [group_start $group] start_x start_y
   set run [expr {(abs($root_x - $start_x) + abs($root_y - $start_y)) / double($dbu)}]
   set count [expr {max(1, int(ceil($run / $trunk_span)))}]
-  if {[string match south_* $group]} {
-    incr count
-  }
   dict set counts $group $count
   dict set feed_levels $group 0
   dict set trunks $group [trunk [group_feed $group] $root [group_points $group $count]]
@@ -511,9 +566,9 @@ puts [join $log \n]
 detailed_placement
 
 # Port registers far from the mean clock arrival get a clock feed of their
-# own, as in the partition.
+# own, as in the partition, ahead of repair.
 estimate_parasitics -placement
-set feeds [balance_port_registers clk $port_clock_window BUFx4_ASAP7_75t_L]
+set feeds [balance_port_registers clk $port_clock_window $port_feed_buffer 10 150 $port_feed_span]
 detailed_placement
 global_connect
 save_stage 4_1_tree

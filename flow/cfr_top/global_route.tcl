@@ -6,6 +6,7 @@ source $flow_dir/$level/hold.tcl
 
 set ::clock_tree_built 1
 open_top_stage 4_cts $analysis_corners
+source $flow_dir/lib/clocks.tcl
 set_flow_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 dict for {layer adjustment} $routing_adjustments {
@@ -19,6 +20,178 @@ pin_access
 global_route -congestion_report_file $report_dir/5_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage 5_1_global_route [list $signoff_period $repair_period] {estimate_parasitics -global_routing}
+
+# Clock arrival of one register at each corner, in seconds
+proc register_arrival {inst clock} {
+  set pin [sta::find_pin [$inst getName]/CLK]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $times $clock]} {
+    fail "no arrival of $clock at [$inst getName]"
+  }
+  return [dict get $times $clock]
+}
+
+# Port registers against the mean on global-route parasitics. The tree
+# stage balanced them on M5 estimates, and on the routed r10 clock they
+# had moved by up to 100 ps. Each leaf's registers outside the window get
+# a feed as at the tree stage, but every candidate is timed on placement
+# estimates plus what global routing added to each register's offset, so
+# that no trial needs a route. The chosen feeds are then routed
+# incrementally. Returns one line a leaf.
+proc routed_port_feeds {clock window_ps buffer max_span_um} {
+  global clock_wire_layer report_dir
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $buffer]
+  set max_span [expr {round($max_span_um * $dbu)}]
+
+  # new feeds are numbered on from the tree stage's
+  set ::port_clock_index 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^clkbuf_port_(\d+)$} [$inst getName] -> index] && $index > $::port_clock_index} {
+      set ::port_clock_index $index
+    }
+  }
+
+  estimate_parasitics -global_routing
+  lassign [register_offsets $clock] routed
+  set_wire_rc -clock -layer $clock_wire_layer
+  estimate_parasitics -placement
+  lassign [register_offsets $clock] placed means
+
+  set groups {}
+  dict for {name dir} [port_registers] {
+    if {![dict exists $routed $name]} continue
+    set offset [worst_offset [dict get $routed $name]]
+    if {abs($offset) <= $window_ps} continue
+    set inst [$block findInst $name]
+    set leaf [[$inst findITerm CLK] getNet]
+    dict lappend groups [list [$leaf getName] [expr {$offset > 0}]] $inst
+  }
+
+  set plans {}
+  set lines {}
+  dict for {key insts} $groups {
+    lassign $key leaf_name late
+    set leaf [$block findNet $leaf_name]
+    set pins [lmap inst $insts {$inst findITerm CLK}]
+    set x 0
+    set y 0
+    set before 0.0
+    set bias {}
+    foreach inst $insts {
+      set name [$inst getName]
+      lassign [$inst getLocation] inst_x inst_y
+      incr x $inst_x
+      incr y $inst_y
+      dict for {corner offset} [dict get $routed $name] {
+        dict set bias $name $corner [expr {$offset - [dict get $placed $name $corner]}]
+        if {abs($offset) > abs($before)} { set before $offset }
+      }
+    }
+    set x [expr {$x / [llength $insts]}]
+    set y [expr {$y / [llength $insts]}]
+
+    # late registers take a feed from an ancestor of their leaf, early
+    # ones from the leaf itself
+    set feeds {}
+    if {!$late} {
+      lappend feeds $leaf
+    } else {
+      set net $leaf
+      while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+        set net [[[$driver getInst] findITerm A] getNet]
+        if {$net eq "NULL"} break
+        lappend feeds $net
+      }
+    }
+
+    set best {}
+    set best_offset $before
+    foreach feed $feeds {
+      set driver [$feed getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set pin [sta::find_pin [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+      if {$pin eq "NULL" || $pin eq ""} continue
+      set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+      if {![dict exists $times $clock]} continue
+      set room 1
+      dict for {corner time} [dict get $times $clock] {
+        set lead [expr {([dict get $means $corner] - $time) * 1e12}]
+        if {$lead < 0 || $lead > 200} { set room 0 }
+      }
+      if {!$room} continue
+      lassign [[$driver getInst] getLocation] feed_x feed_y
+      foreach {count layout} {1 driver 1 even 2 driver 2 even 3 driver 3 even 4 driver 4 even} {
+        if {[chain_span $count $layout $feed_x $feed_y $x $y $insts] > $max_span} continue
+        lassign [clock_chain $master $feed $count $feed_x $feed_y $x $y $layout] chain end
+        move_clock_pins $pins $end
+        estimate_parasitics -placement
+        sta::worst_slack_cmd max
+        set offset 0.0
+        foreach inst $insts {
+          dict for {corner time} [register_arrival $inst $clock] {
+            set value [expr {($time - [dict get $means $corner]) * 1e12 + [dict get $bias [$inst getName] $corner]}]
+            if {abs($value) > abs($offset)} { set offset $value }
+          }
+        }
+        move_clock_pins $pins $leaf
+        remove_clock_chain $chain
+        if {abs($offset) < abs($best_offset)} {
+          set best [list $feed $count $feed_x $feed_y $layout]
+          set best_offset $offset
+        }
+        if {abs($offset) <= $window_ps / 2.0} break
+      }
+      if {abs($best_offset) <= $window_ps / 2.0} break
+    }
+    if {![llength $best]} {
+      lappend lines [format "%d registers on %s at %+.1f ps: no better feed, left" [llength $insts] $leaf_name $before]
+      continue
+    }
+    lassign $best feed count feed_x feed_y layout
+    lappend plans [list $pins $feed $count $feed_x $feed_y $x $y $layout]
+    lappend lines [format "%d registers on %s from %+.1f to %+.1f ps (predicted): %d buffers (%s) from %s" \
+      [llength $insts] $leaf_name $before $best_offset $count $layout [$feed getName]]
+  }
+
+  # An incremental route with nothing new still moves the clock nets by
+  # up to 20 ps, so it runs only for new feeds.
+  if {![llength $plans]} {
+    estimate_parasitics -global_routing
+    return $lines
+  }
+  global_route -start_incremental
+  foreach plan $plans {
+    lassign $plan pins feed count feed_x feed_y x y layout
+    lassign [clock_chain $master $feed $count $feed_x $feed_y $x $y $layout] chain end
+    move_clock_pins $pins $end
+  }
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report_dir/5_congestion_port_feeds.rpt
+  estimate_parasitics -global_routing
+  return $lines
+}
+
+# Clock balance on global-route parasitics, before and after the feeds
+proc routed_balance {title} {
+  global analysis_corners port_clock_window
+  estimate_parasitics -global_routing
+  lassign [partition_clock_balance clk $analysis_corners] balance_lines worst_partition
+  lassign [port_register_report clk $port_clock_window] worst_port outside
+  set lines [list $title "partition registers against the top's mean arrival, ps" {*}$balance_lines]
+  lappend lines [format "port registers: worst offset %+.1f ps, %d outside %d ps" $worst_port [llength $outside] \
+    $port_clock_window] {*}$outside ""
+  return $lines
+}
+
+set balance [routed_balance "global route, before the feeds"]
+set feeds [routed_port_feeds clk $port_clock_window $port_feed_buffer $port_feed_span]
+lappend balance {*}[routed_balance "after the feeds"] "feeds" {*}$feeds
+write_report 5_1_balance.txt [join $balance \n]\n
+puts [join [lrange $feeds 0 40] \n]
 
 # Repair on global-route parasitics. Moved cells get their routes again
 # after each legalization.
@@ -34,6 +207,7 @@ global_route -end_incremental -congestion_report_file $report_dir/5_congestion_r
 # 1,000 moves after 7, where the clock-tree stage's pass took 3.
 estimate_parasitics -global_routing
 repair_top_hold
+repair_top_hold $hold_topup_cells
 
 # design rules once more after timing repair, as in the partition
 repair_design

@@ -182,8 +182,10 @@ puts [join $report \n]
 
 # Lockup latches. A partition chain leaves one partition and enters the
 # next through the top, so each hop gets a latch that is transparent while
-# clk is low. It stands in the north strip beside the scan_out pin, and the
-# clock tree puts it with the top registers balanced to that partition.
+# clk is low. The latch stands in the north strip beside the receiving
+# scan_in pin. The views time that pin in func too, and from the latch it
+# has only half a cycle: placed at the scan_out pin (r10), each latch drove
+# 110 um of wire and missed setup by 46 to 93 ps.
 set latch_master [[ord::get_db] findMaster $scan_lockup_cell]
 set clock_net [[$block findBTerm clk] getNet]
 set lockups 0
@@ -208,13 +210,14 @@ foreach inst $partitions {
     set latch [odb::dbInst_create $block $latch_master scan_lockup_${partition}_$bit]
     set out [odb::dbNet_create $block scan_lockup_${partition}_${bit}_q]
     set load [lindex $loads 0]
+    lassign [$load getAvgXY] found x y
+    set receiver [$load getInst]
     $load disconnect
     $load connect $out
     [$latch findITerm D] connect $net
     [$latch findITerm Q] connect $out
     [$latch findITerm CLK] connect $clock_net
-    lassign [$iterm getAvgXY] found x y
-    $latch setLocation $x [expr {[[$inst getBBox] yMax] + round(($partition_halo_y + 0.5) * $dbu)}]
+    $latch setLocation $x [expr {[[$receiver getBBox] yMax] + round(($partition_halo_y + 0.5) * $dbu)}]
     $latch setPlacementStatus PLACED
     incr lockups
   }
@@ -223,6 +226,56 @@ if {$lockups != $partition_chain_hops} {
   fail "$lockups lockup latches inserted, $partition_chain_hops chain hops between partitions expected"
 }
 puts "place: $lockups lockup latches"
+
+# Sign-off wants a buffer at every port that switches. The chain ends were
+# joined after buffer_ports, and repair_design removes buffers that it did
+# not insert itself, so each port's buffer is checked here and the net
+# between port and buffer gets dont_touch. A buffer by a west-edge pin
+# joins the lane fence, which no other cell may enter.
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set lane_fence [$block findGroup west_lanes]
+set lane_box [lindex [[$block findRegion west_lanes] getBoundaries] 0]
+set added 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] eq "clk" || $net eq "NULL"} continue
+  set iterms [$net getITerms]
+  if {![llength $iterms]} continue
+
+  # an input's buffer is the only load of its net, an output's the only driver
+  set inst [[lindex $iterms 0] getInst]
+  if {[llength $iterms] == 1 && [$net getBTermCount] == 1 && [string match BUF* [[$inst getMaster] getName]]} {
+    $net setDoNotTouch 1
+    continue
+  }
+
+  set name [string map {[ _ ] _} [$bterm getName]]
+  set inner [odb::dbNet_create $block "${name}_port_net"]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  set inst [odb::dbInst_create $block $buffer_master "${name}_port_buffer"]
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $inner
+  } else {
+    [$inst findITerm A] connect $inner
+    [$inst findITerm Y] connect $net
+  }
+  set box [$bterm getBBox]
+  set x [expr {max([$box xMin], [$core xMin])}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  if {$x >= [$lane_box xMin] && $x < [$lane_box xMax] && $y >= [$lane_box yMin] && $y < [$lane_box yMax]} {
+    $lane_fence addInst $inst
+  }
+  $net setDoNotTouch 1
+  puts "place: port buffer for [$bterm getName]"
+  incr added
+}
+puts "place: $added port buffers added"
 save_stage 3_1_global_place
 
 # Repair to the ECO period, so that the base build keeps the 39 ps between

@@ -1,21 +1,14 @@
 # cfr_top detailed route and extraction
 source $::env(FLOW_DIR)/lib/stage.tcl
-source $flow_dir/lib/clocks.tcl
 source $flow_dir/$level/partition_views.tcl
 
 set ::clock_tree_built 1
 open_top_stage 5_1_global_route $analysis_corners
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Port registers that repair moved away from the mean clock arrival get a
-# clock feed of their own, as in the partition, and the global route is
-# run again for the new nets.
-set_wire_rc -clock -layer $clock_wire_layer
-estimate_parasitics -placement
-set feeds [balance_port_registers clk $port_clock_window BUFx4_ASAP7_75t_L]
-write_report 5_route_port_clocks.txt [join $feeds \n]\n
-detailed_placement
-global_connect
+# The port registers' clock feeds are all in place from the global-route
+# stage, which balanced them on its own parasitics. The global route is
+# run again for the router's guides.
 dict for {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -66,18 +66,41 @@ set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
 
-# The partitions' clk pins get a tree of BUFx12, with a repeater at least
-# every tree_span um.
-set tree_span 120
+# The partitions' clk pins get a tree of their own, with a repeater at
+# least every tree_span um. Alone on the placed r10 top, with M5 wire, a
+# tree of BUFx12 reached the pins at 442 ps (slow) and 289 ps (fast), of
+# BUFx16f 383 and 270, and of SLVT BUFx16f at 150 um 332 and 251. Every
+# top register waits for the partitions' insertion on top of this, so the
+# tree's delay is latency that the derates act on twice at each port.
+set partition_tree_buffer BUFx16f_ASAP7_75t_SL
+set tree_span 150
 
 # Clock trunks up the spine, one repeater per trunk_span um at least.
 # Register trunks are lengthened by up to trunk_limit buffers to meet the
-# partitions' insertion, timed against a trial with trunk_trial more.
-set trunk_buffer BUFx4_ASAP7_75t_L
+# partitions' insertion, timed against a trial with trunk_trial more. The
+# insertion grows by 1.55 times from the fast corner to the slow one, and
+# a chain of LVT BUFx4 by 1.72 (SLVT 1.62), so the SLVT buffer leaves the
+# top registers nearer the partitions' at both corners.
+set trunk_buffer BUFx4_ASAP7_75t_SL
 set trunk_span 60
 set trunk_trial 10
 set trunk_limit 60
 set port_clock_window 30
+
+# A upc input path has no pessimism removal against its reference
+# register. With the input registers balanced to the partitions, one of
+# them came 23 ps after that register (fast) and lacked 72 ps of hold,
+# where two hold buffers would break its setup. So the input registers
+# are clocked early and the dpd output registers late by this much,
+# within the window. The hold that this takes from the paths between
+# those registers and the partitions is repaired there, where a whole
+# cycle is free for it.
+set port_register_skew 12
+
+# Port register feeds, as in the partition: BUFx12, no driver of a feed
+# drives more than port_feed_span um of wire.
+set port_feed_buffer BUFx12_ASAP7_75t_L
+set port_feed_span 60
 
 # Hold margin in ps, for the change from estimated to extracted wires. The
 # 15 ps that the partition adds on its ports is already in its views, so
@@ -91,12 +114,19 @@ set hold_margin 10
 # whole latency on both sides. Hold repair may therefore use the kit's
 # hold buffers, which the platform's *xp* pattern bars with the weak
 # cells, and add buffers up to 40% of the instances rather than 20%.
-# The same derates leave a upc path with one HB4 about 26 ps short of
-# setup at the slow corner and the repair period, so repair adds no
-# second one, and about 1,300 of these paths stay up to 70 ps short of
-# hold. Only a shorter latency removes both.
-set hold_buffer_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}
+# Repair took one buffer for all its work here, so only HB4xp67_L is
+# left to it. Given the RVT hold buffers too, it put one HB4xp67_R on
+# each upc path, 131 ps at the slow corner, which left the path 26 ps
+# short of setup at the repair period (a upc path has about 105 ps of
+# setup slack before repair). Given only the LVT ones, it took BUFx2_R,
+# 11 ps at the fast corner, and ran out after 10,178 of them.
+set hold_buffer_cells {*/HB4xp67_ASAP7_75t_L}
 set hold_buffer_percent 40
+
+# At global route a second pass with the smallest hold buffer tops up the
+# paths where another HB4 would break setup: after the tree stage a upc
+# path with one HB4 still lacked up to 19 ps of hold at the fast corner.
+set hold_topup_cells {*/HB1xp67_ASAP7_75t_L}
 
 # finish
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
