@@ -45,7 +45,13 @@ PLACE_INPUTS = $(BUILD)/$(1)/2_floorplan.odb $(PLACE_LIB) flow/$(1)/setup.tcl fl
 CTS_INPUTS = $(BUILD)/$(1)/3_place.odb $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(call CONSTRAINTS,$(1)) $(SRAM_LIBS)
 GRT_INPUTS = $(BUILD)/$(1)/4_cts.odb $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/global_route.tcl $(call CONSTRAINTS,$(1)) $(SRAM_LIBS)
 ROUTE_INPUTS = $(BUILD)/$(1)/5_1_global_route.odb $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/route.tcl $(call CONSTRAINTS,$(1)) $(SRAM_LIBS)
-FINAL_INPUTS = $(BUILD)/$(1)/5_route.odb $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/finish.tcl $(call CONSTRAINTS,$(1)) \
+ECO_INPUTS = $(BUILD)/$(1)/5_route.odb $(BUILD)/$(1)/5_route.spef $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/eco.tcl \
+	$(call CONSTRAINTS,$(1)) $(SRAM_LIBS)
+# The database that finish reads. The partition's timing ECO (5_2_eco) is
+# not in the chain yet: its detailed route has not converged.
+FINAL_SOURCE_cfr_partition := 5_route
+FINAL_SOURCE_cfr_top := 5_route
+FINAL_INPUTS = $(BUILD)/$(1)/$(FINAL_SOURCE_$(1)).odb $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/finish.tcl $(call CONSTRAINTS,$(1)) \
 	$(SRAM_LIBS) scripts/stream_gds.py scripts/layout_image.py
 VIEWS_INPUTS = $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef $(FLOW_LIB) flow/$(1)/setup.tcl flow/views.tcl \
 	$(call CONSTRAINTS,$(1)) $(SRAM_LIBS)
@@ -56,7 +62,7 @@ TOOL_ENV = env LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) FLOW_DIR=flow PLATFORM_DIR=$(P
 
 .DELETE_ON_ERROR:
 .PHONY: all FORCE $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) check-$(level)) \
-	cts-cfr_partition route-cfr_partition final-cfr_partition views-cfr_partition
+	cts-cfr_partition route-cfr_partition eco-cfr_partition final-cfr_partition views-cfr_partition
 
 all: place-cfr_partition place-cfr_top
 
@@ -88,7 +94,11 @@ $(BUILD)/%/grt.stamp: $(BUILD)/%/4_cts.odb FORCE
 $(BUILD)/%/route.stamp: $(BUILD)/%/5_1_global_route.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(call ROUTE_INPUTS,$*)
 
-$(BUILD)/%/final.stamp: $(BUILD)/%/5_route.odb FORCE
+$(BUILD)/%/eco.stamp: $(BUILD)/%/5_route.odb FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(call ECO_INPUTS,$*)
+
+.SECONDEXPANSION:
+$(BUILD)/%/final.stamp: $(BUILD)/%/$$(FINAL_SOURCE_$$*).odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(call FINAL_INPUTS,$*)
 
 $(BUILD)/%/views.stamp: $(BUILD)/%/final.odb FORCE
@@ -139,9 +149,13 @@ $(BUILD)/%/5_1_global_route.odb: $(BUILD)/%/grt.stamp
 $(BUILD)/%/5_route.odb: $(BUILD)/%/route.stamp
 	$(call TOOL_ENV,$*) $(OPENROAD) -log $(@D)/logs/5_route.log flow/$*/route.tcl
 
+# timing ECO: repair on extracted parasitics, and the changed nets routed again
+$(BUILD)/%/5_2_eco.odb: $(BUILD)/%/eco.stamp
+	$(call TOOL_ENV,$*) $(OPENROAD) -log $(@D)/logs/5_2_eco.log flow/$*/eco.tcl
+
 # fill, final database, netlist, parasitics and GDS
 $(BUILD)/%/final.odb: $(BUILD)/%/final.stamp
-	$(call TOOL_ENV,$*) $(OPENROAD) -log $(@D)/logs/6_final.log flow/$*/finish.tcl
+	$(call TOOL_ENV,$*) FINAL_SOURCE=$(FINAL_SOURCE_$*) $(OPENROAD) -log $(@D)/logs/6_final.log flow/$*/finish.tcl
 	$(KLAYOUT_PYTHON) scripts/stream_gds.py --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
 	  $(SRAMS:%=$(PLATFORM_DIR)/lef/%.lef) --gds $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds) \
@@ -172,6 +186,7 @@ $(foreach level,$(LEVELS),$(eval place-$(level): $(BUILD)/$(level)/reports/synth
 $(foreach level,$(LEVELS),$(eval check-$(level): $(BUILD)/$(level)/reports/check_floorplan.txt))
 cts-cfr_partition: $(BUILD)/cfr_partition/4_cts.odb
 route-cfr_partition: $(BUILD)/cfr_partition/5_route.odb
+eco-cfr_partition: $(BUILD)/cfr_partition/5_2_eco.odb
 final-cfr_partition: $(BUILD)/cfr_partition/final.odb
 views-cfr_partition: $(BUILD)/cfr_partition/views/done
 
@@ -181,8 +196,9 @@ include flow/cfr_top/rules.mk
 # Stage results are kept when a later stage fails.
 .PRECIOUS: $(BUILD)/%/synth.v $(BUILD)/%/2_floorplan.odb $(BUILD)/%/3_place.odb $(BUILD)/%/synth.stamp \
 	$(BUILD)/%/synth_report.stamp $(BUILD)/%/floorplan.stamp $(BUILD)/%/place.stamp $(BUILD)/%/check.stamp \
-	$(BUILD)/%/4_cts.odb $(BUILD)/%/5_1_global_route.odb $(BUILD)/%/5_route.odb $(BUILD)/%/final.odb \
-	$(BUILD)/%/cts.stamp $(BUILD)/%/grt.stamp $(BUILD)/%/route.stamp $(BUILD)/%/final.stamp $(BUILD)/%/views.stamp
+	$(BUILD)/%/4_cts.odb $(BUILD)/%/5_1_global_route.odb $(BUILD)/%/5_route.odb $(BUILD)/%/5_2_eco.odb \
+	$(BUILD)/%/final.odb $(BUILD)/%/cts.stamp $(BUILD)/%/grt.stamp $(BUILD)/%/route.stamp $(BUILD)/%/eco.stamp \
+	$(BUILD)/%/final.stamp $(BUILD)/%/views.stamp
 
 clean-%:
 	rm -rf $(BUILD)/$*
@@ -251,11 +267,20 @@ handoff-cfr_partition: $(BUILD)/cfr_partition/views/done
 	  $(BUILD)/cfr_partition/views/*.lef $(BUILD)/cfr_partition/views/*.lib $(HANDOFF)/cfr_partition/
 	cp constraints/cfr_partition.sdc constraints/cfr_partition_scan.sdc $(HANDOFF)/cfr_partition/
 
-# Every level from a clean checkout through sign-off and the own checks.
-# The top is not yet routed, so its sign-off run is the early one.
+.PHONY: signoff-cfr_top handoff-cfr_top
+signoff-cfr_top: $(BUILD)/cfr_top/final.odb
+	signoff run signoff/cfr_top.toml -j $(NUM_THREADS) --out $(BUILD)/signoff/cfr_top
+
+handoff-cfr_top: $(BUILD)/cfr_top/final.odb
+	@mkdir -p $(HANDOFF)/cfr_top
+	cp $(BUILD)/cfr_top/final.gds $(BUILD)/cfr_top/final.v $(BUILD)/cfr_top/final.spef $(HANDOFF)/cfr_top/
+	cp constraints/cfr_top.sdc constraints/cfr_top_scan.sdc $(HANDOFF)/cfr_top/
+
+# Every level from a clean checkout to GDS, through sign-off and the own
+# checks. A level that fails sign-off stops make: run it with -k to see
+# every result.
 signoff: signoff-cfr_partition own-checks-cfr_partition scan-cfr_partition reset-check handoff-cfr_partition \
-	place-cfr_top
-	signoff run signoff/cfr_top.toml --early $(BUILD)/cfr_top/3_place.odb -j $(NUM_THREADS) --out $(BUILD)/signoff/cfr_top_early
+	signoff-cfr_top scan-cfr_top flat-timing port-clocks-cfr_top handoff-cfr_top
 
 # test cases from the reference model
 .PHONY: cases check

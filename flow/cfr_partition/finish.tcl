@@ -2,7 +2,7 @@
 source $::env(FLOW_DIR)/lib/stage.tcl
 
 set ::clock_tree_built 1
-open_stage_corners 5_route $analysis_corners
+open_stage_corners $::env(FINAL_SOURCE) $analysis_corners
 set block [ord::get_db_block]
 
 # Every row filled, so that the wells run unbroken between taps
