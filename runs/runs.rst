@@ -123,3 +123,23 @@ slack here is an estimate.
      - 0, antennas 0
      - 23,923 cells, 3,682 um² of the top's own cells
      - ``r10_top_route.rst``
+   * - r11
+     - partition, b75a27f
+     - detailed route, extracted parasitics; full sign-off
+     - +62.6 / +23.6 (propagated clock)
+     - 0
+     - −3.6 fast (14 endpoints), +7.5 slow
+     - 0
+     - 0, antennas 0
+     - 78,656 cells before fill, 10,959 um², 53.0% of the fixed core
+     - ``r11_partition_feeds.rst``
+   * - r12
+     - top, f422501 (see record), new RTL, r09 partition views
+     - global route and repair
+     - −116.7 / −155.7 (propagated clock, estimate)
+     - −1,385
+     - +20.5 slow, −12.6 fast
+     - 0
+     - not routed
+     - 29,369 cells
+     - ``r12_top_clock_hold.rst``

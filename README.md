@@ -23,20 +23,20 @@ slack rests on the kit's typical-only SRAM views and is an estimate.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Clock at netlist freeze | 1.02 GHz (0.980 ns) | partition routed, extracted parasitics, propagated clock: WNS +55.4 ps, TNS 0; sign-off hold −22.6 ps at FF on 13 endpoints | ebf22d2, r09 |
-| Clock after ECO | 1.0625 GHz (0.941 ns), repaired in the base flow | partition routed: WNS +16.4 ps, no instance on a failing path | ebf22d2, r09 |
+| Clock at netlist freeze | 1.02 GHz (0.980 ns) | partition routed, extracted parasitics, propagated clock: WNS +62.6 ps, TNS 0; sign-off hold −3.6 ps at FF on 14 endpoints | b75a27f, r11 |
+| Clock after ECO | 1.0625 GHz (0.941 ns), repaired in the base flow | partition routed: WNS +23.6 ps, no instance on a failing path | b75a27f, r11 |
 | Top's own logic | 0.980 ns | synthesized, ideal clock: WNS +55.2 ps | 9d90efd, r04 |
 | Sample latency | at most 72 cycles, equal on every antenna | 72 on all 64 antennas, in all 12 bench runs | 8c69e19, bench |
 | Throughput | 64 samples per cycle | 64.00 (workload run) | 8c69e19, bench |
 | Partition size | about 28,000 cells, ceiling 56,000 | 69,727 synthesized, 72,053 placed, with GENERATORS = 2 | 9d90efd, r03 |
-| Top's own size | about 14,000 cells, ceiling 28,000 | 11,671 synthesized | 9d90efd, r04 |
-| SLVT share | at most 35% per level | 0% at both levels; routed partition 0% | 9d90efd, r03, r04; ebf22d2, r09 |
-| Partition utilization | 52%, about 1 : 2.5 | outline fixed at RTL freeze: core 97.20 × 246.24 um (1 : 2.53), 50.1% placed, 53.0% routed before fill | ebf22d2, r09 |
+| Top's own size | about 14,000 cells, ceiling 28,000 | 13,005 synthesized with the configuration-lane stage (11,671 before it) | be98c01, synthesis; 9d90efd, r04 |
+| SLVT share | at most 35% per level | routed partition 0%; the top's clock buffers are SLVT from r12, share not yet measured | b75a27f, r11 |
+| Partition utilization | 52%, about 1 : 2.5 | outline fixed at RTL freeze: core 97.20 × 246.24 um (1 : 2.53), 50.1% placed, 53.0% routed before fill | b75a27f, r11 |
 | Scan | full scan, eight chains per partition | 9,389 scan flops in eight chains of 1,173 or 1,174 | 9d90efd, r03 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 15 of 20 | 9d90efd, CI |
-| Coverage | 90% of lines and branches | 99.7% of lines, 99.4% of branches | 9d90efd, sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 15 of 20 | be98c01, sign-off mutants |
+| Coverage | 90% of lines and branches | 99.7% of lines, 99.4% of branches | be98c01, sign-off coverage |
 | Routing, DRC, LVS, IR drop | per the limits in `signoff/` | partition: detailed route with 0 violations, 0 antenna violations; full sign-off passes drc, lvs, equiv, gatesim, mutants and 18 other checks, and fails hold (−22.6 ps), clock-pin slew (186 ps), two scan ports without a buffer and IR drop (0.57% against 0.5%), each in `signoff/pending` | ebf22d2, r09 |
-| Top floorplan | one row of eight, east four mirrored, channels at most 12 um | die 936.63 × 301.59 um with the fixed partition outline, channels 9.94 um, floorplan check met; placed +29.9 ps at 0.980 ns; routed with 0 violations and streamed to GDS, −93.2 ps setup and −74.0 ps hold, port registers up to 99.7 ps from their mean (estimates on the r08 partition views) | 4202068, r10 |
+| Top floorplan | one row of eight, east four mirrored, channels at most 12 um | die 936.63 × 301.59 um with the fixed partition outline, channels 9.94 um, floorplan check met; routed with 0 violations and streamed to GDS on the r08 partition views (r10: −93.2 ps setup, −74.0 ps hold); on the RTL with the configuration-lane stage, through global route: top mean clock arrival 729 ps at slow (854 in r10), every port register within 30 ps of the mean (worst −27.9 ps), setup −116.7 ps on the configuration lane, upc input hold −17.3 ps at worst on 1,669 endpoints (estimates on the r09 partition views) | 4202068, r10; f422501, r12 |
 
 The partition is well above the plan's estimate of 28,000 cells, even with
 GENERATORS at 2, the smallest value the plan accepts. Its multipliers (a
@@ -48,22 +48,21 @@ of it. The synthesized count stays within the 84,000 that sign-off accepts
 ### What is open
 
 * The partition's RTL is frozen at c822180 with its outline (core 97.20 ×
-  246.24 um, die 101.52 × 250.56 um). The top's RTL is not frozen yet.
-* The partition's sign-off (r09) fails hold at FF by 22.6 ps on 13
-  endpoints, clock-pin slew on one port-register clock feed (186 ps against
-  60), two scan ports without a port buffer, and static IR drop (0.57%
-  against the partition's 0.5%). The place stage now adds the port buffers;
-  the rest needs a hold ECO stage on the routed database, a feed buffer
-  near its registers, and a closer look at the grid beside the kernel
-  column. Each stands in `signoff/pending`.
-* The top is routed with 0 violations and streamed to GDS (r10), but at
-  −93.2 ps setup and −74.0 ps hold, and once extracted its port registers
-  spread up to 99.7 ps from their mean against the 30 ps target. About 1,300 upc input paths cannot take the second hold
-  buffer they need without missing setup, because of the clock latency
-  (854 ps at slow) under 5% derates, and the configuration broadcast to
-  the far partitions misses setup. Its sign-off, flat timing
-  (`make flat-timing`) and port-register check (`make port-clocks-cfr_top`)
-  have not run yet.
+  246.24 um, die 101.52 × 250.56 um). The top's RTL gained a register
+  stage each way on the configuration lane (be98c01) and is not frozen
+  yet: its new stage registers are placed beside their partitions, so the
+  parser's leg is still about 450 um in one cycle.
+* The partition's sign-off (r11) fails hold at FF by 3.6 ps on 14
+  endpoints and clock slew at SS by 6.5 ps on 6 crossbar pins, each in
+  `signoff/pending`. The timing-ECO stage (`make eco-cfr_partition`)
+  repairs the hold on the routed database, but its detailed route has not
+  converged, so finish still reads the routed database.
+* The top (r12) is through global route on the new RTL, with −116.7 ps
+  setup on the configuration lane and −17.3 ps hold on 1,669 upc input
+  paths. It has not been routed again since r10, so its sign-off, flat
+  timing and port-register check on a routed database are not current.
+  Flat timing ran once, on r10 with the r08 partition, and failed
+  (−183.0 ps setup, −99.5 ps hold).
 * The top chains through four partitions are 4,692 or 4,696 stages long,
   above the plan's figure of about 4,000.
 * The ECO revision at 1.0625 GHz.
@@ -114,14 +113,14 @@ cover only what it does not:
 | `scripts/check_floorplan_top.tcl` (`make check-cfr_top`) | one row of partitions, the east four mirrored, channels at most 12 um, pins on their sides and on track, straps, bumps, top chains |
 | `scripts/check_cases.py` | the committed cases equal what `model/gen_cases.py` writes |
 | `scripts/slvt_share.py` (`make slvt-cfr_partition`) | the SLVT share of the routed partition's standard cells, by count and area, at most 35% |
-| `scripts/flat_timing.tcl` (`make flat-timing`) | the top with every partition copy on its routed netlist and SPEF, both corners, both modes; not yet run, since the top is not routed |
+| `scripts/flat_timing.tcl` (`make flat-timing`) | the top with every partition copy on its routed netlist and SPEF, both corners, both modes, with every loaded net annotated |
 
 Each was seen to fail on a bad input: a swapped or cut chain, a bypassed
 or wrong-phase lockup latch, a partition chain model one stage long, a valid
 register without its reset, a rotated macro, a partition moved 2 um off
 its track, an edited case file, a DEF with its flops swapped to SLVT
-(40% of the area). The flat timing script has only been seen to fail on
-a missing netlist.
+(40% of the area), and a partition SPEF cut to 4,999 nets for the flat
+timing script.
 
 Other targets:
 
@@ -133,7 +132,9 @@ Other targets:
 | `make final-cfr_partition`, `make views-cfr_partition` | the partition's filled database, GDS, netlist, SPEF, and its LEF and one Liberty view a corner |
 | `make signoff-cfr_partition` | the full `signoff` run of the routed partition, in `build/signoff/cfr_partition/` |
 | `make handoff-cfr_partition` | GDS, LEF, Liberty, netlist, SPEF and SDC of the partition, in `build/handoff/` |
-| `make signoff` | every level from a clean checkout: the partition to GDS and sign-off with the own checks, the top placed and its early sign-off (the top is not routed yet) |
+| `make eco-cfr_partition` | the timing ECO on the routed partition (`5_2_eco.odb`), not yet read by finish |
+| `make signoff` | every level from a clean checkout to GDS, with sign-off of both and the own checks (`make -k signoff` goes on past a failing level) |
+| `make signoff-cfr_top`, `make handoff-cfr_top`, `make flat-timing`, `make port-clocks-cfr_top` | the top's full sign-off, its GDS, netlist, SPEF and SDC, flat timing, and the port-register window on the routed top |
 | `make synth-cfr_top`, `make place-cfr_top` | the top's netlist and placed database, partitions as abstracts |
 | `make cts-cfr_top`, `make route-cfr_top`, `make final-cfr_top` | the top's clock tree, routed database and GDS with the partition's layout under each copy; `PARTITION_LEF`, `PARTITION_VIEW_DIR` and `PARTITION_GDS` select other partition views |
 
