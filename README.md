@@ -35,7 +35,7 @@ slack rests on the kit's typical-only SRAM views and is an estimate.
 | Scan | full scan, eight chains per partition | 9,389 scan flops in eight chains of 1,173 or 1,174 | 9d90efd, r03 |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 15 of 20 | be98c01, sign-off mutants |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.4% of branches | be98c01, sign-off coverage |
-| Routing, DRC, LVS, IR drop | per the limits in `signoff/` | partition: detailed route with 0 violations, 0 antenna violations; full sign-off passes drc, lvs, equiv, gatesim, mutants and 18 other checks, and fails hold (−22.6 ps), clock-pin slew (186 ps), two scan ports without a buffer and IR drop (0.57% against 0.5%), each in `signoff/pending` | ebf22d2, r09 |
+| Routing, DRC, LVS, IR drop | per the limits in `signoff/` | partition: detailed route with 0 violations, 0 antenna violations; full sign-off passes drc, lvs, equiv, gatesim, mutants, power (54.8 mW) and 18 other checks, and has open hold (−3.6 ps at FF), slew (6.5 ps over on 6 pins) and VSS drop (0.528% against 0.5%), each in `signoff/pending` | b75a27f, r11 |
 | Top floorplan | one row of eight, east four mirrored, channels at most 12 um | die 936.63 × 301.59 um with the fixed partition outline, channels 9.94 um, floorplan check met; routed with 0 violations and streamed to GDS on the r08 partition views (r10: −93.2 ps setup, −74.0 ps hold); on the RTL with the configuration-lane stage, through global route: top mean clock arrival 729 ps at slow (854 in r10), every port register within 30 ps of the mean (worst −27.9 ps), setup −116.7 ps on the configuration lane, upc input hold −17.3 ps at worst on 1,669 endpoints (estimates on the r09 partition views) | 4202068, r10; f422501, r12 |
 
 The partition is well above the plan's estimate of 28,000 cells, even with
