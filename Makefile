@@ -47,9 +47,9 @@ GRT_INPUTS = $(BUILD)/$(1)/4_cts.odb $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/g
 ROUTE_INPUTS = $(BUILD)/$(1)/5_1_global_route.odb $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/route.tcl $(call CONSTRAINTS,$(1)) $(SRAM_LIBS)
 ECO_INPUTS = $(BUILD)/$(1)/5_route.odb $(BUILD)/$(1)/5_route.spef $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/eco.tcl \
 	$(call CONSTRAINTS,$(1)) $(SRAM_LIBS)
-# The database that finish reads. The partition's timing ECO (5_2_eco) is
-# not in the chain yet: its detailed route has not converged.
-FINAL_SOURCE_cfr_partition := 5_route
+# The database that finish reads. The partition's timing ECO (5_2_eco)
+# swaps threshold-voltage flavours on the routed database; the top has none.
+FINAL_SOURCE_cfr_partition := 5_2_eco
 FINAL_SOURCE_cfr_top := 5_route
 FINAL_INPUTS = $(BUILD)/$(1)/$(FINAL_SOURCE_$(1)).odb $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/finish.tcl $(call CONSTRAINTS,$(1)) \
 	$(SRAM_LIBS) scripts/stream_gds.py scripts/layout_image.py
@@ -149,7 +149,7 @@ $(BUILD)/%/5_1_global_route.odb: $(BUILD)/%/grt.stamp
 $(BUILD)/%/5_route.odb: $(BUILD)/%/route.stamp
 	$(call TOOL_ENV,$*) $(OPENROAD) -log $(@D)/logs/5_route.log flow/$*/route.tcl
 
-# timing ECO: repair on extracted parasitics, and the changed nets routed again
+# timing ECO: flavour swaps on the route stage's parasitics, no new routing
 $(BUILD)/%/5_2_eco.odb: $(BUILD)/%/eco.stamp
 	$(call TOOL_ENV,$*) $(OPENROAD) -log $(@D)/logs/5_2_eco.log flow/$*/eco.tcl
 
