@@ -60,6 +60,105 @@ foreach name [dict keys $lane_registers] {
 }
 puts "place: [dict size $lane_registers] lane registers in the west margin"
 
+# Configuration lane stages. A command leaves the parser's word register in
+# the west fence and reaches a partition's ctl pins through two more
+# registers: the parser's ctl_* register and that partition's cfg_ctl_stage.
+# Left to the placer, the stage registers sat beside their partitions and
+# the parser's beside the word register, which put the whole ~800 um to
+# u_partition_7 into one cycle (r12 global route: -116.7 ps at 980 ps). So
+# the parser's command and response registers, and the arbiter's budget
+# that the word register writes, go into a fence a third of the way east
+# from the west fence to the farthest ctl pin, and each stage into a fence
+# halfway from there to its partition's pins. Every leg is then a third of
+# the longest distance or less. The fences lie in the north strip, where the
+# ctl pins come out of the channels.
+proc inst_base_name {inst} {
+  string map {\\ {}} [$inst getName]
+}
+proc is_register {inst} {
+  regexp {^(SDF|DFF|DHL|DLL)} [[$inst getMaster] getName]
+}
+set strip_y0 [expr {[$first_partition yMax] + round($partition_halo_y * $dbu)}]
+set strip_y1 [$core yMax]
+set west_x [expr {[$first_partition xMin] - $halo}]
+set ctl_pin_x {}
+foreach inst $partitions {
+  set pin_box [[$inst findITerm ctl_valid] getBBox]
+  lappend ctl_pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+}
+set far_x [tcl::mathfunc::max {*}$ctl_pin_x]
+set middle_x [expr {$west_x + ($far_x - $west_x) / 3}]
+
+# a fence of the strip's height centred on x, wide enough for the cells at
+# half density
+proc lane_fence {name insts center_x} {
+  global block dbu strip_y0 strip_y1
+  if {![llength $insts]} {
+    fail "lane fence $name has no registers"
+  }
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
+  }
+  set height [expr {$strip_y1 - $strip_y0}]
+  set width [expr {max(round(4 * $dbu), round($area / 0.5 / $height))}]
+  set x0 [expr {round($center_x - $width / 2.0)}]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  set group [odb::dbGroup_create $region $name]
+  odb::dbBox_create $region $x0 $strip_y0 [expr {$x0 + $width}] $strip_y1
+  foreach inst $insts {
+    $group addInst $inst
+  }
+  puts [format "place: fence %s, %d registers, x %.1f to %.1f um" $name [llength $insts] \
+    [expr {$x0 / double($dbu)}] [expr {($x0 + $width) / double($dbu)}]]
+}
+
+set middle_registers {}
+set stage_registers {}
+foreach inst [$block getInsts] {
+  if {![is_register $inst]} continue
+  set name [inst_base_name $inst]
+  if {[regexp {^u_cfg_parser/(ctl_valid|ctl_write|ctl_addr|ctl_wdata|partition_rvalid|partition_rdata|done_seen)\M} $name]
+      || [regexp {^u_peak_arbiter/budget\M} $name]} {
+    if {[dict exists $lane_registers [$inst getName]]} continue
+    lappend middle_registers $inst
+  } elseif {[regexp {^g_ctl_stage\[(\d+)\]\.} $name -> index]} {
+    dict lappend stage_registers $index $inst
+  }
+}
+lane_fence lane_middle $middle_registers $middle_x
+if {[dict size $stage_registers] != [llength $partitions]} {
+  fail "[dict size $stage_registers] configuration stages found, [llength $partitions] expected"
+}
+dict for {index insts} $stage_registers {
+  lane_fence lane_stage_$index $insts [expr {($middle_x + [lindex $ctl_pin_x $index]) / 2}]
+}
+
+# The top's synchronous reset register feeds valid bits in both strips and
+# all along them. Placed in the north strip, its path to the south-east
+# corner was about 740 um (r12 global route: -38.7 ps at 980 ps on
+# dpd_valid[62]); from the middle of the spine no sink is more than about
+# 610 um away.
+set reset_register [$block findInst {u_reset_ctrl/top_reset_n$_DFF_P_}]
+if {$reset_register eq "NULL"} {
+  fail "top reset register u_reset_ctrl/top_reset_n\$_DFF_P_ not found"
+}
+set spine_x0 [[[lindex $partitions 3] getBBox] xMax]
+set spine_x1 [[[lindex $partitions 4] getBBox] xMin]
+set spine_cx [expr {($spine_x0 + $spine_x1) / 2}]
+set spine_cy [expr {([$first_partition yMin] + [$first_partition yMax]) / 2}]
+set size [expr {round(4 * $dbu)}]
+set region [odb::dbRegion_create $block top_reset]
+$region setRegionType EXCLUSIVE
+set group [odb::dbGroup_create $region top_reset]
+odb::dbBox_create $region [expr {$spine_cx - 2 * $size}] [expr {$spine_cy - $size / 2}] \
+  [expr {$spine_cx - $size}] [expr {$spine_cy + $size / 2}]
+$group addInst $reset_register
+puts [format "place: top reset register fenced at (%.1f, %.1f) um" [expr {($spine_cx - 1.5 * $size) / $dbu}] \
+  [expr {$spine_cy / double($dbu)}]]
+
 # Global placement, timing-driven only. The partition abstracts block M1
 # to M6 over their whole outline, so the placer's congestion estimate reads
 # every tile beside them as overflowed and its routability loop can't
