@@ -40,6 +40,9 @@ set read_parasitics {}
 foreach corner $analysis_corners {
   append read_parasitics "read_spef -corner $corner $level_dir/final.spef\n"
 }
+# The SDC's port budgets take the register nearest the mean arrival as
+# they are read, so the parasitics are read first as well.
+eval $read_parasitics
 check_top_constrained
 report_stage final [list $signoff_period $repair_period] $read_parasitics
 

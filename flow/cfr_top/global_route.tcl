@@ -215,6 +215,9 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_congestion_repair_timing.rpt
 
+# The SDC's port budgets take the register nearest the mean arrival as
+# they are read, so the parasitics come first.
+estimate_parasitics -global_routing
 read_constraints
 check_top_constrained
 report_stage 5_2_global_route_repaired [list $signoff_period $repair_period] {estimate_parasitics -global_routing}

@@ -32,4 +32,7 @@ set read_parasitics {}
 foreach corner $analysis_corners {
   append read_parasitics "read_spef -corner $corner $level_dir/5_route.spef\n"
 }
+# The SDC's port budgets take the register nearest the mean arrival as
+# they are read, so the parasitics are read first as well.
+eval $read_parasitics
 report_stage 5_route [list $signoff_period $repair_period] $read_parasitics
