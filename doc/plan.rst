@@ -476,7 +476,10 @@ Top units
      - one per partition: a register stage each way on the partition's
        ``ctl_*`` ports, between the parser and the port
    * - ``cfr_reset_ctrl``
-     - ``cfr_sync`` on ``rst_n`` and the equal-depth reset pipeline
+     - ``cfr_sync`` on ``rst_n`` and the equal-depth reset pipeline, whose
+       last top stage is four registers: one each for the parser, the
+       input sample registers, the output sample registers, and the
+       arbiter with the lane stages
 
 Floorplan
 =========

@@ -1,11 +1,14 @@
 // Reset synchronizer and the equal-depth reset pipeline
 module cfr_reset_ctrl
   import cfr_pkg::*;
+#(
+  parameter int TOP_RESETS = 4
+)
 (
   input  logic clk,
   input  logic rst_n,
   output logic [PARTITIONS-1:0] partition_reset_n,
-  output logic top_reset_n
+  output logic [TOP_RESETS-1:0] top_reset_n
 );
 
   logic synced_reset_n;
@@ -33,7 +36,31 @@ module cfr_reset_ctrl
   // same edge as the partitions.
   always_ff @(posedge clk) begin
     top_end_reset_n <= spine_reset_n;
-    top_reset_n <= top_end_reset_n;
+  end
+
+  // The second stage has one register for each region of the top's own
+  // logic, so that no reset net crosses the whole die. Each sits in an
+  // instance of its own, since synthesis merges equal registers within a
+  // module.
+  for (genvar region = 0; region < TOP_RESETS; region++) begin : g_top
+    cfr_reset_stage u_stage (
+      .clk(clk),
+      .reset_in_n(top_end_reset_n),
+      .reset_out_n(top_reset_n[region])
+    );
+  end
+
+endmodule
+
+// one register of the reset pipeline
+module cfr_reset_stage (
+  input  logic clk,
+  input  logic reset_in_n,
+  output logic reset_out_n
+);
+
+  always_ff @(posedge clk) begin
+    reset_out_n <= reset_in_n;
   end
 
 endmodule

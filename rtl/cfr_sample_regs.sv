@@ -3,7 +3,8 @@ module cfr_sample_regs
   import cfr_pkg::*;
 (
   input  logic clk,
-  input  logic reset_n,
+  input  logic in_reset_n,
+  input  logic out_reset_n,
   input  logic scan_en,
 
   // up-converter side, stage 1
@@ -21,7 +22,7 @@ module cfr_sample_regs
 
   // input valids
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!in_reset_n) begin
       in_valid <= '0;
     end else begin
       in_valid <= upc_valid;
@@ -37,7 +38,7 @@ module cfr_sample_regs
 
   // output valids
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!out_reset_n) begin
       dpd_valid <= '0;
     end else begin
       dpd_valid <= out_valid;

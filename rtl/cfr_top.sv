@@ -39,11 +39,19 @@ module cfr_top
   localparam int GROUP_PARTITIONS = PARTITIONS / CHAIN_GROUPS;
   localparam int PARTITION_CHAINS = CHAIN_GROUPS * PARTITION_SCAN_CHAINS;
 
-  // reset
-  logic [PARTITIONS-1:0] partition_reset_n;
-  logic top_reset_n;
+  // reset, with a register of its own for the parser, the input and output
+  // sample registers, and the arbiter with the lane stages
+  localparam int PARSER_RESET = 0;
+  localparam int INPUT_RESET = 1;
+  localparam int OUTPUT_RESET = 2;
+  localparam int SPINE_RESET = 3;
 
-  cfr_reset_ctrl u_reset_ctrl (
+  logic [PARTITIONS-1:0] partition_reset_n;
+  logic [3:0] top_reset_n;
+
+  cfr_reset_ctrl #(
+    .TOP_RESETS(4)
+  ) u_reset_ctrl (
     .clk(clk),
     .rst_n(rst_n),
     .partition_reset_n(partition_reset_n),
@@ -58,7 +66,8 @@ module cfr_top
 
   cfr_sample_regs u_sample_regs (
     .clk(clk),
-    .reset_n(top_reset_n),
+    .in_reset_n(top_reset_n[INPUT_RESET]),
+    .out_reset_n(top_reset_n[OUTPUT_RESET]),
     .scan_en(scan_en),
     .upc_valid(upc_valid),
     .upc_data(upc_data),
@@ -82,7 +91,7 @@ module cfr_top
 
   cfr_peak_arbiter u_peak_arbiter (
     .clk(clk),
-    .reset_n(top_reset_n),
+    .reset_n(top_reset_n[SPINE_RESET]),
     .req_valid(req_valid),
     .req_mag(req_mag),
     .rel_count(rel_count),
@@ -106,7 +115,7 @@ module cfr_top
     .LANE_STAGES(1)
   ) u_cfg_parser (
     .clk(clk),
-    .reset_n(top_reset_n),
+    .reset_n(top_reset_n[PARSER_RESET]),
     .scan_en(scan_en),
     .cfg_valid(cfg_valid),
     .cfg_data(cfg_data),
@@ -139,7 +148,7 @@ module cfr_top
   for (genvar p = 0; p < PARTITIONS; p++) begin : g_ctl_stage
     cfr_ctl_stage u_ctl_stage (
       .clk(clk),
-      .reset_n(top_reset_n),
+      .reset_n(top_reset_n[SPINE_RESET]),
       .parser_valid(ctl_valid[p]),
       .parser_write(ctl_write),
       .parser_addr(ctl_addr),

@@ -36,7 +36,7 @@ SUMMARY = re.compile(r"^RESET CHECK: (\d+) cycles checked from edge (\d+), (\d+)
 
 # The fault run removes the reset of the stage-72 valids.
 FAULT_FILE = "rtl/cfr_sample_regs.sv"
-FAULT_PATTERN = re.compile(r"if \(!reset_n\) begin\s*dpd_valid <= '0;\s*end else begin\s*"
+FAULT_PATTERN = re.compile(r"if \(!out_reset_n\) begin\s*dpd_valid <= '0;\s*end else begin\s*"
                            r"(dpd_valid <= out_valid;)\s*end")
 
 

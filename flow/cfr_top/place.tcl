@@ -136,34 +136,52 @@ dict for {index insts} $stage_registers {
   lane_fence lane_stage_$index $insts [expr {($middle_x + [lindex $ctl_pin_x $index]) / 2}]
 }
 
-# The top's synchronous reset register feeds valid bits in both strips and
-# all along them. Placed in the north strip, its path to the south-east
-# corner was about 740 um (r12 global route: -38.7 ps at 980 ps on
-# dpd_valid[62]); from the middle of the spine no sink is more than about
-# 610 um away.
-set reset_register [$block findInst {u_reset_ctrl/top_reset_n$_DFF_P_}]
-if {$reset_register eq "NULL"} {
-  fail "top reset register u_reset_ctrl/top_reset_n\$_DFF_P_ not found"
-}
-set spine_x0 [[[lindex $partitions 3] getBBox] xMax]
-set spine_x1 [[[lindex $partitions 4] getBBox] xMin]
-set spine_cx [expr {($spine_x0 + $spine_x1) / 2}]
-set spine_cy [expr {([$first_partition yMin] + [$first_partition yMax]) / 2}]
+# The top's reset pipeline ends in one register for each region: the
+# parser, the input sample registers (north strip), the output sample
+# registers (south strip), and the arbiter with the lane stages. A single
+# register for all of them was about 600 um from its farthest sinks
+# wherever it stood (r13 global route: -86.1 ps at 980 ps). Each goes into
+# a small fence amid its sinks.
+set reset_x [list [expr {($west_x + $middle_x) / 2}] [expr {([$core xMin] + [$core xMax]) / 2}] \
+  [expr {([$core xMin] + [$core xMax]) / 2}] [expr {($middle_x + ([$core xMin] + [$core xMax]) / 2) / 2}]]
+set south_y [expr {([$core yMin] + [$first_partition yMin]) / 2}]
+set north_y [expr {($strip_y0 + $strip_y1) / 2}]
+set reset_y [list $north_y $north_y $south_y $north_y]
 set size [expr {round(4 * $dbu)}]
-set region [odb::dbRegion_create $block top_reset]
-$region setRegionType EXCLUSIVE
-set group [odb::dbGroup_create $region top_reset]
-odb::dbBox_create $region [expr {$spine_cx - 2 * $size}] [expr {$spine_cy - $size / 2}] \
-  [expr {$spine_cx - $size}] [expr {$spine_cy + $size / 2}]
-$group addInst $reset_register
-puts [format "place: top reset register fenced at (%.1f, %.1f) um" [expr {($spine_cx - 1.5 * $size) / $dbu}] \
-  [expr {$spine_cy / double($dbu)}]]
+set reset_registers {}
+foreach inst [$block getInsts] {
+  if {[is_register $inst] && [regexp {^u_reset_ctrl/g_top\[(\d+)\]\.} [inst_base_name $inst] -> index]} {
+    dict set reset_registers $index $inst
+  }
+}
+if {[dict size $reset_registers] != [llength $reset_x]} {
+  fail "[dict size $reset_registers] top reset registers found, [llength $reset_x] expected"
+}
+dict for {index inst} $reset_registers {
+  set x [lindex $reset_x $index]
+  set y [lindex $reset_y $index]
+  set region [odb::dbRegion_create $block top_reset_$index]
+  $region setRegionType EXCLUSIVE
+  set group [odb::dbGroup_create $region top_reset_$index]
+  odb::dbBox_create $region [expr {$x - $size / 2}] [expr {$y - $size / 2}] [expr {$x + $size / 2}] [expr {$y + $size / 2}]
+  $group addInst $inst
+  puts [format "place: top reset register %d fenced at (%.1f, %.1f) um" $index [expr {$x / double($dbu)}] \
+    [expr {$y / double($dbu)}]]
+}
 
 # Global placement, timing-driven only. The partition abstracts block M1
 # to M6 over their whole outline, so the placer's congestion estimate reads
 # every tile beside them as overflowed and its routability loop can't
 # converge. Top congestion is judged at global routing instead.
+# The timing-driven placer's rebuffering stopped the run on the scan
+# enable's net, which reaches every scan flop (RSZ-2008, "wire step options
+# empty", r14). The net is left alone until placement is done, and
+# repair_design buffers it after.
+set scan_enable_buffer [[lindex [[[$block findBTerm scan_en] getNet] getITerms] 0] getInst]
+set scan_enable_net [[$scan_enable_buffer findITerm Y] getNet]
+$scan_enable_net setDoNotTouch 1
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+$scan_enable_net setDoNotTouch 0
 
 # Top chains, each starting and ending beside its pins on the west edge.
 # The first two of the top's own chains run east through the upper half of
@@ -382,6 +400,7 @@ save_stage 3_1_global_place
 read_constraints $repair_period
 estimate_parasitics -placement
 repair_design
+
 repair_timing -setup
 
 # legalization
