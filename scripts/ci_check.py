@@ -33,6 +33,8 @@ LANES = [
         ("synth cfr_top", ["make", f"NUM_THREADS={THREADS}", "synth-cfr_top"]),
         ("early cfr_top", ["signoff", "run", "signoff/cfr_top.toml", "--early", "build/cfr_top/synth.v",
                            "-j", THREADS, "--out", "build/signoff/ci_early_cfr_top"]),
+        ("place cfr_top", ["make", f"NUM_THREADS={THREADS}", "place-cfr_top"]),
+        ("floorplan check cfr_top", ["make", f"NUM_THREADS={THREADS}", "check-cfr_top"]),
     ],
 ]
 

@@ -97,8 +97,8 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on the top
 and `--only lock,design,bench` on the partition, the model's own tests, a
 check that the committed cases are what the model writes, the four-state
 reset check, the partition flow through placement with its scan shift check
-and floorplan check, and `signoff run --early` on the placed partition and
-on the synthesized top. Verification and the flow run side by side in two
+and floorplan check, `signoff run --early` on the placed partition and on
+the synthesized top, and the top's placement with its floorplan check. Verification and the flow run side by side in two
 lanes, each check's output going to `build/ci_logs/`. It prints a line as
 each check ends, the tail of the log of any that fails, and a total.
 
@@ -110,7 +110,7 @@ cover only what it does not:
 | `scripts/reset_check.py` (`make reset-check`) | Icarus, four-state: no control output of `cfr_top` is unknown after reset, in mid-traffic and after a second reset; the same run compared with Verilator |
 | `scripts/scan_shift.py` (`make scan-cfr_partition`, `make scan-cfr_top`) | the placed netlist shifts a pattern through every chain with the listed lengths and inversions, and every clock gate passes the shift clock; at the top, each partition is a model of its chains at the lengths and parities that the partition's own run measured, and the lockup latches use the kit's model |
 | `scripts/check_floorplan.tcl` (`make check-cfr_partition`) | utilization, aspect, macro columns and orientation, keep-outs, pin sides, routing layers, chains, taps |
-| `scripts/check_floorplan_top.tcl` (`make check-cfr_top`) | one row of partitions, the east four mirrored, channels at most 12 um, pins on their sides and on track, straps, bumps, top chains |
+| `scripts/check_floorplan_top.tcl` (`make check-cfr_top`) | one row of partitions, the east four mirrored, channels at most 12 um, pins on their sides and on track, straps, bumps, top chains, every fenced register inside its fence |
 | `scripts/check_cases.py` | the committed cases equal what `model/gen_cases.py` writes |
 | `scripts/slvt_share.py` (`make slvt-cfr_partition`) | the SLVT share of the routed partition's standard cells, by count and area, at most 35% |
 | `scripts/flat_timing.tcl` (`make flat-timing`) | the top with every partition copy on its routed netlist and SPEF, both corners, both modes, with every loaded net annotated |
@@ -132,7 +132,7 @@ Other targets:
 | `make final-cfr_partition`, `make views-cfr_partition` | the partition's filled database, GDS, netlist, SPEF, and its LEF and one Liberty view a corner |
 | `make signoff-cfr_partition` | the full `signoff` run of the routed partition, in `build/signoff/cfr_partition/` |
 | `make handoff-cfr_partition` | GDS, LEF, Liberty, netlist, SPEF and SDC of the partition, in `build/handoff/` |
-| `make eco-cfr_partition` | the timing ECO on the routed partition (`5_2_eco.odb`), not yet read by finish |
+| `make eco-cfr_partition` | the timing ECO on the routed partition (`5_2_eco.odb`, flavour swaps only), which finish reads |
 | `make signoff` | every level from a clean checkout to GDS, with sign-off of both and the own checks (`make -k signoff` goes on past a failing level) |
 | `make signoff-cfr_top`, `make handoff-cfr_top`, `make flat-timing`, `make port-clocks-cfr_top` | the top's full sign-off, its GDS, netlist, SPEF and SDC, flat timing, and the port-register window on the routed top |
 | `make synth-cfr_top`, `make place-cfr_top` | the top's netlist and placed database, partitions as abstracts |
