@@ -670,7 +670,9 @@ and the handshakes and register values of the configuration lane.
    * - ``threshold``
      - cancel and clip threshold writes at every cycle offset around a peak
    * - ``clip``
-     - full-scale phase sweeps and the clip bound I² + Q² ≤ C²
+     - full-scale phase sweeps and the clip bound I² + Q² ≤ C², then 64
+       clip thresholds from 2,048 to 32,767, each with samples whose gain
+       lies just at or below a step of its truncation
    * - ``ties``
      - equal peaks in every partition under a budget of 2
    * - ``budget``

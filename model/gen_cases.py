@@ -592,28 +592,94 @@ def case_threshold():
     return case
 
 
+# clip gain at the steps of its truncation
+
+MAX_ESTIMATE = model.magnitude(-32768, -32768)
+
+
+def estimate_cells(limit, octaves):
+    """(k, i, m) of every reciprocal cell in the octave of the limit and the next ones
+    that holds an estimate above the limit, with m the lowest such estimate."""
+    first = limit.bit_length() - 1
+    cells = []
+    for k in range(first, min(first + octaves, 16)):
+        for i in range(128):
+            low = (1 << k) + ((i << k) >> 7)
+            high = min((1 << k) + (((i + 1) << k) >> 7) - 1, MAX_ESTIMATE)
+            m = max(low, limit + 1)
+            if m <= high:
+                cells.append((k, i, m))
+    return cells
+
+
+def gain_steps(threshold, octaves=2):
+    """Cells above C_e of this threshold where C_e * R[i] / 2^(2 + k) lies within 1/1024
+    of a whole number, so that g sits right at or right below a step."""
+    limit = model.clip_threshold_estimate(threshold)
+    steps = []
+    for k, i, m in estimate_cells(limit, octaves):
+        step = 1 << (k + 2)
+        rest = limit * model.RECIPROCAL[i] % step
+        if rest < step >> 10 or rest >= step - (step >> 10):
+            steps.append((k, i, m))
+    return steps
+
+
+def gain_step_settings(count):
+    """Thresholds spread evenly in log over 2048 to 32767, each raised to the first one with a gain step."""
+    settings = []
+    for base in np.geomspace(2048, 32767, count):
+        threshold = int(round(base))
+        while not gain_steps(threshold):
+            threshold += 1
+        settings.append((threshold, gain_steps(threshold)))
+    return settings
+
+
+def estimate_point(m, ratio):
+    """(a, b) with b close to ratio * a and a + (3b >> 3) exactly m, both within 32767."""
+    b = int(round(ratio * m / (1 + 3 * ratio / 8)))
+    while True:
+        a = m - ((3 * b) >> 3)
+        if 0 <= b <= a <= 32767:
+            return a, b
+        b += 1 if a > 32767 else -1
+
+
+def octant_sample(a, b, octant):
+    return [(a, b), (b, a), (-b, a), (-a, b), (-a, -b), (-b, -a), (b, -a), (a, -b)][octant]
+
+
 def case_clip():
-    case = Case("clip", 1500, seed=707)
+    # Phase sweeps, then gain steps from the first sweep sample that would not leave
+    # within 1500 cycles. The draws keep the length of the sweeps, so the sweeps are the
+    # same with or without the steps.
+    sweep_cycles = 1500
+    settings = gain_step_settings(64)
+    windows = [max(2, len(steps)) for _, steps in settings]
+    step_start = sweep_cycles - model.LATENCY
+    first_write = step_start + model.SUBTRACT_STAGE - model.REGISTER_WRITE_CYCLE
+    case = Case("clip", step_start + sum(windows) + model.LATENCY + 4, seed=707)
     case.valid[:, :] = True
-    gaps = case.rng.random((case.length, ANTENNAS)) < 0.05
-    case.valid[900:, :] &= ~gaps[900:, :]
+    gaps = case.rng.random((sweep_cycles, ANTENNAS)) < 0.05
+    case.valid[900:sweep_cycles, :] &= ~gaps[900:, :]
 
     # per antenna a mix of full-scale phase sweeps, near-threshold rings and corners
     thresholds = [30000] * PARTITIONS
     late_thresholds = [20000, 21818, 24000, 25000, 27500, 29000, 2048, 40000]
     for antenna in range(ANTENNAS):
         partition = antenna // 8
-        angle = np.deg2rad(0.7 * np.arange(case.length) + 11.25 * antenna)
-        kind = case.rng.integers(0, 4, case.length)
-        ring = np.where(np.arange(case.length) < 880, thresholds[partition], late_thresholds[partition])
+        angle = np.deg2rad(0.7 * np.arange(sweep_cycles) + 11.25 * antenna)
+        kind = case.rng.integers(0, 4, sweep_cycles)
+        ring = np.where(np.arange(sweep_cycles) < 880, thresholds[partition], late_thresholds[partition])
         radius = np.where(kind == 0, 32767.0,
-                 np.where(kind == 1, 46341.0, ring * case.rng.uniform(0.95, 1.08, case.length)))
-        radius = np.where(kind == 3, case.rng.uniform(0, 46341, case.length), radius)
-        case.data_i[:, antenna] = to_int16(radius * np.cos(angle))
-        case.data_q[:, antenna] = to_int16(radius * np.sin(angle))
+                 np.where(kind == 1, 46341.0, ring * case.rng.uniform(0.95, 1.08, sweep_cycles)))
+        radius = np.where(kind == 3, case.rng.uniform(0, 46341, sweep_cycles), radius)
+        case.data_i[:sweep_cycles, antenna] = to_int16(radius * np.cos(angle))
+        case.data_q[:sweep_cycles, antenna] = to_int16(radius * np.sin(angle))
     corners = [(-32768, -32768), (32767, 32767), (-32768, 32767), (32767, -32768), (-32768, 0),
                (0, -32768), (21818, 21818), (-21818, 21818)]
-    for cycle in range(40, case.length, 13):
+    for cycle in range(40, sweep_cycles, 13):
         for antenna in range(cycle % 7, ANTENNAS, 7):
             case.data_i[cycle, antenna], case.data_q[cycle, antenna] = corners[(cycle + antenna) % 8]
 
@@ -630,7 +696,33 @@ def case_clip():
     case.clip_check = 30000
     case.window = (100, 880)
 
+    # Gain steps. A broadcast threshold write in every window, and in each cycle of the
+    # window one step cell on every antenna, at eight phases and a few I/Q ratios. Since g
+    # is truncated, a small error in C_e * R[i] shows in g only near a step. Every estimate
+    # here is above 1990, so the larger half is above 1024 and g off by one shows in the output.
+    ratios = [0.0, 0.3, 0.7, 1.0]
+    samples = []
+    cycle = step_start
+    write = first_write
+    for (threshold, steps), window in zip(settings, windows):
+        case.write(write - 1, BROADCAST, CLIP_THRESHOLD, threshold, exact=write, note=f"gain step {threshold}")
+        for offset in range(window):
+            _, _, m = steps[offset % len(steps)]
+            case.valid[cycle, :] = True
+            for antenna in range(ANTENNAS):
+                ratio = ratios[(antenna // 8 + offset) % len(ratios)]
+                value = octant_sample(*estimate_point(m, ratio), antenna % 8)
+                case.data_i[cycle, antenna], case.data_q[cycle, antenna] = value
+                samples.append((cycle, antenna, value, threshold))
+            cycle += 1
+        write += window
+
     case.run()
+    for entered, antenna, (i, q), threshold in samples:
+        _, data_i, data_q = case.expect_rows[entered + model.LATENCY]
+        clipped_i, clipped_q, scaled = model.hard_clip(i, q, 1, threshold)
+        case.expect(scaled and (data_i[antenna], data_q[antenna]) == (clipped_i, clipped_q),
+                    f"gain step sample of cycle {entered} on antenna {antenna} not clipped at {threshold}")
     return case
 
 
