@@ -299,6 +299,20 @@ if {[file exists $sources]} {
 }
 result [expr {$bumps > 0}] "bumps" "$bumps source points in $sources"
 
+# the sign-off configuration carries the same bumps
+set written {}
+set configured {}
+if {[file exists $sources]} {
+  set file [open $sources]
+  set written [lsort [regexp -all -inline -line {^sources\.\S+ = .*$} [read $file]]]
+  close $file
+}
+set file [open signoff/cfr_top.toml]
+set configured [lsort [regexp -all -inline -line {^sources\.\S+ = .*$} [read $file]]]
+close $file
+result [expr {[llength $written] == 2 && $written eq $configured}] "bumps in sign-off" \
+  "[llength $configured] source lists in signoff/cfr_top.toml, [llength $written] written by the floorplan, equal: [expr {$written eq $configured}]"
+
 # scan: top chains from scan_in to scan_out through every top flop once
 set flops {}
 foreach inst [$block getInsts] {

@@ -101,3 +101,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for a scan flop and stitches the chains after global placement"
+
+# Bumps on M9 at a 50 um pitch per net, as flow/cfr_top/floorplan.tcl
+# writes them to build/cfr_top/power_sources.toml (copied from there;
+# check_floorplan_top fails where the two differ)
+[power]
+sources.VDD = [["M9", 39.660, 12.500], ["M9", 39.660, 62.500], ["M9", 39.660, 112.500], ["M9", 39.660, 162.500], ["M9", 39.660, 212.500], ["M9", 39.660, 262.500], ["M9", 89.660, 12.500], ["M9", 89.660, 62.500], ["M9", 89.660, 112.500], ["M9", 89.660, 162.500], ["M9", 89.660, 212.500], ["M9", 89.660, 262.500], ["M9", 139.660, 12.500], ["M9", 139.660, 62.500], ["M9", 139.660, 112.500], ["M9", 139.660, 162.500], ["M9", 139.660, 212.500], ["M9", 139.660, 262.500], ["M9", 189.660, 12.500], ["M9", 189.660, 62.500], ["M9", 189.660, 112.500], ["M9", 189.660, 162.500], ["M9", 189.660, 212.500], ["M9", 189.660, 262.500], ["M9", 239.660, 12.500], ["M9", 239.660, 62.500], ["M9", 239.660, 112.500], ["M9", 239.660, 162.500], ["M9", 239.660, 212.500], ["M9", 239.660, 262.500], ["M9", 289.660, 12.500], ["M9", 289.660, 62.500], ["M9", 289.660, 112.500], ["M9", 289.660, 162.500], ["M9", 289.660, 212.500], ["M9", 289.660, 262.500], ["M9", 339.660, 12.500], ["M9", 339.660, 62.500], ["M9", 339.660, 112.500], ["M9", 339.660, 162.500], ["M9", 339.660, 212.500], ["M9", 339.660, 262.500], ["M9", 389.660, 12.500], ["M9", 389.660, 62.500], ["M9", 389.660, 112.500], ["M9", 389.660, 162.500], ["M9", 389.660, 212.500], ["M9", 389.660, 262.500], ["M9", 439.660, 12.500], ["M9", 439.660, 62.500], ["M9", 439.660, 112.500], ["M9", 439.660, 162.500], ["M9", 439.660, 212.500], ["M9", 439.660, 262.500], ["M9", 489.660, 12.500], ["M9", 489.660, 62.500], ["M9", 489.660, 112.500], ["M9", 489.660, 162.500], ["M9", 489.660, 212.500], ["M9", 489.660, 262.500], ["M9", 539.660, 12.500], ["M9", 539.660, 62.500], ["M9", 539.660, 112.500], ["M9", 539.660, 162.500], ["M9", 539.660, 212.500], ["M9", 539.660, 262.500], ["M9", 589.660, 12.500], ["M9", 589.660, 62.500], ["M9", 589.660, 112.500], ["M9", 589.660, 162.500], ["M9", 589.660, 212.500], ["M9", 589.660, 262.500], ["M9", 639.660, 12.500], ["M9", 639.660, 62.500], ["M9", 639.660, 112.500], ["M9", 639.660, 162.500], ["M9", 639.660, 212.500], ["M9", 639.660, 262.500], ["M9", 689.660, 12.500], ["M9", 689.660, 62.500], ["M9", 689.660, 112.500], ["M9", 689.660, 162.500], ["M9", 689.660, 212.500], ["M9", 689.660, 262.500], ["M9", 739.660, 12.500], ["M9", 739.660, 62.500], ["M9", 739.660, 112.500], ["M9", 739.660, 162.500], ["M9", 739.660, 212.500], ["M9", 739.660, 262.500], ["M9", 789.660, 12.500], ["M9", 789.660, 62.500], ["M9", 789.660, 112.500], ["M9", 789.660, 162.500], ["M9", 789.660, 212.500], ["M9", 789.660, 262.500], ["M9", 839.660, 12.500], ["M9", 839.660, 62.500], ["M9", 839.660, 112.500], ["M9", 839.660, 162.500], ["M9", 839.660, 212.500], ["M9", 839.660, 262.500], ["M9", 889.660, 12.500], ["M9", 889.660, 62.500], ["M9", 889.660, 112.500], ["M9", 889.660, 162.500], ["M9", 889.660, 212.500], ["M9", 889.660, 262.500]]
+sources.VSS = [["M9", 14.660, 37.500], ["M9", 14.660, 87.500], ["M9", 14.660, 137.500], ["M9", 14.660, 187.500], ["M9", 14.660, 237.500], ["M9", 14.660, 287.500], ["M9", 64.660, 37.500], ["M9", 64.660, 87.500], ["M9", 64.660, 137.500], ["M9", 64.660, 187.500], ["M9", 64.660, 237.500], ["M9", 64.660, 287.500], ["M9", 114.660, 37.500], ["M9", 114.660, 87.500], ["M9", 114.660, 137.500], ["M9", 114.660, 187.500], ["M9", 114.660, 237.500], ["M9", 114.660, 287.500], ["M9", 164.660, 37.500], ["M9", 164.660, 87.500], ["M9", 164.660, 137.500], ["M9", 164.660, 187.500], ["M9", 164.660, 237.500], ["M9", 164.660, 287.500], ["M9", 214.660, 37.500], ["M9", 214.660, 87.500], ["M9", 214.660, 137.500], ["M9", 214.660, 187.500], ["M9", 214.660, 237.500], ["M9", 214.660, 287.500], ["M9", 264.660, 37.500], ["M9", 264.660, 87.500], ["M9", 264.660, 137.500], ["M9", 264.660, 187.500], ["M9", 264.660, 237.500], ["M9", 264.660, 287.500], ["M9", 314.660, 37.500], ["M9", 314.660, 87.500], ["M9", 314.660, 137.500], ["M9", 314.660, 187.500], ["M9", 314.660, 237.500], ["M9", 314.660, 287.500], ["M9", 364.660, 37.500], ["M9", 364.660, 87.500], ["M9", 364.660, 137.500], ["M9", 364.660, 187.500], ["M9", 364.660, 237.500], ["M9", 364.660, 287.500], ["M9", 414.660, 37.500], ["M9", 414.660, 87.500], ["M9", 414.660, 137.500], ["M9", 414.660, 187.500], ["M9", 414.660, 237.500], ["M9", 414.660, 287.500], ["M9", 464.660, 37.500], ["M9", 464.660, 87.500], ["M9", 464.660, 137.500], ["M9", 464.660, 187.500], ["M9", 464.660, 237.500], ["M9", 464.660, 287.500], ["M9", 514.660, 37.500], ["M9", 514.660, 87.500], ["M9", 514.660, 137.500], ["M9", 514.660, 187.500], ["M9", 514.660, 237.500], ["M9", 514.660, 287.500], ["M9", 564.660, 37.500], ["M9", 564.660, 87.500], ["M9", 564.660, 137.500], ["M9", 564.660, 187.500], ["M9", 564.660, 237.500], ["M9", 564.660, 287.500], ["M9", 614.660, 37.500], ["M9", 614.660, 87.500], ["M9", 614.660, 137.500], ["M9", 614.660, 187.500], ["M9", 614.660, 237.500], ["M9", 614.660, 287.500], ["M9", 664.660, 37.500], ["M9", 664.660, 87.500], ["M9", 664.660, 137.500], ["M9", 664.660, 187.500], ["M9", 664.660, 237.500], ["M9", 664.660, 287.500], ["M9", 714.660, 37.500], ["M9", 714.660, 87.500], ["M9", 714.660, 137.500], ["M9", 714.660, 187.500], ["M9", 714.660, 237.500], ["M9", 714.660, 287.500], ["M9", 764.660, 37.500], ["M9", 764.660, 87.500], ["M9", 764.660, 137.500], ["M9", 764.660, 187.500], ["M9", 764.660, 237.500], ["M9", 764.660, 287.500], ["M9", 814.660, 37.500], ["M9", 814.660, 87.500], ["M9", 814.660, 137.500], ["M9", 814.660, 187.500], ["M9", 814.660, 237.500], ["M9", 814.660, 287.500], ["M9", 864.660, 37.500], ["M9", 864.660, 87.500], ["M9", 864.660, 137.500], ["M9", 864.660, 187.500], ["M9", 864.660, 237.500], ["M9", 864.660, 287.500], ["M9", 914.660, 37.500], ["M9", 914.660, 87.500], ["M9", 914.660, 137.500], ["M9", 914.660, 187.500], ["M9", 914.660, 237.500], ["M9", 914.660, 287.500]]

@@ -59,18 +59,27 @@ proc routed_port_feeds {clock window_ps buffer max_span_um} {
   estimate_parasitics -placement
   lassign [register_offsets $clock] placed means
 
+  # Each trial re-times the whole top, about half a minute. Registers at
+  # most a few ps outside the window are mostly ones for which the tree
+  # stage found no better feed, and in r13 trying them all again ran for
+  # over an hour, so they are left as they are.
   set groups {}
+  set left 0
   dict for {name dir} [port_registers] {
     if {![dict exists $routed $name]} continue
     set offset [worst_offset [dict get $routed $name]]
     if {abs($offset) <= $window_ps} continue
+    if {abs($offset) <= $window_ps + $::port_feed_slack} {
+      incr left
+      continue
+    }
     set inst [$block findInst $name]
     set leaf [[$inst findITerm CLK] getNet]
     dict lappend groups [list [$leaf getName] [expr {$offset > 0}]] $inst
   }
 
   set plans {}
-  set lines {}
+  set lines [list [format "%d registers at most %.1f ps outside the window, left" $left $::port_feed_slack]]
   dict for {key insts} $groups {
     lassign $key leaf_name late
     set leaf [$block findNet $leaf_name]
@@ -187,11 +196,19 @@ proc routed_balance {title} {
   return $lines
 }
 
-set balance [routed_balance "global route, before the feeds"]
-set feeds [routed_port_feeds clk $port_clock_window $port_feed_buffer $port_feed_span]
-lappend balance {*}[routed_balance "after the feeds"] "feeds" {*}$feeds
+# Routed feeds are not tried for now. Each trial re-times the whole top,
+# about half a minute, and in r13 505 port registers lay outside the window
+# at global route, so the search ran for hours. The offsets stay as the
+# tree stage left them, and the routed check reports them.
+set port_feed_slack 3.0
+set routed_feeds 0
+set balance [routed_balance "global route"]
+if {$routed_feeds} {
+  set feeds [routed_port_feeds clk $port_clock_window $port_feed_buffer $port_feed_span]
+  lappend balance {*}[routed_balance "after the feeds"] "feeds" {*}$feeds
+  puts [join [lrange $feeds 0 40] \n]
+}
 write_report 5_1_balance.txt [join $balance \n]\n
-puts [join [lrange $feeds 0 40] \n]
 
 # Repair on global-route parasitics. Moved cells get their routes again
 # after each legalization.
