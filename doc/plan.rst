@@ -694,17 +694,32 @@ RTL freeze
 ==========
 
 The partition's RTL is frozen at commit c822180, together with its outline
-(see Floorplan). Its runs since then, r03 to r09 with the routed partition
-and its full sign-off, called for no change to it.
-The top's RTL is not frozen yet. Its routed run (r10) misses setup on the
-configuration broadcast to partitions 6 and 7 and on the response path to
-the west edge, about 450 um in one cycle. The configuration lane is not
-latency critical, so each partition now has its own register stage in
-each direction between the parser and its ``ctl_*`` ports, all of the same
-depth. A partition register write takes effect one cycle later, and a
-read response or the end of a kernel write comes two cycles later (the
-cycles are in the interface specification). The sample latency is
-unchanged.
+(see Floorplan). Its runs since then, r03 to r13 with the routed partition,
+its timing ECO and its full sign-off, called for no change to it.
+
+The top's RTL is frozen at commit dc07efa. Two changes came from its runs
+after r10, and neither alters the sample latency:
+
+* Its routed run (r10) missed setup on the configuration broadcast to
+  partitions 6 and 7 and on the response path to the west edge, about
+  450 um in one cycle. Each partition now has its own register stage in
+  each direction between the parser and its ``ctl_*`` ports (be98c01), all
+  of the same depth. A partition register write takes effect one cycle
+  later, and a read response or the end of a kernel write comes two
+  cycles later (the cycles are in the interface specification). The place
+  stage fences these registers so that each leg is at most about a third
+  of the way to the farthest partition.
+* At global route of r13 the single register at the end of the top's
+  reset pipeline missed by 86 ps, since from any one point its farthest
+  sinks lie about 600 um away. The last stage is now four registers, for
+  the parser, the input and the output sample registers, and the arbiter
+  with the lane stages (dc07efa). The reset edge is unchanged.
+
+In r14 neither the lane nor the reset is among the failing paths at global
+route. What still fails there is physical: a path inside the arbiter with
+122 ps of clock skew against it, and the up-converter inputs, whose
+registers track the mean clock arrival differently at the slow and the
+fast corner.
 
 After a freeze, an RTL change needs a reason from a report, a review or a
 failing test, and is listed here with that reason.

@@ -143,3 +143,23 @@ slack here is an estimate.
      - not routed
      - 29,369 cells
      - ``r12_top_clock_hold.rst``
+   * - r13
+     - partition, dc3fa3d, r11 routed database
+     - timing ECO (flavour swaps), finish, full sign-off
+     - +54.0 / +15.0 (routed, extracted)
+     - 0
+     - +12.3 slow, +4.1 fast
+     - 0
+     - 0, no new routing
+     - 78,656 cells, 151 swapped
+     - ``r13_partition_eco.rst``
+   * - r14
+     - top, dc07efa, r13 partition views
+     - global route and repair
+     - −28.4 / −67.4 (propagated clock, estimate)
+     - −2,930
+     - +22.3 slow, −9.1 fast
+     - 0
+     - detailed route running at the record's end
+     - 29,225 cells
+     - ``r14_top_reset_regions.rst``

@@ -23,20 +23,20 @@ slack rests on the kit's typical-only SRAM views and is an estimate.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Clock at netlist freeze | 1.02 GHz (0.980 ns) | partition routed, extracted parasitics, propagated clock: WNS +62.6 ps, TNS 0; sign-off hold −3.6 ps at FF on 14 endpoints | b75a27f, r11 |
-| Clock after ECO | 1.0625 GHz (0.941 ns), repaired in the base flow | partition routed: WNS +23.6 ps, no instance on a failing path | b75a27f, r11 |
+| Clock at netlist freeze | 1.02 GHz (0.980 ns) | partition routed, with the flavour-swap ECO, extracted parasitics, propagated clock: WNS +54.0 ps, TNS 0, hold +12.3 ps slow and +4.1 ps fast; sign-off slack passes | dc3fa3d, r13 |
+| Clock after ECO | 1.0625 GHz (0.941 ns), repaired in the base flow | partition routed, with the ECO: WNS +15.0 ps, no instance on a failing path | dc3fa3d, r13 |
 | Top's own logic | 0.980 ns | synthesized, ideal clock: WNS +55.2 ps | 9d90efd, r04 |
 | Sample latency | at most 72 cycles, equal on every antenna | 72 on all 64 antennas, in all 12 bench runs | 8c69e19, bench |
 | Throughput | 64 samples per cycle | 64.00 (workload run) | 8c69e19, bench |
 | Partition size | about 28,000 cells, ceiling 56,000 | 69,727 synthesized, 72,053 placed, with GENERATORS = 2 | 9d90efd, r03 |
 | Top's own size | about 14,000 cells, ceiling 28,000 | 13,005 synthesized with the configuration-lane stage (11,671 before it) | be98c01, synthesis; 9d90efd, r04 |
-| SLVT share | at most 35% per level | routed partition 0%; the top's clock buffers are SLVT from r12, share not yet measured | b75a27f, r11 |
+| SLVT share | at most 35% per level | routed partition 0% (the ECO swaps none to SLVT); top 1.2% at global route, its clock buffers | dc3fa3d, r13; dc07efa, r14 |
 | Partition utilization | 52%, about 1 : 2.5 | outline fixed at RTL freeze: core 97.20 × 246.24 um (1 : 2.53), 50.1% placed, 53.0% routed before fill | b75a27f, r11 |
 | Scan | full scan, eight chains per partition | 9,389 scan flops in eight chains of 1,173 or 1,174 | 9d90efd, r03 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 15 of 20 | be98c01, sign-off mutants |
+| Mutants | 26 of 30, 14 of 20 in control | top 29 of 30, 15 of 20; partition 28 of 30, 20 of 20 after the gain-step samples (one survivor shown unkillable, one open) | 145e33f, sign-off mutants |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.4% of branches | be98c01, sign-off coverage |
-| Routing, DRC, LVS, IR drop | per the limits in `signoff/` | partition: detailed route with 0 violations, 0 antenna violations; full sign-off passes drc, lvs, equiv, gatesim, mutants, power (54.8 mW) and 18 other checks, and has open hold (−3.6 ps at FF), slew (6.5 ps over on 6 pins) and VSS drop (0.528% against 0.5%), each in `signoff/pending` | b75a27f, r11 |
-| Top floorplan | one row of eight, east four mirrored, channels at most 12 um | die 936.63 × 301.59 um with the fixed partition outline, channels 9.94 um, floorplan check met; routed with 0 violations and streamed to GDS on the r08 partition views (r10: −93.2 ps setup, −74.0 ps hold); on the RTL with the configuration-lane stage, through global route: top mean clock arrival 729 ps at slow (854 in r10), every port register within 30 ps of the mean (worst −27.9 ps), setup −116.7 ps on the configuration lane, upc input hold −17.3 ps at worst on 1,669 endpoints (estimates on the r09 partition views) | 4202068, r10; f422501, r12 |
+| Routing, DRC, LVS, IR drop | per the limits in `signoff/` | partition: detailed route with 0 violations, 0 antenna violations; the timing ECO swaps the flavour of 151 cells and needs no new routing; full sign-off passes drc, lvs, equiv, gatesim, mutants, power (54.8 mW), slack, electrical and 17 other checks, and only the VSS drop (0.528% against 0.5%) stays open, in `signoff/pending` | b75a27f, r11; dc3fa3d, r13 |
+| Top floorplan | one row of eight, east four mirrored, channels at most 12 um | die 936.63 × 301.59 um with the fixed partition outline, channels 9.94 um, floorplan check met; routed with 0 violations and streamed to GDS on the r08 partition views (r10: −93.2 ps setup, −74.0 ps hold); on the frozen RTL with the lane fences and a reset register per region, global route after repair: setup −28.4 ps at 0.980 ns (an arbiter path with 122 ps of clock skew against it, and up-converter inputs), hold −9.1 ps at FF, no lane or reset path failing, 313 port registers outside the 30 ps window (up to +42.8 ps), 29,225 cells (estimates on the r13 partition views) | 4202068, r10; dc07efa, r14 |
 
 The partition is well above the plan's estimate of 28,000 cells, even with
 GENERATORS at 2, the smallest value the plan accepts. Its multipliers (a
@@ -48,21 +48,31 @@ of it. The synthesized count stays within the 84,000 that sign-off accepts
 ### What is open
 
 * The partition's RTL is frozen at c822180 with its outline (core 97.20 ×
-  246.24 um, die 101.52 × 250.56 um). The top's RTL gained a register
-  stage each way on the configuration lane (be98c01) and is not frozen
-  yet: its new stage registers are placed beside their partitions, so the
-  parser's leg is still about 450 um in one cycle.
-* The partition's sign-off (r11) fails hold at FF by 3.6 ps on 14
-  endpoints and clock slew at SS by 6.5 ps on 6 crossbar pins, each in
-  `signoff/pending`. The timing-ECO stage (`make eco-cfr_partition`)
-  repairs the hold on the routed database, but its detailed route has not
-  converged, so finish still reads the routed database.
-* The top (r12) is through global route on the new RTL, with −116.7 ps
-  setup on the configuration lane and −17.3 ps hold on 1,669 upc input
-  paths. It has not been routed again since r10, so its sign-off, flat
-  timing and port-register check on a routed database are not current.
-  Flat timing ran once, on r10 with the r08 partition, and failed
-  (−183.0 ps setup, −99.5 ps hold).
+  246.24 um, die 101.52 × 250.56 um), and the top's at dc07efa. The top
+  gained a register stage each way on the configuration lane (be98c01) and
+  a reset register per region (dc07efa); neither changes the sample
+  latency, and the reasons are in `doc/plan.rst`.
+* The partition's sign-off (r13) fails only the static VSS drop, 0.528%
+  against 0.5%, at a clock buffer at the east end of its row. The last M5
+  strap stands about 4.4 um inside the core's east edge, so the rail ends
+  are fed from one side. A strap at that edge needs a new floorplan and a
+  full partition run.
+* The top (r14) is through global route on the frozen RTL, and its
+  detailed route is the last stage run. The lane and the reset no longer
+  fail. Its clock tree leaves 313 port registers outside the 30 ps window,
+  the output words behind the per-antenna clock gates, up to +42.8 ps at
+  slow, and the top's registers spread over about 100 ps at slow. Since
+  the up-converter inputs are budgeted against the register nearest the
+  mean, that spread shows as −14.6 ps setup and −9.1 ps hold on those
+  inputs. The top's full sign-off, flat timing and the routed
+  port-register check have not run on it. Flat timing ran once, on r10
+  with the r08 partition, and failed (−183.0 ps setup, −99.5 ps hold).
+* Partition mutant 26 (bit 4 of a carry-save sum in `scaled_pair_q`,
+  stuck at 0) survives and can't change any output, since the other rows
+  of that stage are zero in bits 0 to 4 and the product drops bits 0 to 9.
+  A run of the same check in another folder drew a third survivor, 31
+  (`abs_i_3[7]` stuck at 1 in the detector's magnitude compare), which no
+  test has been written for yet.
 * The top chains through four partitions are 4,692 or 4,696 stages long,
   above the plan's figure of about 4,000.
 * The ECO revision at 1.0625 GHz.
