@@ -44,9 +44,10 @@ Stages
    clock tree           0.0 / -23.6          -10.6 / -28.5    25,390
    global route       -21.6 / -60.6          -24.9 / -41.2    24,402   (before repair)
    after repair       -28.4 / -67.4          +22.3 / -9.1     29,225   (TNS -2,930 ps at 0.980 ns)
+   detailed route      -3.8 / -42.8           -3.2 / -23.4    29,225   (extracted; TNS -3.8 ps at 0.980 ns)
 
 At global route the lane and the reset no longer appear among the failing
-paths. The worst path is inside the arbiter, ``request_mag[1][8]`` to
+paths, nor do they after detailed routing. The worst path is inside the arbiter, ``request_mag[1][8]`` to
 ``second_valid``, with its launch clocked 122 ps after its capture and the
 launching SDFHx1 driving ten loads at 286 ps of slew.
 
@@ -77,3 +78,15 @@ both corners. A fresh look at the same global route found a register
 within 2.5 ps of the mean at both corners, which sign-off would take, so
 these figures are pessimistic. The spread itself comes from the gated
 output groups and needs the tree stage's balancing to be redone.
+
+Detailed route
+==============
+
+``make route-cfr_top NUM_THREADS=12`` took 42 minutes (violations 6,182,
+557, 281, 14, 5, then 1 or 2 for many passes) and ended with 2 M3 metal
+spacing violations, 13.5 GB at its peak, 417,696 um of wire. The antenna
+check found none. On the extracted wires the only setup miss at 0.980 ns
+is the arbiter path again, −3.8 ps, and at 0.941 ns 285 instances lie on
+failing paths (−42.8 ps). Hold misses by 23.4 ps at FF on up-converter
+inputs, whose budget is taken against a reference register 70 ps before
+the input register's own clock at fast.

@@ -8,11 +8,11 @@ set ::clock_tree_built 1
 open_top_stage 5_route $analysis_corners
 
 # Every row filled, so that the wells run unbroken between taps. The rows
-# hold RVT and LVT cells, and each flavour's implant needs fillers of its
-# own (DPL-0050).
+# hold RVT, LVT and SLVT cells (the clock trunks), and each flavour's
+# implant needs fillers of its own (DPL-0050).
 set fillers {}
 foreach cell $filler_cells {
-  lappend fillers $cell [regsub {_R$} $cell _L]
+  lappend fillers $cell [regsub {_R$} $cell _L] [regsub {_R$} $cell _SL]
 }
 filler_placement [lsort -unique $fillers]
 global_connect
