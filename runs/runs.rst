@@ -155,11 +155,11 @@ slack here is an estimate.
      - ``r13_partition_eco.rst``
    * - r14
      - top, dc07efa, r13 partition views
-     - global route and repair
-     - −28.4 / −67.4 (propagated clock, estimate)
-     - −2,930
-     - +22.3 slow, −9.1 fast
+     - detailed route
+     - −3.8 / −42.8 (routed, extracted)
+     - −3.8
+     - −3.2 slow, −23.4 fast
      - 0
-     - detailed route running at the record's end
+     - 2 (M3 spacing), antennas 0
      - 29,225 cells
      - ``r14_top_reset_regions.rst``
