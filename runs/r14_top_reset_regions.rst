@@ -90,3 +90,22 @@ is the arbiter path again, −3.8 ps, and at 0.941 ns 285 instances lie on
 failing paths (−42.8 ps). Hold misses by 23.4 ps at FF on up-converter
 inputs, whose budget is taken against a reference register 70 ps before
 the input register's own clock at fast.
+
+Finish and the port-register check
+==================================
+
+Finish stopped first with DPL-0050: the top's clock trunks are SLVT since
+r12 and there were no SLVT fillers. With them (30ea86c) it placed
+1,582,439 fillers, and the GDS was streamed with the partition's layout
+under each copy. The final timing equals the routed stage's.
+
+``scripts/port_clocks.tcl`` on the final database and SPEF, one corner a
+session, fails at both corners:
+
+.. code-block:: text
+
+   corner slow, mean arrival 629.4 ps, 4,293 port registers, worst -41.2 ps, 307 outside 30 ps
+   corner fast, mean arrival 424.3 ps, 4,293 port registers, worst -34.6 ps, 258 outside 30 ps
+
+The worst are the output valids ``dpd_valid[61..63]`` and the gated output
+words of antenna 63, at the east end of the south strip.

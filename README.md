@@ -36,7 +36,7 @@ slack rests on the kit's typical-only SRAM views and is an estimate.
 | Mutants | 26 of 30, 14 of 20 in control | top 29 of 30, 15 of 20; partition 28 of 30, 20 of 20 after the gain-step samples (one survivor shown unkillable, one open) | 145e33f, sign-off mutants |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.4% of branches | be98c01, sign-off coverage |
 | Routing, DRC, LVS, IR drop | per the limits in `signoff/` | partition: detailed route with 0 violations, 0 antenna violations; the timing ECO swaps the flavour of 151 cells and needs no new routing; full sign-off passes drc, lvs, equiv, gatesim, mutants, power (54.8 mW), slack, electrical and 17 other checks, and only the VSS drop (0.528% against 0.5%) stays open, in `signoff/pending` | b75a27f, r11; dc3fa3d, r13 |
-| Top floorplan | one row of eight, east four mirrored, channels at most 12 um | die 936.63 × 301.59 um with the fixed partition outline, channels 9.94 um, floorplan check met; on the frozen RTL with the lane fences and a reset register per region (r14), detailed route with 2 M3 spacing violations left and 0 antenna violations, extracted: setup −3.8 ps at 0.980 ns on one arbiter path (no lane or reset path failing), hold −23.4 ps at FF on up-converter inputs, 313 port registers outside the 30 ps window at global route (up to +42.8 ps), 29,225 cells, SLVT 1.0% (estimates on the r13 partition views) | dc07efa, r14 |
+| Top floorplan | one row of eight, east four mirrored, channels at most 12 um | die 936.63 × 301.59 um with the fixed partition outline, channels 9.94 um, floorplan check met; on the frozen RTL with the lane fences and a reset register per region (r14), detailed route with 2 M3 spacing violations left and 0 antenna violations, extracted: setup −3.8 ps at 0.980 ns on one arbiter path (no lane or reset path failing), hold −23.4 ps at FF on up-converter inputs, routed port-register check fails, 307 of 4,293 outside the 30 ps window at slow (worst −41.2 ps) and 258 at fast, 29,225 cells, SLVT 1.0%, streamed to GDS (estimates on the r13 partition views) | dc07efa, 30ea86c, r14 |
 
 The partition is well above the plan's estimate of 28,000 cells, even with
 GENERATORS at 2, the smallest value the plan accepts. Its multipliers (a
@@ -57,16 +57,16 @@ of it. The synthesized count stays within the 84,000 that sign-off accepts
   strap stands about 4.4 um inside the core's east edge, so the rail ends
   are fed from one side. A strap at that edge needs a new floorplan and a
   full partition run.
-* The top (r14) is routed on the frozen RTL, with 2 M3 spacing violations
-  left by the router. The lane and the reset no longer fail. Its clock
-  tree leaves 313 port registers outside the 30 ps window, the output
-  words behind the per-antenna clock gates, up to +42.8 ps at slow, and
-  the top's registers spread over about 100 ps at slow. Since the
+* The top (r14) is routed on the frozen RTL and streamed to GDS, with 2 M3
+  spacing violations left by the router. The lane and the reset no longer
+  fail. Its clock tree leaves 307 of 4,293 port registers outside the
+  30 ps window on the final parasitics at slow (worst −41.2 ps, the east
+  end of the south strip) and 258 at fast, and the top's registers spread
+  over about 100 ps at slow. Since the
   up-converter inputs are budgeted against the register nearest the mean,
   that spread shows as −23.4 ps hold on those inputs at FF. One arbiter
   path misses setup by 3.8 ps against 122 ps of clock skew. The top's
-  full sign-off, flat timing and the routed port-register check have not
-  run on it. Flat timing ran once, on r10 with the r08 partition, and
+  full sign-off has not run on it. Flat timing ran once, on r10 with the r08 partition, and
   failed (−183.0 ps setup, −99.5 ps hold).
 * Partition mutant 26 (bit 4 of a carry-save sum in `scaled_pair_q`,
   stuck at 0) survives and can't change any output, since the other rows
