@@ -109,3 +109,18 @@ session, fails at both corners:
 
 The worst are the output valids ``dpd_valid[61..63]`` and the gated output
 words of antenna 63, at the east end of the south strip.
+
+Flat timing
+===========
+
+``make flat-timing`` with the r13 partition's netlist and SPEF for every
+copy, one sta session a corner and mode, 3 threads:
+
+.. code-block:: text
+
+   slow  func    setup -17.2 ps (TNS -1,378.2 ps, up-converter inputs)   hold +5.5 ps
+   slow  shift   setup +913.8 ps                                         hold +6.5 ps
+
+The fast corner had not finished when this record was written. A
+sign-off subset (slack, electrical, routing) was started on the final
+database at the same time and had not finished either.

@@ -62,12 +62,14 @@ of it. The synthesized count stays within the 84,000 that sign-off accepts
   fail. Its clock tree leaves 307 of 4,293 port registers outside the
   30 ps window on the final parasitics at slow (worst −41.2 ps, the east
   end of the south strip) and 258 at fast, and the top's registers spread
-  over about 100 ps at slow. Since the
-  up-converter inputs are budgeted against the register nearest the mean,
-  that spread shows as −23.4 ps hold on those inputs at FF. One arbiter
-  path misses setup by 3.8 ps against 122 ps of clock skew. The top's
-  full sign-off has not run on it. Flat timing ran once, on r10 with the r08 partition, and
-  failed (−183.0 ps setup, −99.5 ps hold).
+  over about 100 ps at slow. Since the up-converter inputs are budgeted
+  against the register nearest the mean, that spread shows as −23.4 ps
+  hold on those inputs at FF. One arbiter path misses setup by 3.8 ps
+  against 122 ps of clock skew. The top's full sign-off has not run on
+  it. Flat timing on r14 with the r13 partition's netlist and SPEF gives,
+  at the slow corner, −17.2 ps setup in func on the up-converter inputs
+  and +5.5 ps hold (r10: −183.0 ps and −99.5 ps); the fast corner had not
+  finished.
 * Partition mutant 26 (bit 4 of a carry-save sum in `scaled_pair_q`,
   stuck at 0) survives and can't change any output, since the other rows
   of that stage are zero in bits 0 to 4 and the product drops bits 0 to 9.
