@@ -120,7 +120,8 @@ copy, one sta session a corner and mode, 3 threads:
 
    slow  func    setup -17.2 ps (TNS -1,378.2 ps, up-converter inputs)   hold +5.5 ps
    slow  shift   setup +913.8 ps                                         hold +6.5 ps
+   fast  func    setup +126.4 ps                                         hold -11.7 ps (in_data[480] to in_valid[16])
 
-The fast corner had not finished when this record was written. A
+Fast shift had not finished when this record was written. A
 sign-off subset (slack, electrical, routing) was started on the final
 database at the same time and had not finished either.

@@ -68,8 +68,8 @@ of it. The synthesized count stays within the 84,000 that sign-off accepts
   against 122 ps of clock skew. The top's full sign-off has not run on
   it. Flat timing on r14 with the r13 partition's netlist and SPEF gives,
   at the slow corner, −17.2 ps setup in func on the up-converter inputs
-  and +5.5 ps hold (r10: −183.0 ps and −99.5 ps); the fast corner had not
-  finished.
+  and +5.5 ps hold, and at fast in func −11.7 ps hold (r10: −183.0 ps and
+  −99.5 ps); fast shift had not finished.
 * Partition mutant 26 (bit 4 of a carry-save sum in `scaled_pair_q`,
   stuck at 0) survives and can't change any output, since the other rows
   of that stage are zero in bits 0 to 4 and the product drops bits 0 to 9.
