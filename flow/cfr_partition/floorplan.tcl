@@ -212,7 +212,7 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # Power grid: M1 and M2 rails, M5 and M6 straps with the supply pins on
-# M6, and M5 straps over the SRAMs' M4 supply pins
+# M6, a last M5 pair at the east edge, and M5 straps over the SRAMs' M4 supply pins
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -222,6 +222,12 @@ define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# One more pair at the east edge, the mirror of the west pair: the pitch
+# leaves the last pair about 4.5 um from the east edge, and the rail ends
+# beyond it were fed from one side only (the worst VSS drop of r11 and r13,
+# at a clock buffer at the east end of its row).
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 \
+  -offset [expr {$core_width - 0.3 - 0.312}] -number_of_straps 1
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
