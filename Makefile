@@ -47,10 +47,12 @@ GRT_INPUTS = $(BUILD)/$(1)/4_cts.odb $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/g
 ROUTE_INPUTS = $(BUILD)/$(1)/5_1_global_route.odb $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/route.tcl $(call CONSTRAINTS,$(1)) $(SRAM_LIBS)
 ECO_INPUTS = $(BUILD)/$(1)/5_route.odb $(BUILD)/$(1)/5_route.spef $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/eco.tcl \
 	$(call CONSTRAINTS,$(1)) $(SRAM_LIBS)
-# The database that finish reads. The partition's timing ECO (5_2_eco)
-# swaps threshold-voltage flavours on the routed database; the top has none.
+# The database that finish reads: each level's timing ECO (5_2_eco) swaps
+# threshold-voltage flavours on the routed database. The top's slew and
+# hold ECO with new buffers (5_3_eco_route, make eco-route-cfr_top) is not
+# in the flow yet: its one run stopped in detailed routing with DRT-1231.
 FINAL_SOURCE_cfr_partition := 5_2_eco
-FINAL_SOURCE_cfr_top := 5_route
+FINAL_SOURCE_cfr_top := 5_2_eco
 FINAL_INPUTS = $(BUILD)/$(1)/$(FINAL_SOURCE_$(1)).odb $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/finish.tcl $(call CONSTRAINTS,$(1)) \
 	$(SRAM_LIBS) scripts/stream_gds.py scripts/layout_image.py
 VIEWS_INPUTS = $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef $(FLOW_LIB) flow/$(1)/setup.tcl flow/views.tcl \
@@ -196,9 +198,9 @@ include flow/cfr_top/rules.mk
 # Stage results are kept when a later stage fails.
 .PRECIOUS: $(BUILD)/%/synth.v $(BUILD)/%/2_floorplan.odb $(BUILD)/%/3_place.odb $(BUILD)/%/synth.stamp \
 	$(BUILD)/%/synth_report.stamp $(BUILD)/%/floorplan.stamp $(BUILD)/%/place.stamp $(BUILD)/%/check.stamp \
-	$(BUILD)/%/4_cts.odb $(BUILD)/%/5_1_global_route.odb $(BUILD)/%/5_route.odb $(BUILD)/%/5_2_eco.odb \
+	$(BUILD)/%/4_cts.odb $(BUILD)/%/5_1_global_route.odb $(BUILD)/%/5_route.odb $(BUILD)/%/5_2_eco.odb $(BUILD)/%/5_3_eco_route.odb \
 	$(BUILD)/%/final.odb $(BUILD)/%/cts.stamp $(BUILD)/%/grt.stamp $(BUILD)/%/route.stamp $(BUILD)/%/eco.stamp \
-	$(BUILD)/%/final.stamp $(BUILD)/%/views.stamp
+	$(BUILD)/%/final.stamp $(BUILD)/%/views.stamp $(BUILD)/%/eco_route.stamp
 
 clean-%:
 	rm -rf $(BUILD)/$*

@@ -5,7 +5,7 @@ source $flow_dir/$level/partition_views.tcl
 source $flow_dir/$level/constrained.tcl
 
 set ::clock_tree_built 1
-open_top_stage 5_route $analysis_corners
+open_top_stage $::env(FINAL_SOURCE) $analysis_corners
 
 # Every row filled, so that the wells run unbroken between taps. The rows
 # hold RVT, LVT and SLVT cells (the clock trunks), and each flavour's

@@ -11,9 +11,11 @@ TOP_ENV = $(call TOOL_ENV,cfr_top) PARTITION_VIEW_DIR=$(PARTITION_VIEW_DIR)
 
 $(BUILD)/cfr_partition/views/cfr_partition_%.lib: $(BUILD)/cfr_partition/views/done ;
 
-.PHONY: cts-cfr_top route-cfr_top final-cfr_top
+.PHONY: cts-cfr_top route-cfr_top eco-cfr_top eco-route-cfr_top final-cfr_top
 cts-cfr_top: $(BUILD)/cfr_top/4_cts.odb
 route-cfr_top: $(BUILD)/cfr_top/5_route.odb
+eco-cfr_top: $(BUILD)/cfr_top/5_2_eco.odb
+eco-route-cfr_top: $(BUILD)/cfr_top/5_3_eco_route.odb
 final-cfr_top: $(BUILD)/cfr_top/final.odb
 
 # stamps, with the partition's views and abstract among the inputs
@@ -26,7 +28,16 @@ $(BUILD)/cfr_top/grt.stamp: $(BUILD)/cfr_top/4_cts.odb $(PARTITION_VIEWS) FORCE
 $(BUILD)/cfr_top/route.stamp: $(BUILD)/cfr_top/5_1_global_route.odb $(PARTITION_VIEWS) FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(call ROUTE_INPUTS,cfr_top) $(TOP_INPUTS)
 
-$(BUILD)/cfr_top/final.stamp: $(BUILD)/cfr_top/5_route.odb $(PARTITION_VIEWS) $(PARTITION_GDS) FORCE
+# the ECO times the typical corner too
+$(BUILD)/cfr_top/eco.stamp: $(BUILD)/cfr_top/5_route.odb $(PARTITION_VIEWS) FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(call ECO_INPUTS,cfr_top) $(TOP_INPUTS) $(PARTITION_VIEW_DIR)/cfr_partition_typical.lib
+
+$(BUILD)/cfr_top/eco_route.stamp: $(BUILD)/cfr_top/5_2_eco.odb $(PARTITION_VIEWS) FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(BUILD)/cfr_top/5_2_eco.odb $(BUILD)/cfr_top/5_2_eco.spef $(FLOW_LIB) \
+	  flow/cfr_top/setup.tcl flow/cfr_top/eco_route.tcl $(call CONSTRAINTS,cfr_top) $(SRAM_LIBS) $(TOP_INPUTS) \
+	  $(PARTITION_VIEW_DIR)/cfr_partition_typical.lib
+
+$(BUILD)/cfr_top/final.stamp: $(BUILD)/cfr_top/$(FINAL_SOURCE_cfr_top).odb $(PARTITION_VIEWS) $(PARTITION_GDS) FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(call FINAL_INPUTS,cfr_top) $(TOP_INPUTS) $(PARTITION_GDS)
 
 # clock tree balanced to the partitions, setup and hold repair at both corners
@@ -41,10 +52,18 @@ $(BUILD)/cfr_top/5_1_global_route.odb: $(BUILD)/cfr_top/grt.stamp
 $(BUILD)/cfr_top/5_route.odb: $(BUILD)/cfr_top/route.stamp
 	$(TOP_ENV) $(OPENROAD) -log $(@D)/logs/5_route.log flow/cfr_top/route.tcl
 
+# timing ECO: flavour swaps on the route stage's parasitics, no new routing
+$(BUILD)/cfr_top/5_2_eco.odb: $(BUILD)/cfr_top/eco.stamp
+	$(TOP_ENV) $(OPENROAD) -log $(@D)/logs/5_2_eco.log flow/cfr_top/eco.tcl
+
+# slew ECO: buffers on the nets over the limit, routed incrementally
+$(BUILD)/cfr_top/5_3_eco_route.odb: $(BUILD)/cfr_top/eco_route.stamp
+	$(TOP_ENV) $(OPENROAD) -log $(@D)/logs/5_3_eco_route.log flow/cfr_top/eco_route.tcl
+
 # Fill, final database, netlist and parasitics, and the GDS with the
 # partition's own layout under each copy
 $(BUILD)/cfr_top/final.odb: $(BUILD)/cfr_top/final.stamp
-	$(TOP_ENV) $(OPENROAD) -log $(@D)/logs/6_final.log flow/cfr_top/finish.tcl
+	$(TOP_ENV) FINAL_SOURCE=$(FINAL_SOURCE_cfr_top) $(OPENROAD) -log $(@D)/logs/6_final.log flow/cfr_top/finish.tcl
 	$(KLAYOUT_PYTHON) scripts/stream_gds.py --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
 	  $(SRAMS:%=$(PLATFORM_DIR)/lef/%.lef) $(PARTITION_LEF) \
