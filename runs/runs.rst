@@ -163,3 +163,23 @@ slack here is an estimate.
      - 2 (M3 spacing), antennas 0
      - 29,225 cells
      - ``r14_top_reset_regions.rst``
+   * - r15
+     - partition, afdf3a3 (east M5 strap pair), r13 netlist
+     - timing ECO, finish, views; no sign-off (build lost)
+     - +53.6 / +14.6 (routed, extracted)
+     - 0
+     - +14.3 slow, +5.0 fast
+     - 0
+     - 0, antennas 0
+     - 78,648 cells, 147 swapped
+     - ``r15_partition_east_strap.rst``
+   * - r15
+     - top, ddd95df (timing ECO), r14 routed database
+     - full sign-off of r14; timing ECO and finish
+     - 0.0 / −13.6 (ECO, extracted)
+     - 0 (−3,158 at 0.941 ns)
+     - +19.6 slow, +9.0 typical, −7.8 fast
+     - 0
+     - r14 drc: 58,965 V6 and 430,114 stock-class markers
+     - 29,225 cells, 2,655 swapped
+     - ``r15_top_signoff_eco.rst``
