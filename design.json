@@ -3,6 +3,7 @@
   "files": [
     "rtl/cfr_pkg.sv",
     "rtl/cfr_clock_gate.sv",
+    "rtl/cfr_scan_lockup.sv",
     "rtl/cfr_recip_table.sv",
     "rtl/cfr_peak_detect.sv",
     "rtl/cfr_request_select.sv",

@@ -32,6 +32,7 @@
   "bench": {
     "top": "cfr_tb",
     "files": [
+      "rtl/cfr_scan_lockup.sv",
       "rtl/cfr_sync.sv",
       "rtl/cfr_reset_ctrl.sv",
       "rtl/cfr_sample_regs.sv",

@@ -68,6 +68,9 @@ carries M8 and M9 meshes that are fed from the chip's bump array, and it
 routes signals up to M7. The 2.5% static IR-drop budget is split as 2.0%
 in the top level and 0.5% inside each partition. The SRAM power that
 sign-off uses is 1.5 mW per kernel memory and 2.5 mW per delay-line macro.
+The IR-drop figures assume VDD and VSS bumps each on a 40 um square grid,
+offset from each other by half a pitch both ways, each centred on an M9
+strap of its net with a pad about 16 um long on the strap.
 
 Scan
 ====
@@ -75,8 +78,10 @@ Scan
 There are 20 scan chains, from ``scan_in[c]`` to ``scan_out[c]``, with
 ``scan_en`` high for shift. Chains 0 to 15 run through the partitions, and
 16 to 19 hold the top's own flops. Clock gates pass the clock while
-``scan_en`` is high. The chains are stitched by the flow and are not in the
-RTL, whose ``scan_out`` is 0.
+``scan_en`` is high. Chains 0 to 15 are joined in the RTL, with a lockup
+latch on every hop from one partition to the next. Chains 16 to 19 are
+stitched by the flow and are not in the RTL, whose ``scan_out[19:16]`` is
+0.
 
 Hand-off views
 ==============

@@ -620,6 +620,12 @@ M6 supply pins. Until that run exists, the early run that sets the bump
 pitch uses an estimate of 40 mW per partition, and the figure it gives is
 marked as an estimate.
 
+At a 50 um pitch with each bump given as one point, the top's first full
+sign-off (r15, on r14) read 3.75% on VDD and 4.12% on VSS. A bump's pad
+lands on its M9 strap along about 16 um, so each bump is now given as five
+points 4 um apart along the strap under its pad, and the pitch is 40 um
+for each net.
+
 Scan and clock gating
 =====================
 
@@ -628,7 +634,10 @@ flop, never on a synchronizer stage. Each partition has eight chains,
 stitched by location after global placement. The top joins them into 20
 top chains: chain c (0 to 15) runs through chain c mod 8 of partitions
 4·(c div 8) to 4·(c div 8) + 3, and chains 16 to 19 hold the top's own
-flops. A lockup latch sits wherever a chain crosses between levels.
+flops. A lockup latch (``cfr_scan_lockup``, the kit's DLLx1, transparent
+while ``clk`` is low) sits on each of the 48 hops from one partition to the
+next. The latches are in the RTL, so that the synthesized netlist and the
+layout feed the partitions' ``scan_in`` pins alike.
 
 Clock gates are instances of ``cfr_clock_gate`` in the RTL, each an ICG
 whose test enable is ``scan_en``. Idle generators, the coefficient unit,
@@ -720,6 +729,23 @@ route. What still fails there is physical: a path inside the arbiter with
 122 ps of clock skew against it, and the up-converter inputs, whose
 registers track the mean clock arrival differently at the slow and the
 fast corner.
+
+The top's first full sign-off (run r15, on r14) gave three more reasons,
+all in the scan and reset wiring, none in the sample or configuration
+paths:
+
+* ``equiv`` and ``rtl`` found the partitions' ``scan_in`` pins fed from 48
+  lockup latches that the flow had added after synthesis, with no partner
+  in either reference. The latches are now instances of
+  ``cfr_scan_lockup`` in ``cfr_top``, and the place stage only moves them
+  beside the receiving pin.
+* ``rtl`` found the eight partition reset registers merged by synthesis
+  into the top's own reset stage, which has the same input. Each is now a
+  ``cfr_reset_stage`` instance of its own, as the top's region stages
+  already were, so each partition keeps a register of its own.
+* ``rtl`` paired the arbiter's release registers wrongly, because the
+  netlist names the unpacked array ``release_count[8][2]`` by bit first.
+  It is now one packed vector with the same bit order as ``rel_count``.
 
 After a freeze, an RTL change needs a reason from a report, a review or a
 failing test, and is listed here with that reason.

@@ -30,7 +30,7 @@ module cfr_peak_arbiter
   // request and release end registers
   logic [PARTITIONS-1:0] request_valid;
   logic [MAG_WIDTH-1:0] request_mag [PARTITIONS];
-  logic [RELEASE_WIDTH-1:0] release_count [PARTITIONS];
+  logic [PARTITIONS*RELEASE_WIDTH-1:0] release_count;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -47,12 +47,10 @@ module cfr_peak_arbiter
   end
 
   always_ff @(posedge clk) begin
-    for (int p = 0; p < PARTITIONS; p++) begin
-      if (!reset_n) begin
-        release_count[p] <= '0;
-      end else begin
-        release_count[p] <= rel_count[p*RELEASE_WIDTH +: RELEASE_WIDTH];
-      end
+    if (!reset_n) begin
+      release_count <= '0;
+    end else begin
+      release_count <= rel_count;
     end
   end
 
@@ -63,7 +61,7 @@ module cfr_peak_arbiter
   always_comb begin
     release_total = '0;
     for (int p = 0; p < PARTITIONS; p++) begin
-      release_total = release_total + COUNT_WIDTH'(release_count[p]);
+      release_total = release_total + COUNT_WIDTH'(release_count[p*RELEASE_WIDTH +: RELEASE_WIDTH]);
     end
   end
 

@@ -26,9 +26,14 @@ module cfr_reset_ctrl
     spine_reset_n <= synced_reset_n;
   end
 
-  // partition port end registers
-  always_ff @(posedge clk) begin
-    partition_reset_n <= {PARTITIONS{spine_reset_n}};
+  // Partition port end registers, one instance each, so that synthesis
+  // keeps one register beside every partition's rst_n pin
+  for (genvar p = 0; p < PARTITIONS; p++) begin : g_partition
+    cfr_reset_stage u_stage (
+      .clk(clk),
+      .reset_in_n(spine_reset_n),
+      .reset_out_n(partition_reset_n[p])
+    );
   end
 
   // Every partition registers its rst_n once more before use, so the top's

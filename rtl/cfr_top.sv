@@ -167,8 +167,10 @@ module cfr_top
   end
 
   // Scan chains. Top chain 8g + j runs through chain j of partitions 4g to
-  // 4g + 3 in turn. The last four top chains hold the top's own flops and
-  // are stitched by the flow, so they are tied off here.
+  // 4g + 3 in turn, with a lockup latch on every hop from one partition to
+  // the next, since the two ends sit on different branches of the clock
+  // tree. The last four top chains hold the top's own flops and are
+  // stitched by the flow, so they are tied off here.
   logic [PARTITION_SCAN_CHAINS-1:0] partition_scan_in [PARTITIONS];
   logic [PARTITION_SCAN_CHAINS-1:0] partition_scan_out [PARTITIONS];
 
@@ -176,7 +178,13 @@ module cfr_top
     if (p % GROUP_PARTITIONS == 0) begin : g_head
       assign partition_scan_in[p] = scan_in[(p / GROUP_PARTITIONS) * PARTITION_SCAN_CHAINS +: PARTITION_SCAN_CHAINS];
     end else begin : g_link
-      assign partition_scan_in[p] = partition_scan_out[p - 1];
+      for (genvar chain = 0; chain < PARTITION_SCAN_CHAINS; chain++) begin : g_lockup
+        cfr_scan_lockup u_lockup (
+          .clk(clk),
+          .data_in(partition_scan_out[p - 1][chain]),
+          .data_out(partition_scan_in[p][chain])
+        );
+      end
     end
   end
 

@@ -298,49 +298,35 @@ foreach order $orders {
 puts [join $report \n]
 
 # Lockup latches. A partition chain leaves one partition and enters the
-# next through the top, so each hop gets a latch that is transparent while
-# clk is low. The latch stands in the north strip beside the receiving
-# scan_in pin. The views time that pin in func too, and from the latch it
-# has only half a cycle: placed at the scan_out pin (r10), each latch drove
-# 110 um of wire and missed setup by 46 to 93 ps.
-set latch_master [[ord::get_db] findMaster $scan_lockup_cell]
-set clock_net [[$block findBTerm clk] getNet]
+# next through a lockup latch of the RTL, transparent while clk is low.
+# The latch stands in the north strip beside the receiving scan_in pin.
+# The views time that pin in func too, and from the latch it has only half
+# a cycle: placed at the scan_out pin (r10), each latch drove 110 um of
+# wire and missed setup by 46 to 93 ps.
 set lockups 0
-foreach inst $partitions {
-  regexp {(\d+)$} [$inst getName] -> partition
-  foreach iterm [$inst getITerms] {
-    if {![regexp {^scan_out\[(\d+)\]$} [[$iterm getMTerm] getName] -> bit]} continue
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      fail "[$inst getName]/scan_out\[$bit\] is not connected"
+foreach inst [$block getInsts] {
+  if {![string match DLLx1_* [[$inst getMaster] getName]]} continue
+  set loads {}
+  foreach load [[[$inst findITerm Q] getNet] getITerms] {
+    if {[$load isInputSignal] && [[[$load getInst] getMaster] isBlock]} {
+      lappend loads $load
     }
-    set loads {}
-    foreach load [$net getITerms] {
-      if {[$load isInputSignal] && [[[$load getInst] getMaster] isBlock]} {
-        lappend loads $load
-      }
-    }
-    if {![llength $loads]} continue
-    if {[llength $loads] != 1 || [llength [$net getITerms]] != 2 || [$net getBTermCount]} {
-      fail "[$net getName] does not run from one partition to the next alone"
-    }
-    set latch [odb::dbInst_create $block $latch_master scan_lockup_${partition}_$bit]
-    set out [odb::dbNet_create $block scan_lockup_${partition}_${bit}_q]
-    set load [lindex $loads 0]
-    lassign [$load getAvgXY] found x y
-    set receiver [$load getInst]
-    $load disconnect
-    $load connect $out
-    [$latch findITerm D] connect $net
-    [$latch findITerm Q] connect $out
-    [$latch findITerm CLK] connect $clock_net
-    $latch setLocation $x [expr {[[$receiver getBBox] yMax] + round(($partition_halo_y + 0.5) * $dbu)}]
-    $latch setPlacementStatus PLACED
-    incr lockups
   }
+  if {[llength $loads] != 1} {
+    fail "lockup latch [$inst getName] drives [llength $loads] partition pins, not one"
+  }
+  set load [lindex $loads 0]
+  if {![string match {scan_in*} [[$load getMTerm] getName]]} {
+    fail "lockup latch [$inst getName] drives [[$load getInst] getName]/[[$load getMTerm] getName]"
+  }
+  lassign [$load getAvgXY] found x y
+  set receiver [$load getInst]
+  $inst setLocation $x [expr {[[$receiver getBBox] yMax] + round(($partition_halo_y + 0.5) * $dbu)}]
+  $inst setPlacementStatus PLACED
+  incr lockups
 }
 if {$lockups != $partition_chain_hops} {
-  fail "$lockups lockup latches inserted, $partition_chain_hops chain hops between partitions expected"
+  fail "$lockups lockup latches found, $partition_chain_hops chain hops between partitions expected"
 }
 puts "place: $lockups lockup latches"
 

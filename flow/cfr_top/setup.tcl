@@ -33,7 +33,11 @@ set clock_pin_layer M5
 
 # power grid
 set strap_layers {M7 M8 M9}
-set bump_pitch 50
+# A 50 um bump pitch gave 3.75% and 4.12% of static drop (r14) against the
+# top's 2.0%.
+set bump_pitch 40
+set bump_pad 16
+set bump_point_step 4
 set bump_layer M9
 
 # routing
@@ -52,7 +56,7 @@ set scan_chains 4
 
 # Chains 8g + j run through chain j of partitions 4g to 4g + 3, so six of
 # the eight partitions pass each of their eight chains on to a neighbour.
-set scan_lockup_cell DLLx1_ASAP7_75t_L
+set scan_lockup_cell DLLx1_ASAP7_75t_R
 set partition_chain_hops 48
 
 # placement

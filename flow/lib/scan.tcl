@@ -11,7 +11,8 @@ proc replace_scan_flops {enable_port} {
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
-      if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+      # clock gates and the RTL's scan lockup latches stay as they are
+      if {[$master isSequential] && ![$master isBlock] && ![regexp {^(ICG|DLLx1_)} [$master getName]]} {
         fail "[$inst getName] is a [$master getName], which has no scan twin"
       }
       continue
