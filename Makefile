@@ -228,15 +228,18 @@ scan-cfr_top: $(BUILD)/own_checks/cfr_top_place.v scan-cfr_partition
 reset-check:
 	$(PYTHON) scripts/reset_check.py --out $(BUILD)/own_checks/reset_check --threads $(NUM_THREADS)
 
-# Own check on the routed partition: SLVT share, which sign-off does not
-# measure
-.PHONY: slvt-cfr_partition own-checks-cfr_partition
+# Own check on each routed level: SLVT share, which sign-off does not
+# measure. The top counts its own cells, not the partitions'.
+.PHONY: slvt-cfr_partition slvt-cfr_top own-checks-cfr_partition
 CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
-slvt-cfr_partition: $(BUILD)/cfr_partition/final.odb
+define slvt_rule
+slvt-$(1): $(BUILD)/$(1)/final.odb
 	@mkdir -p $(BUILD)/own_checks
-	$(PYTHON) scripts/slvt_share.py $(BUILD)/cfr_partition/final.def $(CELL_LEFS) > $(BUILD)/own_checks/slvt_cfr_partition.txt; \
-	  status=$$?; cat $(BUILD)/own_checks/slvt_cfr_partition.txt; exit $$status
+	$(PYTHON) scripts/slvt_share.py $(BUILD)/$(1)/final.def $(CELL_LEFS) > $(BUILD)/own_checks/slvt_$(1).txt; \
+	  status=$$$$?; cat $(BUILD)/own_checks/slvt_$(1).txt; exit $$$$status
+endef
+$(foreach level,$(LEVELS),$(eval $(call slvt_rule,$(level))))
 
 own-checks-cfr_partition: slvt-cfr_partition
 
@@ -282,7 +285,7 @@ handoff-cfr_top: $(BUILD)/cfr_top/final.odb
 # checks. A level that fails sign-off stops make: run it with -k to see
 # every result.
 signoff: signoff-cfr_partition own-checks-cfr_partition scan-cfr_partition reset-check handoff-cfr_partition \
-	signoff-cfr_top scan-cfr_top flat-timing port-clocks-cfr_top handoff-cfr_top
+	signoff-cfr_top slvt-cfr_top scan-cfr_top flat-timing port-clocks-cfr_top handoff-cfr_top
 
 # test cases from the reference model
 .PHONY: cases check
