@@ -23,9 +23,11 @@ BLACKBOXES_cfr_top := cfr_partition
 FLATTEN_cfr_partition := cfr_recip_table*
 FLATTEN_cfr_top :=
 
-# The top reads the partition as an abstract. Until the routed partition's
-# views exist, a preliminary one is written from its placed database.
-PARTITION_LEF ?= $(BUILD)/cfr_top/prelim/cfr_partition.lef
+# The top reads the partition as an abstract, the routed partition's LEF.
+# CI, which has no routed partition, places the top on a preliminary one
+# written from the placed partition (PARTITION_LEF=$(PRELIM_LEF)).
+PRELIM_LEF := $(BUILD)/cfr_top/prelim/cfr_partition.lef
+PARTITION_LEF ?= $(BUILD)/cfr_partition/views/cfr_partition.lef
 FLOORPLAN_EXTRA_cfr_top := $(PARTITION_LEF)
 IMAGE_ARGS_cfr_top := --lef $(PARTITION_LEF)
 CHECK_SCRIPT_cfr_partition := scripts/check_floorplan.tcl
@@ -112,7 +114,7 @@ $(BUILD)/%/check.stamp: $(BUILD)/%/3_place.odb FORCE
 $(BUILD)/cfr_top/floorplan.stamp: $(PARTITION_LEF)
 
 # preliminary partition abstract
-$(BUILD)/cfr_top/prelim/cfr_partition.lef: $(BUILD)/cfr_partition/3_place.odb flow/cfr_top/abstract.tcl
+$(PRELIM_LEF): $(BUILD)/cfr_partition/3_place.odb flow/cfr_top/abstract.tcl
 	@mkdir -p $(@D) $(BUILD)/cfr_top/logs
 	ABSTRACT_DB=$< ABSTRACT_LEF=$@ $(OPENROAD) -log $(BUILD)/cfr_top/logs/prelim_abstract.log flow/cfr_top/abstract.tcl
 

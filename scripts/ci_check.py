@@ -9,6 +9,9 @@ import time
 from pathlib import Path
 
 THREADS = os.environ.get("NUM_THREADS", "8")
+
+# no routed partition in CI: the top is placed on the preliminary abstract
+PRELIM = "PARTITION_LEF=build/cfr_top/prelim/cfr_partition.lef"
 LOGS = Path("build/ci_logs")
 
 # Verification and the flow share no files, so they run side by side. Within
@@ -30,11 +33,11 @@ LANES = [
         ("early cfr_partition", ["signoff", "run", "signoff/cfr_partition.toml", "--early",
                                  "build/cfr_partition/3_place.odb", "-j", THREADS,
                                  "--out", "build/signoff/ci_early_cfr_partition"]),
-        ("synth cfr_top", ["make", f"NUM_THREADS={THREADS}", "synth-cfr_top"]),
+        ("synth cfr_top", ["make", f"NUM_THREADS={THREADS}", PRELIM, "synth-cfr_top"]),
         ("early cfr_top", ["signoff", "run", "signoff/cfr_top.toml", "--early", "build/cfr_top/synth.v",
                            "-j", THREADS, "--out", "build/signoff/ci_early_cfr_top"]),
-        ("place cfr_top", ["make", f"NUM_THREADS={THREADS}", "place-cfr_top"]),
-        ("floorplan check cfr_top", ["make", f"NUM_THREADS={THREADS}", "check-cfr_top"]),
+        ("place cfr_top", ["make", f"NUM_THREADS={THREADS}", PRELIM, "place-cfr_top"]),
+        ("floorplan check cfr_top", ["make", f"NUM_THREADS={THREADS}", PRELIM, "check-cfr_top"]),
     ],
 ]
 
