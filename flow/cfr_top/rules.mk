@@ -9,7 +9,8 @@ PARTITION_VIEWS := $(TOP_VIEW_CORNERS:%=$(PARTITION_VIEW_DIR)/cfr_partition_%.li
 TOP_INPUTS := flow/cfr_top/partition_views.tcl flow/cfr_top/hold.tcl flow/cfr_top/constrained.tcl $(PARTITION_VIEWS) $(PARTITION_LEF)
 TOP_ENV = $(call TOOL_ENV,cfr_top) PARTITION_VIEW_DIR=$(PARTITION_VIEW_DIR)
 
-$(BUILD)/cfr_partition/views/cfr_partition_%.lib $(BUILD)/cfr_partition/views/cfr_partition.lef: $(BUILD)/cfr_partition/views/done ;
+$(BUILD)/cfr_partition/views/cfr_partition_%.lib: $(BUILD)/cfr_partition/views/done ;
+$(BUILD)/cfr_partition/views/cfr_partition.lef: $(BUILD)/cfr_partition/views/done ;
 
 .PHONY: cts-cfr_top route-cfr_top eco-cfr_top eco-route-cfr_top final-cfr_top
 cts-cfr_top: $(BUILD)/cfr_top/4_cts.odb
