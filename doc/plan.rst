@@ -692,7 +692,10 @@ and the handshakes and register values of the configuration lane.
        read outstanding; a single reset edge met by pulse releases from every
        partition; an access on every port in the first cycle after reset
    * - ``widepeak``
-     - one wide peak read as two maxima, with holdoff 4 and 0
+     - one wide peak read as two maxima, with holdoff 4 and 0, then peaks on
+       every antenna just above eight cancel thresholds, whose \|I\| and
+       \|Q\| differ in one bit (every bit at some threshold) and which are
+       lost if the two swap roles in the estimate
    * - ``arming``
      - ramps and plateaus above the cancel threshold with holdoff 0, 1, 4 and
        15, then pulses on every generator armed after 9, 10 and 11 gaps, one
