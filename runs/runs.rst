@@ -183,3 +183,23 @@ slack here is an estimate.
      - r14 drc: 58,965 V6 and 430,114 stock-class markers
      - 29,225 cells, 2,655 swapped
      - ``r15_top_signoff_eco.rst``
+   * - r16
+     - partition, afdf3a3, clean build folder
+     - full sign-off
+     - +53.6 / +14.6 (routed, extracted)
+     - 0
+     - +14.3 slow, +5.0 fast
+     - 0
+     - 0, antennas 0
+     - 78,648 cells, 147 swapped
+     - ``r16_clean_rebuild.rst``
+   * - r16
+     - top, dbf9f2a and eee4843, preliminary abstract
+     - placement
+     - +30.0 / +4.7
+     - 0
+     - +18.7 (ideal)
+     - not routed
+     - not routed
+     - 19,109 cells
+     - ``r16_clean_rebuild.rst``

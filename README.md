@@ -23,20 +23,20 @@ slack rests on the kit's typical-only SRAM views and is an estimate.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Clock at netlist freeze | 1.02 GHz (0.980 ns) | partition routed, with the flavour-swap ECO, extracted parasitics, propagated clock: WNS +54.0 ps, TNS 0, hold +12.3 ps slow and +4.1 ps fast; sign-off slack passes | dc3fa3d, r13 |
-| Clock after ECO | 1.0625 GHz (0.941 ns), repaired in the base flow | partition routed, with the ECO: WNS +15.0 ps, no instance on a failing path | dc3fa3d, r13 |
+| Clock at netlist freeze | 1.02 GHz (0.980 ns) | partition routed, with the flavour-swap ECO, extracted parasitics, propagated clock: WNS +53.6 ps, TNS 0, hold +14.3 ps slow and +5.0 ps fast; sign-off slack passes | afdf3a3, r16 |
+| Clock after ECO | 1.0625 GHz (0.941 ns), repaired in the base flow | partition routed, with the ECO: WNS +14.6 ps, no instance on a failing path; top (r14 routed, with its ECO): WNS −13.6 ps, 1,645 instances on failing paths | afdf3a3, r16; ddd95df, r15 |
 | Top's own logic | 0.980 ns | synthesized, ideal clock: WNS +55.2 ps | 9d90efd, r04 |
 | Sample latency | at most 72 cycles, equal on every antenna | 72 on all 64 antennas, in all 12 bench runs | 8c69e19, bench |
 | Throughput | 64 samples per cycle | 64.00 (workload run) | 8c69e19, bench |
 | Partition size | about 28,000 cells, ceiling 56,000 | 69,727 synthesized, 72,053 placed, with GENERATORS = 2 | 9d90efd, r03 |
 | Top's own size | about 14,000 cells, ceiling 28,000 | 13,005 synthesized with the configuration-lane stage (11,671 before it) | be98c01, synthesis; 9d90efd, r04 |
-| SLVT share | at most 35% per level | routed partition 0% (the ECO swaps none to SLVT); top 1.2% at global route, its clock buffers | dc3fa3d, r13; dc07efa, r14 |
+| SLVT share | at most 35% per level | routed partition 0% (the ECO swaps none to SLVT); top 1.76% after its ECO, clock buffers | afdf3a3, r16; ddd95df, r15 |
 | Partition utilization | 52%, about 1 : 2.5 | outline fixed at RTL freeze: core 97.20 × 246.24 um (1 : 2.53), 50.1% placed, 53.0% routed before fill | b75a27f, r11 |
 | Scan | full scan, eight chains per partition | 9,389 scan flops in eight chains of 1,173 or 1,174 | 9d90efd, r03 |
-| Mutants | 26 of 30, 14 of 20 in control | top 29 of 30, 15 of 20; partition 28 of 30, 20 of 20 after the gain-step samples (one survivor shown unkillable, one open) | 145e33f, sign-off mutants |
+| Mutants | 26 of 30, 14 of 20 in control | top 29 of 30, 16 of 20 (new RTL); partition 29 of 30, 20 of 20 with the estimate-order peaks of `widepeak` (survivor 26 shown unkillable) | dbf9f2a and the widepeak commit, sign-off mutants |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.4% of branches | be98c01, sign-off coverage |
-| Routing, DRC, LVS, IR drop | per the limits in `signoff/` | partition: detailed route with 0 violations, 0 antenna violations; the timing ECO swaps the flavour of 151 cells and needs no new routing; full sign-off passes drc, lvs, equiv, gatesim, mutants, power (54.8 mW), slack, electrical and 17 other checks, and only the VSS drop (0.528% against 0.5%) stays open, in `signoff/pending` | b75a27f, r11; dc3fa3d, r13 |
-| Top floorplan | one row of eight, east four mirrored, channels at most 12 um | die 936.63 × 301.59 um with the fixed partition outline, channels 9.94 um, floorplan check met; on the frozen RTL with the lane fences and a reset register per region (r14), detailed route with 2 M3 spacing violations left and 0 antenna violations, extracted: setup −3.8 ps at 0.980 ns on one arbiter path (no lane or reset path failing), hold −23.4 ps at FF on up-converter inputs, routed port-register check fails, 307 of 4,293 outside the 30 ps window at slow (worst −41.2 ps) and 258 at fast, 29,225 cells, SLVT 1.0%, streamed to GDS (estimates on the r13 partition views) | dc07efa, 30ea86c, r14 |
+| Routing, DRC, LVS, IR drop | per the limits in `signoff/` | partition: detailed route with 0 violations and 0 antenna violations; its full sign-off (r16) passes 27 checks, drc, lvs, equiv, slack, power (54.8 mW) and IR drop (VDD 0.357%, VSS 0.384% against 0.5%) among them, and its one failure was the stale pending row of the VSS drop, now removed; the top's full sign-off (r15, on r14) failed equiv, rtl, macros, ir, drc, slack, electrical, levels and record | afdf3a3, r16; ddd95df, r15 |
+| Top floorplan | one row of eight, east four mirrored, channels at most 12 um | die 936.63 × 301.59 um, channels 9.94 um, floorplan check met; r14 routed and streamed to GDS, and with the r15 flavour-swap ECO (2,655 cells): setup 0.0 ps at 0.980 ns, −13.6 ps at 0.941 ns, hold −7.8 ps at fast, every port register inside 30 ps (worst −29.0 ps); on the RTL of dbf9f2a the top is only placed (r16: +30.0 ps at 0.980 ns, 19,109 cells) | ddd95df, r15; eee4843, r16 |
 
 The partition is well above the plan's estimate of 28,000 cells, even with
 GENERATORS at 2, the smallest value the plan accepts. Its multipliers (a
@@ -47,37 +47,32 @@ of it. The synthesized count stays within the 84,000 that sign-off accepts
 
 ### What is open
 
-* The partition's RTL is frozen at c822180 with its outline (core 97.20 ×
-  246.24 um, die 101.52 × 250.56 um), and the top's at dc07efa. The top
-  gained a register stage each way on the configuration lane (be98c01) and
-  a reset register per region (dc07efa); neither changes the sample
-  latency, and the reasons are in `doc/plan.rst`.
-* The partition's sign-off (r13) fails only the static VSS drop, 0.528%
-  against 0.5%, at a clock buffer at the east end of its row. The last M5
-  strap stands about 4.4 um inside the core's east edge, so the rail ends
-  are fed from one side. A strap at that edge needs a new floorplan and a
-  full partition run.
-* The top (r14) is routed on the frozen RTL and streamed to GDS, with 2 M3
-  spacing violations left by the router. The lane and the reset no longer
-  fail. Its clock tree leaves 307 of 4,293 port registers outside the
-  30 ps window on the final parasitics at slow (worst −41.2 ps, the east
-  end of the south strip) and 258 at fast, and the top's registers spread
-  over about 100 ps at slow. Since the up-converter inputs are budgeted
-  against the register nearest the mean, that spread shows as −23.4 ps
-  hold on those inputs at FF. One arbiter path misses setup by 3.8 ps
-  against 122 ps of clock skew. The top's full sign-off has not run on
-  it. Flat timing on r14 with the r13 partition's netlist and SPEF gives,
-  at the slow corner, −17.2 ps setup in func on the up-converter inputs
-  and +5.5 ps hold, and at fast in func −11.7 ps hold (r10: −183.0 ps and
-  −99.5 ps); fast shift had not finished.
-* Partition mutant 26 (bit 4 of a carry-save sum in `scaled_pair_q`,
-  stuck at 0) survives and can't change any output, since the other rows
-  of that stage are zero in bits 0 to 4 and the product drops bits 0 to 9.
-  A run of the same check in another folder drew a third survivor, 31
-  (`abs_i_3[7]` stuck at 1 in the detector's magnitude compare), which no
-  test has been written for yet.
-* The top chains through four partitions are 4,692 or 4,696 stages long,
-  above the plan's figure of about 4,000.
+* The partition (r16) passed every check of its full sign-off but a
+  pending row that no longer applied, which is now removed. The run has
+  not been repeated to print the verdict.
+* The top's RTL changed after its first full sign-off (r15, on r14), for
+  the reasons that sign-off gave: the lockup latches and the partition
+  reset registers are in the RTL, and the arbiter's release registers are
+  one packed vector (see `doc/plan.rst`). The grid now has a V6 cut pitch
+  of 0.34 by 0.08 um over the partitions and bumps at 40 um, each given
+  as five points under its pad, and the top is floorplanned on the routed
+  partition's LEF. None of this has been routed or signed off: r16 placed
+  the top only. The last routed top (r14 with the r15 ECO) failed equiv,
+  rtl, macros, ir (VDD 3.75%, VSS 4.12%), drc (V6 spacing and stock
+  classes), slack, electrical, levels and record.
+* The top's buffer ECO (`make eco-route-cfr_top`) stopped in detailed
+  routing with DRT-1231 on a net it had not touched, so finish reads the
+  flavour-swap ECO only, which leaves hold −7.8 ps at fast and 21 slew
+  misses at slow.
+* Flat timing (r14 with the r15 ECO) fails setup at slow by 25.4 ps on
+  the up-converter inputs, against a mean clock arrival that includes the
+  partitions' input registers, 14 to 33 ps later than the top's own.
+* Top mutants 10, 92, 93, 94 and 96 survive on the new RTL (clock-gate
+  enables and one coefficient-unit reset stuck at a value); no test has
+  been written for them yet. Partition mutant 26 survives and can't
+  change any output.
+* The top chains through four partitions are 4,695 stages long, above the
+  plan's figure of about 4,000.
 * The ECO revision at 1.0625 GHz.
 
 ## Layout of the repository
@@ -125,7 +120,7 @@ cover only what it does not:
 | `scripts/check_floorplan.tcl` (`make check-cfr_partition`) | utilization, aspect, macro columns and orientation, keep-outs, pin sides, routing layers, chains, taps |
 | `scripts/check_floorplan_top.tcl` (`make check-cfr_top`) | one row of partitions, the east four mirrored, channels at most 12 um, pins on their sides and on track, straps, bumps, top chains, every fenced register inside its fence |
 | `scripts/check_cases.py` | the committed cases equal what `model/gen_cases.py` writes |
-| `scripts/slvt_share.py` (`make slvt-cfr_partition`) | the SLVT share of the routed partition's standard cells, by count and area, at most 35% |
+| `scripts/slvt_share.py` (`make slvt-cfr_partition`, `make slvt-cfr_top`) | the SLVT share of each routed level's own standard cells, by count and area, at most 35% |
 | `scripts/flat_timing.tcl` (`make flat-timing`) | the top with every partition copy on its routed netlist and SPEF, both corners, both modes, with every loaded net annotated |
 
 Each was seen to fail on a bad input: a swapped or cut chain, a bypassed
@@ -145,7 +140,7 @@ Other targets:
 | `make final-cfr_partition`, `make views-cfr_partition` | the partition's filled database, GDS, netlist, SPEF, and its LEF and one Liberty view a corner |
 | `make signoff-cfr_partition` | the full `signoff` run of the routed partition, in `build/signoff/cfr_partition/` |
 | `make handoff-cfr_partition` | GDS, LEF, Liberty, netlist, SPEF and SDC of the partition, in `build/handoff/` |
-| `make eco-cfr_partition` | the timing ECO on the routed partition (`5_2_eco.odb`, flavour swaps only), which finish reads |
+| `make eco-cfr_partition`, `make eco-cfr_top` | the timing ECO on each routed level (`5_2_eco.odb`, flavour swaps only), which finish reads; `make eco-route-cfr_top` adds buffers with an incremental route and is not in the flow |
 | `make signoff` | every level from a clean checkout to GDS, with sign-off of both and the own checks (`make -k signoff` goes on past a failing level) |
 | `make signoff-cfr_top`, `make handoff-cfr_top`, `make flat-timing`, `make port-clocks-cfr_top` | the top's full sign-off, its GDS, netlist, SPEF and SDC, flat timing, and the port-register window on the routed top |
 | `make synth-cfr_top`, `make place-cfr_top` | the top's netlist and placed database, partitions as abstracts |
