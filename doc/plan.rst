@@ -491,9 +491,14 @@ The partition is drawn for a west copy, with the spine to its east. The
 outline follows from the measured area: about 1 wide by 2.5 tall at 52%
 utilization, on metal 1 to 6. The plan started from an estimate of 28,000
 cells and seven SRAMs (1,990 um², 3 × 8.36 × 42 plus 4 × 8.36 × 28), which
-gave a core of about 73 × 182 um. The synthesized partition is far larger
-(about 70,000 cells with two generators), so the outline was fixed with the
-partition's RTL freeze, from the routed partition of run r08:
+gave a core of about 73 × 182 um. The synthesized partition is far larger,
+so the plan's size is corrected to about 70,000 cells a partition at
+GENERATORS = 2 (runs r01 and r03), with a ceiling of 140,000 in the
+partition's limits. At that setting the array has 48 SRAMs and 16
+concurrent pulses, and about 650,000 placed cells, against the
+requirements' 238,000 cells and 56 SRAMs at the planned three generators.
+Nothing is padded or cut to reach either figure. The outline was fixed with
+the partition's RTL freeze, from the routed partition of run r08:
 
 .. list-table::
    :header-rows: 1

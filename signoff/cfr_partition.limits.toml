@@ -3,8 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# twice the estimate of 28,000 cells
-cells = 56000
+# twice the partition's estimate of 70,000 cells at GENERATORS = 2
+cells = 140000
 
 # 0.5% here and 2.0% at the top make up the 2.5% per rail
 [limits]
@@ -33,3 +33,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline fixed at RTL freeze: die 101.52 x 250.56 um, core at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 25437

@@ -71,3 +71,8 @@ min = 64
 [[goal]]
 figure = "bench_latency_cycles"
 max = 72
+
+# outline fixed at RTL freeze: die 936.63 x 301.59 um, one row of eight partitions
+[[goal]]
+figure = "die_area_um2"
+max = 282479

@@ -28,7 +28,7 @@ slack rests on the kit's typical-only SRAM views and is an estimate.
 | Top's own logic | 0.980 ns | synthesized, ideal clock: WNS +55.2 ps | 9d90efd, r04 |
 | Sample latency | at most 72 cycles, equal on every antenna | 72 on all 64 antennas, in all 12 bench runs | 8c69e19, bench |
 | Throughput | 64 samples per cycle | 64.00 (workload run) | 8c69e19, bench |
-| Partition size | about 28,000 cells, ceiling 56,000 | 69,727 synthesized, 72,053 placed, with GENERATORS = 2 | 9d90efd, r03 |
+| Partition size | about 70,000 cells at GENERATORS = 2 (the plan's corrected size), ceiling 140,000 | 69,727 synthesized, 72,148 placed, 78,648 routed before fill | 9d90efd, r03; afdf3a3, r16 |
 | Top's own size | about 14,000 cells, ceiling 28,000 | 13,005 synthesized with the configuration-lane stage (11,671 before it) | be98c01, synthesis; 9d90efd, r04 |
 | SLVT share | at most 35% per level | routed partition 0% (the ECO swaps none to SLVT); top 1.76% after its ECO, clock buffers | afdf3a3, r16; ddd95df, r15 |
 | Partition utilization | 52%, about 1 : 2.5 | outline fixed at RTL freeze: core 97.20 × 246.24 um (1 : 2.53), 50.1% placed, 53.0% routed before fill | b75a27f, r11 |
@@ -38,12 +38,14 @@ slack rests on the kit's typical-only SRAM views and is an estimate.
 | Routing, DRC, LVS, IR drop | per the limits in `signoff/` | partition: detailed route with 0 violations and 0 antenna violations; its full sign-off (r16) passes 27 checks, drc, lvs, equiv, slack, power (54.8 mW) and IR drop (VDD 0.357%, VSS 0.384% against 0.5%) among them, and its one failure was the stale pending row of the VSS drop, now removed; the top's full sign-off (r15, on r14) failed equiv, rtl, macros, ir, drc, slack, electrical, levels and record | afdf3a3, r16; ddd95df, r15 |
 | Top floorplan | one row of eight, east four mirrored, channels at most 12 um | die 936.63 × 301.59 um, channels 9.94 um, floorplan check met; r14 routed and streamed to GDS, and with the r15 flavour-swap ECO (2,655 cells): setup 0.0 ps at 0.980 ns, −13.6 ps at 0.941 ns, hold −7.8 ps at fast, every port register inside 30 ps (worst −29.0 ps); on the RTL of dbf9f2a the top is only placed (r16: +30.0 ps at 0.980 ns, 19,109 cells) | ddd95df, r15; eee4843, r16 |
 
-The partition is well above the plan's estimate of 28,000 cells, even with
-GENERATORS at 2, the smallest value the plan accepts. Its multipliers (a
-16 × 12 and two 17 × 10 products in each of eight clips, three in each
-generator) and one inverter behind every QN-only scan flop account for most
-of it. The synthesized count stays within the 84,000 that sign-off accepts
-(1.5 times the ceiling), and run record r01 has the breakdown.
+The plan's first estimate of 28,000 cells a partition is corrected to about
+70,000 at GENERATORS = 2, the smallest value the plan accepts (runs r01 and
+r03). At that setting the array has 48 SRAMs and 16 concurrent pulses and
+about 650,000 placed cells, against the requirements' 238,000 cells and 56
+SRAMs at the planned three generators. Nothing is padded or cut. The
+multipliers (a 16 × 12 and two 17 × 10 products in each of eight clips,
+three in each generator) and one inverter behind every QN-only scan flop
+account for most of the size, and run record r01 has the breakdown.
 
 ### What is open
 
