@@ -46,8 +46,15 @@ set_load 5 [all_outputs]
 # left a 600 um net into u_partition_7 at 2.3 ns.
 set_max_transition 320 [current_design]
 
+# Flat timing measures the same mean over the top's own registers, which
+# it names in ::top_port_reference, since the partitions' registers would
+# move the mean there.
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
+if {[info procs ::top_port_reference] ne ""} {
+  set outside [::top_port_reference clk]
+} else {
+  set outside [at_mean_arrival clk]
+}
 
 # up-converter bus, north edge
 set_input_delay {*}$outside -max [expr {0.65 * $period}] [get_ports {upc_valid[*] upc_data[*]}]

@@ -34,6 +34,64 @@ foreach copy $copies {
   read_spef -path [get_full_name $copy] $partition_spef
 }
 
+# Port reference. The top's sign-off reads each partition as a timing view,
+# so its mean clock arrival is over the top's own registers. Here the
+# partitions' registers are in the design too, and would pull the mean 14
+# to 33 ps later. FLAT_REFERENCE=all gives that flat mean instead, which
+# the check below must refuse.
+set reference_scope top
+if {[info exists ::env(FLAT_REFERENCE)]} {
+  set reference_scope $::env(FLAT_REFERENCE)
+}
+proc mean_by_corner {pins} {
+  set sums {}
+  dict for {pin corners} $pins {
+    dict for {corner time} $corners {
+      dict lappend sums $corner $time
+    }
+  }
+  return [dict map {corner values} $sums {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+}
+
+proc top_port_reference {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {![dict size $means]} {
+    fail "flat_timing: no propagated arrival for $clock"
+  }
+  set own [dict filter $pins script {pin corners} {
+    expr {![string match u_partition_*/* [sta::get_full_name $pin]]}
+  }]
+  set top_means [mean_by_corner $own]
+  set candidates $own
+  set scope_means $top_means
+  if {$::reference_scope eq "all"} {
+    set candidates $pins
+    set scope_means $means
+  }
+
+  # the register nearest the scope's mean at every corner, as sign-off picks
+  set ranked {}
+  dict for {pin corners} $candidates {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name]} continue
+    set off 0
+    dict for {corner time} [dict get $rising $name] {
+      set off [expr {max($off, abs($time - [dict get $scope_means $corner]))}]
+    }
+    lappend ranked [list $off [sta::get_full_name $pin] $pin]
+  }
+  if {![llength $ranked]} {
+    fail "flat_timing: no register of the reference scope takes $clock upright"
+  }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
+  set ::reference_label $label
+  set ::reference_counts [list [dict size $own] [dict size $pins]]
+  set ::reference_means [dict map {corner time} $top_means {expr {$time * 1e12}}]
+  set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] $name]
+  set ::reference_arrival [dict map {corner time} $arrival {expr {$time * 1e12}}]
+  return [list -clock $name -reference_pin $pin]
+}
+
 set ::clock_tree_built 1
 set ::SIGNOFF_MODE $mode
 sta::redirect_string_begin
@@ -45,6 +103,25 @@ puts -nonewline $log
 if {[regexp -line {^(\[WARNING|Warning \d+:)[^\n]*} $log warning]} {
   fail "flat_timing: constraints: $warning"
 }
+
+# The reference must be one of the top's own registers, and sit at their
+# mean arrival within the spread that sign-off's choice allows (5 ps).
+if {![info exists ::reference_label]} {
+  fail "flat_timing: the SDC did not take the port reference from this script"
+}
+if {[string match u_partition_*/* $::reference_label]} {
+  fail "flat_timing: port reference $::reference_label is inside a partition, not one of the top's registers"
+}
+lassign $::reference_counts own_count all_count
+set reference_line "port reference $::reference_label, over $own_count of $all_count registers:"
+dict for {name mean} $::reference_means {
+  set arrival [dict get $::reference_arrival $name]
+  append reference_line [format " %s mean %.1f ps, reference %.1f ps" $name $mean $arrival]
+  if {abs($arrival - $mean) > 5.0} {
+    fail "flat_timing: port reference $::reference_label is [format %.1f [expr {$arrival - $mean}]] ps from the top's mean arrival"
+  }
+}
+puts $reference_line
 
 # Drivers with no parasitics are allowed only where nothing loads their net
 # (the tree's dummy loads, unread SRAM outputs).
@@ -72,6 +149,7 @@ set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
 sta::redirect_string_begin
 puts "corner $corner, mode $mode"
+puts $reference_line
 puts [format "setup_wns_ps %.1f" [expr {$setup * 1e12}]]
 puts [format "hold_wns_ps %.1f" [expr {$hold * 1e12}]]
 report_tns -digits 1

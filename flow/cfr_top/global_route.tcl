@@ -212,9 +212,11 @@ write_report 5_1_balance.txt [join $balance \n]\n
 
 # Repair on global-route parasitics. Moved cells get their routes again
 # after each legalization.
+# Slew and capacitance with a margin, since r14's extracted wires put 50
+# pins over the 320 ps limit that global-route estimates had met.
 read_constraints $repair_period
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $design_slew_margin -cap_margin $design_cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_congestion_repair_design.rpt
@@ -227,7 +229,7 @@ repair_top_hold
 repair_top_hold $hold_topup_cells
 
 # design rules once more after timing repair, as in the partition
-repair_design
+repair_design -slew_margin $design_slew_margin -cap_margin $design_cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_congestion_repair_timing.rpt

@@ -4,7 +4,7 @@
 # read the views of the corners that they time.
 PARTITION_VIEW_DIR ?= $(BUILD)/cfr_partition/views
 PARTITION_GDS ?= $(BUILD)/cfr_partition/final.gds
-TOP_VIEW_CORNERS := slow fast
+TOP_VIEW_CORNERS := slow typical fast
 PARTITION_VIEWS := $(TOP_VIEW_CORNERS:%=$(PARTITION_VIEW_DIR)/cfr_partition_%.lib)
 TOP_INPUTS := flow/cfr_top/partition_views.tcl flow/cfr_top/hold.tcl flow/cfr_top/constrained.tcl $(PARTITION_VIEWS) $(PARTITION_LEF)
 TOP_ENV = $(call TOOL_ENV,cfr_top) PARTITION_VIEW_DIR=$(PARTITION_VIEW_DIR)
@@ -71,7 +71,8 @@ $(BUILD)/cfr_top/final.odb: $(BUILD)/cfr_top/final.stamp
 	  --gds $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds) --block-gds $(PARTITION_GDS) \
 	  --allow-empty 'fake.*' --top cfr_top $(@D)/final.def $(@D)/final.gds > $(@D)/logs/6_gds.log 2>&1 \
 	  || (tail -20 $(@D)/logs/6_gds.log; exit 1)
-	$(KLAYOUT_PYTHON) scripts/layout_image.py $(@D)/final.def $(@D)/reports/final.png $(IMAGE_ARGS_cfr_top)
+	$(KLAYOUT_PYTHON) scripts/layout_image.py $(@D)/final.def $(@D)/reports/final.png --lef $(PARTITION_LEF) --width 1600 \
+	  --block-def cfr_partition=$(BUILD)/cfr_partition/final.def
 
 # Port registers against the mean clock arrival on the routed top, one
 # corner a session

@@ -62,8 +62,10 @@ set partition_chain_hops 48
 # placement
 set place_density 0.60
 
-# Analysis corners from the clock tree on, as in the partition
-set analysis_corners {slow fast}
+# Analysis corners from the clock tree on. Sign-off times the typical
+# corner too, and r15 missed hold there on 490 up-converter inputs, so the
+# tree and global-route repairs see all three.
+set analysis_corners {slow typical fast}
 
 # Clock tree, as in the partition: LVT buffers on M5 wire estimates
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
@@ -131,6 +133,10 @@ set hold_buffer_percent 40
 # paths where another HB4 would break setup: after the tree stage a upc
 # path with one HB4 still lacked up to 19 ps of hold at the fast corner.
 set hold_topup_cells {*/HB1xp67_ASAP7_75t_L}
+
+# Slew and capacitance margins of the global-route repair, in percent
+set design_slew_margin 15
+set design_cap_margin 10
 
 # finish
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
