@@ -29,7 +29,8 @@ FLATTEN_cfr_top :=
 PRELIM_LEF := $(BUILD)/cfr_top/prelim/cfr_partition.lef
 PARTITION_LEF ?= $(BUILD)/cfr_partition/views/cfr_partition.lef
 FLOORPLAN_EXTRA_cfr_top := $(PARTITION_LEF)
-IMAGE_ARGS_cfr_top := --lef $(PARTITION_LEF)
+IMAGE_ARGS_cfr_top = --lef $(PARTITION_LEF) --width 1600 \
+	--block-def cfr_partition=$(firstword $(wildcard $(BUILD)/cfr_partition/final.def) $(BUILD)/cfr_partition/3_place.def)
 CHECK_SCRIPT_cfr_partition := scripts/check_floorplan.tcl
 CHECK_SCRIPT_cfr_top := scripts/check_floorplan_top.tcl
 
