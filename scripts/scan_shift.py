@@ -379,6 +379,8 @@ def read_chain_list(path):
             counts[kind] -= 1
             if not any(counts.values()):
                 current = None
+        elif line.startswith("# "):
+            continue
         elif line.strip():
             raise CheckError(f"{path}: unreadable line: {line.strip()}")
     if not chains:
