@@ -349,6 +349,7 @@ proc next_scan_inputs {net} {
   }
   return [list $inputs $ports]
 }
+set top_lengths {}
 for {set chain $scan_first_chain} {$chain < $scan_first_chain + $scan_chains} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set length 0
@@ -371,7 +372,14 @@ for {set chain $scan_first_chain} {$chain < $scan_first_chain + $scan_chains} {i
     set net [[[lindex $inputs 0] findITerm QN] getNet]
   }
   result [expr {$broken eq "" && $length > 0}] "chain $chain" [expr {$broken eq "" ? "$length flops, ends on [string map {\\ {}} $name]" : $broken}]
+  lappend top_lengths $length
 }
+
+# top chains of one length, within a few flops
+set chain_spread 4
+set spread [expr {[tcl::mathfunc::max {*}$top_lengths] - [tcl::mathfunc::min {*}$top_lengths]}]
+result [expr {$spread <= $chain_spread}] "top chain lengths" \
+  "[join $top_lengths {, }] flops, $spread apart (at most $chain_spread)"
 
 # Partition chains: chain 8g + j from scan_in through chain j of
 # partitions 4g to 4g + 3 to scan_out, with one lockup latch (transparent

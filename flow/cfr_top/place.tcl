@@ -169,6 +169,35 @@ dict for {index inst} $reset_registers {
     [expr {$y / double($dbu)}]]
 }
 
+# Arbiter request registers. The placer put some of them beside their
+# partitions' request pins, up to 250 um from the arbiter, and five wire
+# buffers then sat inside the one-cycle grant loop (request_mag[0][2] to
+# second_valid, -7.5 ps at 941 ps after placement, -3.8 ps at sign-off in
+# r15). Fenced into the spine, the long wire is on the partition's output
+# path instead, which has 60% of the period outside the partition. The
+# fence is inclusive, so the arbiter's own logic may join them there, and
+# holds for global placement only.
+set spine_x0 [expr {[[[lindex $partitions 3] getBBox] xMax] + $halo}]
+set spine_x1 [expr {[[[lindex $partitions 4] getBBox] xMin] - $halo}]
+set request_registers {}
+foreach inst [$block getInsts] {
+  if {[is_register $inst] && [regexp {^u_peak_arbiter/request_(mag|valid)\M} [inst_base_name $inst]]} {
+    lappend request_registers $inst
+  }
+}
+if {![llength $request_registers]} {
+  fail "no arbiter request registers found"
+}
+set region [odb::dbRegion_create $block arbiter_requests]
+$region setRegionType INCLUSIVE
+set group [odb::dbGroup_create $region arbiter_requests]
+odb::dbBox_create $region $spine_x0 [$first_partition yMin] $spine_x1 [$first_partition yMax]
+foreach inst $request_registers {
+  $group addInst $inst
+}
+puts [format "place: %d arbiter request registers fenced in the spine, x %.1f to %.1f um" \
+  [llength $request_registers] [um $spine_x0] [um $spine_x1]]
+
 # Global placement, timing-driven only. The partition abstracts block M1
 # to M6 over their whole outline, so the placer's congestion estimate reads
 # every tile beside them as overflowed and its routability loop can't
@@ -183,12 +212,25 @@ $scan_enable_net setDoNotTouch 1
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 $scan_enable_net setDoNotTouch 0
 
-# Top chains, each starting and ending beside its pins on the west edge.
-# The first two of the top's own chains run east through the upper half of
-# the north or south strip and back west through the lower half. The other
-# two take the spine, halved by height, and begin and end on west margin
-# flops, so that the long hops to the spine are flop to flop with a whole
-# cycle rather than port paths with half of one.
+# The request fence has done its work once the registers are placed. The
+# legalizer keeps every other cell out of a region, inclusive or not, and
+# could not place repair's large buffers in the spine beside it (DPL-0036).
+set group [$block findGroup arbiter_requests]
+foreach inst [$group getInsts] {
+  $group removeInst $inst
+}
+odb::dbGroup_destroy $group
+odb::dbRegion_destroy [$block findRegion arbiter_requests]
+
+# Top chains, each starting and ending beside its pins on the west edge,
+# and all of one length. Each takes a band of rows, runs east through the
+# upper half of the band and back west through the lower half. The first
+# two take the upper rows of the north strip and the third the lower rows
+# of the south strip. The fourth takes what lies between, the north
+# strip's lowest rows with the spine under them and then the south strip's
+# upper rows. The two chains that reach the south strip begin and end on
+# west margin flops, so that the hops down the west margin are flop to
+# flop with a whole cycle rather than port paths with half of one.
 proc u_turn {flops} {
   set placed {}
   foreach inst $flops {
@@ -243,16 +285,21 @@ foreach inst [$block getInsts] {
     lappend spine_flops $inst
   }
 }
+set north_side [by_height [concat $north_strip $spine_flops]]
+set south_side [lreverse [by_height $south_strip]]
 set west_flops [by_height $west_flops]
-set spine_flops [by_height $spine_flops]
-set west_half [expr {[llength $west_flops] / 2}]
-set spine_half [expr {[llength $spine_flops] / 2}]
-set orders [list [u_turn $north_strip] [u_turn $south_strip]]
-foreach west [list [lrange $west_flops 0 [expr {$west_half - 1}]] [lrange $west_flops $west_half end]] \
-    spine [list [lrange $spine_flops 0 [expr {$spine_half - 1}]] [lrange $spine_flops $spine_half end]] {
-  set split [expr {[llength $west] / 2}]
-  lappend orders [concat [lrange $west 0 [expr {$split - 1}]] $spine [lrange $west $split end]]
+set share [expr {([llength $north_side] + [llength $south_side] + [llength $west_flops]) / $scan_chains}]
+set south_share [expr {$share - 2}]
+if {[llength $north_side] < 2 * $share || [llength $south_side] < $south_share || [llength $west_flops] < 4} {
+  fail "[llength $north_side] north, [llength $south_side] south and [llength $west_flops] west flops do not fill top chains of $share"
 }
+set west_half [expr {[llength $west_flops] / 2 + 1}]
+set orders [list \
+  [u_turn [lrange $north_side 0 [expr {$share - 1}]]] \
+  [u_turn [lrange $north_side $share [expr {2 * $share - 1}]]] \
+  [concat [lindex $west_flops 0] [u_turn [lrange $south_side 0 [expr {$south_share - 1}]]] [lindex $west_flops 1]] \
+  [concat [lrange $west_flops 2 $west_half] [u_turn [lrange $north_side [expr {2 * $share}] end]] \
+    [u_turn [lrange $south_side $south_share end]] [lrange $west_flops [expr {$west_half + 1}] end]]]
 if {[llength $orders] != $scan_chains} {
   fail "$scan_chains top chains expected, [llength $orders] built"
 }
