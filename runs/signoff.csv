@@ -1,15 +1,15 @@
 name,figure,value
 cfr_partition,bench_latency_cycles,72
 cfr_partition,bench_samples_per_cycle,64
-cfr_partition,cell_area_um2,10943.5
+cfr_partition,cell_area_um2,10958.9
 cfr_partition,core_area_um2,23934.5
 cfr_partition,die_area_um2,25436.9
 cfr_partition,excepted_endpoints,0
 cfr_partition,exceptions,2
-cfr_partition,hold_slack_ns,0.004117
+cfr_partition,hold_slack_ns,0.00499
 cfr_partition,period_ns,0.98
-cfr_partition,power_mw,54.6769
-cfr_partition,setup_slack_ns,0.053985
+cfr_partition,power_mw,54.8128
+cfr_partition,setup_slack_ns,0.0536
 cfr_partition,synth_cells,69727
 cfr_partition,timed_endpoints,39220
-cfr_partition,wire_length_um,351892
+cfr_partition,wire_length_um,351762
