@@ -68,9 +68,29 @@ carries M8 and M9 meshes that are fed from the chip's bump array, and it
 routes signals up to M7. The 2.5% static IR-drop budget is split as 2.0%
 in the top level and 0.5% inside each partition. The SRAM power that
 sign-off uses is 1.5 mW per kernel memory and 2.5 mW per delay-line macro.
-The IR-drop figures assume VDD and VSS bumps each on a 40 um square grid,
-offset from each other by half a pitch both ways, each centred on an M9
-strap of its net with a pad about 16 um long on the strap.
+
+The chip must give the block its supplies through a bump array with these
+properties, since the block's IR-drop figures hold only for it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Requirement
+   * - Bump pitch
+     - VDD and VSS each on a 40 um square grid, the two grids offset by
+       half a pitch in both directions
+   * - Position
+     - each bump centred on an M9 strap of its own net, the straps at a
+       40 um pitch from x = 32.16 um (VDD) and x = 12.16 um (VSS), the
+       first VDD bumps at y = 10 um and the first VSS bumps at y = 30 um
+   * - Contact
+     - a pad at least 16 um long along the strap
+   * - Count over the block
+     - 184 VDD and 168 VSS bumps
+
+Sign-off models each bump as five source points spread along 16 um of
+its strap.
 
 Scan
 ====
