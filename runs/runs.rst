@@ -203,3 +203,33 @@ slack here is an estimate.
      - not routed
      - 19,109 cells
      - ``r16_clean_rebuild.rst``
+   * - r17
+     - partition, a00c7af, clean build folder
+     - SIGNOFF PASS
+     - +53.6 / +14.6 (routed, extracted)
+     - 0
+     - +8.6 slow, +5.0 fast
+     - 0
+     - 0, antennas 0
+     - 78,648 cells, 147 swapped
+     - ``r17_rebuild_top_route.rst``
+   * - r17
+     - top, 2376bcb, routed partition's LEF
+     - placement
+     - +50.1 / +11.1
+     - 0
+     - +19.0 (ideal)
+     - not routed
+     - not routed
+     - 18,922 cells
+     - ``r17_rebuild_top_route.rst``
+   * - r17
+     - top, 2376bcb, routed partition's views
+     - global route, after repair
+     - −32.0 / −71.0 (estimated wires)
+     - −32.0
+     - +9.0 slow, −10.7 typical, −25.6 fast
+     - 0
+     - not routed
+     - 24,753 cells after the tree, 2,836 hold buffers
+     - ``r17_rebuild_top_route.rst``

@@ -12,8 +12,12 @@ between partitions 3 and 4. The clock is 1.02 GHz at netlist freeze and
 
 ![routed cfr_partition, cells by unit, fillers grey](runs/images/cfr_partition_route.png)
 
-The design is **not signed off**. The state of each target is below, and
-every open item stands in `signoff/pending` with its figure.
+![placed cfr_top: each partition copy with its own cells by unit, the spine between copies 3 and 4, the north and south strips](runs/images/cfr_top_place.png)
+
+`cfr_partition` is signed off: `signoff` printed SIGNOFF PASS on it at
+9215656 (run r17). The top, and so the design, is **not signed off**. The
+state of each target is below, and every open item stands in
+`signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -23,20 +27,20 @@ slack rests on the kit's typical-only SRAM views and is an estimate.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Clock at netlist freeze | 1.02 GHz (0.980 ns) | partition routed, with the flavour-swap ECO, extracted parasitics, propagated clock: WNS +53.6 ps, TNS 0, hold +14.3 ps slow and +5.0 ps fast; sign-off slack passes | afdf3a3, r16 |
-| Clock after ECO | 1.0625 GHz (0.941 ns), repaired in the base flow | partition routed, with the ECO: WNS +14.6 ps, no instance on a failing path; top (r14 routed, with its ECO): WNS −13.6 ps, 1,645 instances on failing paths | afdf3a3, r16; ddd95df, r15 |
+| Clock at netlist freeze | 1.02 GHz (0.980 ns) | partition: SIGNOFF PASS, setup +53.6 ps at SS, hold +5.0 ps at FF and +8.0 ps at TT; top (r17, global route after repair, estimated wires): setup −32.0 ps in the arbiter's grant loop (123 ps of clock skew between two strip columns), hold −10.7 ps TT and −25.6 ps FF | 9215656, r17 |
+| Clock after ECO | 1.0625 GHz (0.941 ns), repaired in the base flow | partition routed: WNS +14.6 ps, hold +5.0 ps, so its ECO revision changes no instance; top (r17, global route): WNS −71.0 ps | 9215656, r17 |
 | Top's own logic | 0.980 ns | synthesized, ideal clock: WNS +55.2 ps | 9d90efd, r04 |
 | Sample latency | at most 72 cycles, equal on every antenna | 72 on all 64 antennas, in all 12 bench runs | 8c69e19, bench |
 | Throughput | 64 samples per cycle | 64.00 (workload run) | 8c69e19, bench |
 | Partition size | about 70,000 cells at GENERATORS = 2 (the plan's corrected size), ceiling 140,000 | 69,727 synthesized, 72,148 placed, 78,648 routed before fill | 9d90efd, r03; afdf3a3, r16 |
 | Top's own size | about 14,000 cells, ceiling 28,000 | 13,005 synthesized with the configuration-lane stage (11,671 before it) | be98c01, synthesis; 9d90efd, r04 |
-| SLVT share | at most 35% per level | routed partition 0% (the ECO swaps none to SLVT); top 1.76% after its ECO, clock buffers | afdf3a3, r16; ddd95df, r15 |
+| SLVT share | at most 35% per level | partition 0% (r17); top 1.2% after the clock tree (r17), 1.76% routed with its ECO (r15) | 9215656, r17; ddd95df, r15 |
 | Partition utilization | 52%, about 1 : 2.5 | outline fixed at RTL freeze: core 97.20 × 246.24 um (1 : 2.53), 50.1% placed, 53.0% routed before fill | b75a27f, r11 |
-| Scan | full scan, eight chains per partition | 9,389 scan flops in eight chains of 1,173 or 1,174 | 9d90efd, r03 |
-| Mutants | 26 of 30, 14 of 20 in control | top 29 of 30, 16 of 20 (new RTL); partition 29 of 30, 20 of 20 with the estimate-order peaks of `widepeak` (survivor 26 shown unkillable) | dbf9f2a and the widepeak commit, sign-off mutants |
+| Scan | full scan, eight chains per partition | 9,389 scan flops in eight chains of 1,173 or 1,174; top: 16 chains of 4 partition segments and 3 lockup latches (4,692 to 4,696 stages), and its own four of 1,380, 1,380, 1,380 and 1,381 flops | 9d90efd, r03; 2376bcb, r17 |
+| Mutants | 26 of 30, 14 of 20 in control | top 29 of 30, 16 of 20; partition 29 of 30, 20 of 20; the five top survivors only add clock edges that nothing reads (record r17, no proof, since sign-off's proof does not run at the top's size); partition survivor 26 shown unkillable (r13) | dbf9f2a, 4f4bf03, sign-off mutants |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.4% of branches | be98c01, sign-off coverage |
-| Routing, DRC, LVS, IR drop | per the limits in `signoff/` | partition: detailed route with 0 violations and 0 antenna violations; its full sign-off (r16) passes 27 checks, drc, lvs, equiv, slack, power (54.8 mW) and IR drop (VDD 0.357%, VSS 0.384% against 0.5%) among them, and its one failure was the stale pending row of the VSS drop, now removed; the top's full sign-off (r15, on r14) failed equiv, rtl, macros, ir, drc, slack, electrical, levels and record | afdf3a3, r16; ddd95df, r15 |
-| Top floorplan | one row of eight, east four mirrored, channels at most 12 um | die 936.63 × 301.59 um, channels 9.94 um, floorplan check met; r14 routed and streamed to GDS, and with the r15 flavour-swap ECO (2,655 cells): setup 0.0 ps at 0.980 ns, −13.6 ps at 0.941 ns, hold −7.8 ps at fast, every port register inside 30 ps (worst −29.0 ps); on the RTL of dbf9f2a the top is only placed (r16: +30.0 ps at 0.980 ns, 19,109 cells) | ddd95df, r15; eee4843, r16 |
+| Routing, DRC, LVS, IR drop | per the limits in `signoff/` | partition: SIGNOFF PASS with 0 router violations, 0 DRC markers beyond the stock classes, LVS, IR 0.384% against 0.5%, power 54.8 mW; top: r17 in detailed routing when this was written, its last full sign-off (r15, on r14) failed equiv, rtl, macros, ir, drc, slack, electrical, levels and record | 9215656, r17; ddd95df, r15 |
+| Top floorplan | one row of eight, east four mirrored, channels at most 12 um | die 936.63 × 301.59 um (282,478 um², goal 282,479), channels 9.94 um, floorplan check met; r17 placed on the routed partition's LEF: +50.1 ps at 0.980 ns and +11.1 ps at 0.941 ns, 18,922 cells | 2376bcb, r17 |
 
 The plan's first estimate of 28,000 cells a partition is corrected to about
 70,000 at GENERATORS = 2, the smallest value the plan accepts (runs r01 and
@@ -49,33 +53,30 @@ account for most of the size, and run record r01 has the breakdown.
 
 ### What is open
 
-* The partition (r16) passed every check of its full sign-off but a
-  pending row that no longer applied, which is now removed. The run has
-  not been repeated to print the verdict.
-* The top's RTL changed after its first full sign-off (r15, on r14), for
-  the reasons that sign-off gave: the lockup latches and the partition
-  reset registers are in the RTL, and the arbiter's release registers are
-  one packed vector (see `doc/plan.rst`). The grid now has a V6 cut pitch
-  of 0.34 by 0.08 um over the partitions and bumps at 40 um, each given
-  as five points under its pad, and the top is floorplanned on the routed
-  partition's LEF. None of this has been routed or signed off: r16 placed
-  the top only. The last routed top (r14 with the r15 ECO) failed equiv,
-  rtl, macros, ir (VDD 3.75%, VSS 4.12%), drc (V6 spacing and stock
-  classes), slack, electrical, levels and record.
-* The top's buffer ECO (`make eco-route-cfr_top`) stopped in detailed
-  routing with DRT-1231 on a net it had not touched, so finish reads the
-  flavour-swap ECO only, which leaves hold −7.8 ps at fast and 21 slew
-  misses at slow.
-* Flat timing (r14 with the r15 ECO) fails setup at slow by 25.4 ps on
-  the up-converter inputs, against a mean clock arrival that includes the
-  partitions' input registers, 14 to 33 ps later than the top's own.
-* Top mutants 10, 92, 93, 94 and 96 survive on the new RTL (clock-gate
-  enables and one coefficient-unit reset stuck at a value); no test has
-  been written for them yet. Partition mutant 26 survives and can't
-  change any output.
-* The top chains through four partitions are 4,695 stages long, above the
-  plan's figure of about 4,000.
-* The ECO revision at 1.0625 GHz.
+* The top on the RTL of dbf9f2a (r17) misses setup in the arbiter's grant
+  loop at global route (−32.0 ps at 0.980 ns). The cause is the clock: the
+  rank and grant registers lie in the strip above the spine and were
+  given to the trees of two strip columns, whose leaves differ by 123 ps.
+  The clock stage now puts every arbiter register on the spine's tree
+  (bff00b3); that has not been run.
+* Top hold after global-route repair: −10.7 ps at TT and −25.6 ps at FF on
+  the up-converter inputs, after 2,836 hold buffers (RSZ-0064). Both
+  repairs now time TT too.
+* The top's IR drop with the 40 um bump array and the V6 cut pitch, its
+  DRC, and its full sign-off have not been run on r17. The bump array is
+  written as a requirement on the chip in `doc/integration.rst`.
+* Flat timing now takes the top's own registers as the port reference,
+  as the top's sign-off does, and fails when the reference is another; it
+  has not been run on r17.
+* The top's buffer ECO reroutes the nets of every cell beside a new one,
+  the cure for its DRT-1231 stop in r15; not run since.
+* Top mutants 10, 92, 93, 94 and 96 survive. Each only adds clock edges to
+  registers whose extra loads nothing reads, which 216 reruns of
+  sign-off's mutant bench agree with, but sign-off's proof does not run
+  at the top's size, so there is no proof (record r17).
+* The top chains through four partitions are 4,692 to 4,696 stages long,
+  above the plan's figure of about 4,000.
+* The ECO revision at 1.0625 GHz: see below.
 
 ## Layout of the repository
 
@@ -108,8 +109,10 @@ and `--only lock,design,bench` on the partition, the model's own tests, a
 check that the committed cases are what the model writes, the four-state
 reset check, the partition flow through placement with its scan shift check
 and floorplan check, `signoff run --early` on the placed partition and on
-the synthesized top, and the top's placement with its floorplan check. Verification and the flow run side by side in two
-lanes, each check's output going to `build/ci_logs/`. It prints a line as
+the synthesized top, and the top's placement with its floorplan check.
+Verification, the partition's flow and the top's flow run side by side in
+three lanes, the top's placement waiting for the partition's, and each
+check's output goes to `build/ci_logs/`. It prints a line as
 each check ends, the tail of the log of any that fails, and a total.
 
 `signoff` judges everything that it measures. The project's own scripts
@@ -120,17 +123,20 @@ cover only what it does not:
 | `scripts/reset_check.py` (`make reset-check`) | Icarus, four-state: no control output of `cfr_top` is unknown after reset, in mid-traffic and after a second reset; the same run compared with Verilator |
 | `scripts/scan_shift.py` (`make scan-cfr_partition`, `make scan-cfr_top`) | the placed netlist shifts a pattern through every chain with the listed lengths and inversions, and every clock gate passes the shift clock; at the top, each partition is a model of its chains at the lengths and parities that the partition's own run measured, and the lockup latches use the kit's model |
 | `scripts/check_floorplan.tcl` (`make check-cfr_partition`) | utilization, aspect, macro columns and orientation, keep-outs, pin sides, routing layers, chains, taps |
-| `scripts/check_floorplan_top.tcl` (`make check-cfr_top`) | one row of partitions, the east four mirrored, channels at most 12 um, pins on their sides and on track, straps, bumps, top chains, every fenced register inside its fence |
+| `scripts/check_floorplan_top.tcl` (`make check-cfr_top`) | one row of partitions, the east four mirrored, channels at most 12 um, pins on their sides and on track, straps, bumps, top chains and their balance (the top's own four within 4 flops), every fenced register inside its fence |
 | `scripts/check_cases.py` | the committed cases equal what `model/gen_cases.py` writes |
 | `scripts/slvt_share.py` (`make slvt-cfr_partition`, `make slvt-cfr_top`) | the SLVT share of each routed level's own standard cells, by count and area, at most 35% |
-| `scripts/flat_timing.tcl` (`make flat-timing`) | the top with every partition copy on its routed netlist and SPEF, both corners, both modes, with every loaded net annotated |
+| `scripts/flat_timing.tcl` (`make flat-timing`) | the top with every partition copy on its routed netlist and SPEF, both corners, both modes, with every loaded net annotated, and port budgets against the mean clock arrival of the top's own registers, as the top's sign-off reads them |
 
 Each was seen to fail on a bad input: a swapped or cut chain, a bypassed
 or wrong-phase lockup latch, a partition chain model one stage long, a valid
 register without its reset, a rotated macro, a partition moved 2 um off
 its track, an edited case file, a DEF with its flops swapped to SLVT
-(40% of the area), and a partition SPEF cut to 4,999 nets for the flat
-timing script.
+(40% of the area), a partition SPEF cut to 4,999 nets for the flat
+timing script, and the top's own chains in their old order (3,159, 2,113,
+124 and 125 flops) for the chain balance. The flat timing script's check
+of its port reference has not yet been seen to fail: its bad input
+(`FLAT_REFERENCE=all`, the mean over every register) needs a routed top.
 
 Other targets:
 
