@@ -284,11 +284,12 @@ handoff-cfr_top: $(BUILD)/cfr_top/final.odb
 	cp $(BUILD)/cfr_top/final.gds $(BUILD)/cfr_top/final.v $(BUILD)/cfr_top/final.spef $(HANDOFF)/cfr_top/
 	cp constraints/cfr_top.sdc constraints/cfr_top_scan.sdc $(HANDOFF)/cfr_top/
 
-# Every level from a clean checkout to GDS, through sign-off and the own
+# Every level and both revisions (1.02 GHz and the 1.0625 GHz ECO) from a
+# clean checkout to GDS, through sign-off and the own
 # checks. A level that fails sign-off stops make: run it with -k to see
 # every result.
 signoff: signoff-cfr_partition own-checks-cfr_partition scan-cfr_partition reset-check handoff-cfr_partition \
-	signoff-cfr_top slvt-cfr_top scan-cfr_top flat-timing port-clocks-cfr_top handoff-cfr_top
+	signoff-cfr_top slvt-cfr_top scan-cfr_top flat-timing port-clocks-cfr_top handoff-cfr_top signoff-eco
 
 # test cases from the reference model
 .PHONY: cases check
@@ -298,3 +299,6 @@ cases:
 # the checks that CI runs
 check:
 	NUM_THREADS=$(NUM_THREADS) $(PYTHON) scripts/ci_check.py
+
+# the ECO revision at 1.0625 GHz
+include flow/eco/rules.mk
