@@ -106,8 +106,13 @@ stitched by the flow and are not in the RTL, whose ``scan_out[19:16]`` is
 Hand-off views
 ==============
 
-The hand-off is built by make from the committed files and has a GDS, a
-LEF, Liberty views at the slow, typical and fast corners, a netlist, SPEF
-and the SDC of each mode, for both the 1.02 GHz and the 1.0625 GHz
-revisions. At present the flow reaches placement of the partition and
-synthesis of the top, so no view is delivered yet.
+``make handoff-cfr_partition`` and ``make handoff-cfr_top`` copy the
+1.02 GHz base views into ``build/handoff/LEVEL``, and ``make handoff-eco``
+the 1.0625 GHz ECO revision's into ``build/handoff/LEVEL_eco``: GDS, LEF,
+Liberty at the slow, typical and fast corners (each written in a session
+of its own, without a driving cell on the inputs), netlist, SPEF, and the
+SDC of each mode. A view belongs to the revision of its folder. The
+partition's base views come from the signed-off database of run r17, and
+its ECO revision has the same netlist and layout. The top's views are not
+delivered yet, since the top is not signed off. Every timing view rests on
+the kit's typical-only SRAM views, so its figures are estimates.

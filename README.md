@@ -76,7 +76,26 @@ account for most of the size, and run record r01 has the breakdown.
   at the top's size, so there is no proof (record r17).
 * The top chains through four partitions are 4,692 to 4,696 stages long,
   above the plan's figure of about 4,000.
-* The ECO revision at 1.0625 GHz: see below.
+* The top's ECO revision at 1.0625 GHz, which needs the routed top.
+
+## ECO revision at 1.0625 GHz
+
+The 1.0625 GHz revision of each level is built by ECO rounds on that
+level's signed-off base routed database, which `make` rebuilds unchanged
+(`make eco-rev-cfr_partition`, `make eco-rev-cfr_top`, scripts in
+`flow/eco/`). A round may swap flavours, resize, buffer and move cells,
+and keeps the clock tree, macros, pins and outline. The changed instances
+are counted against the base by `scripts/eco_count.py`, at most 4% of the
+cells and macros. Each revision has its own sign-off configuration,
+`signoff/cfr_partition-eco.toml` and `signoff/cfr_top-eco.toml`, with the
+same locked limits, a `[frozen]` table on the base database, both modes at
+0.941 ns and a goal of `period_ns` at most 0.941.
+
+The base flow already repairs setup at 0.941 ns, so the partition's
+revision needed no change: both rounds left WNS at +14.6 ps and hold at
++5.0 ps, 0 instances changed (r17, `runs/r17_partition_eco.rst`). The top's
+revision reads the partition revision's views, LEF, netlist, SPEF and GDS,
+and waits for the routed top.
 
 ## Layout of the repository
 
