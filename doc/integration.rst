@@ -101,7 +101,10 @@ There are 20 scan chains, from ``scan_in[c]`` to ``scan_out[c]``, with
 ``scan_en`` is high. Chains 0 to 15 are joined in the RTL, with a lockup
 latch on every hop from one partition to the next. Chains 16 to 19 are
 stitched by the flow and are not in the RTL, whose ``scan_out[19:16]`` is
-0.
+0. Chains 0 to 15 are 4,692 to 4,696 stages long (four partition chains of
+1,173 or 1,174 flops and three latches), and chains 16 to 19 hold 1,380,
+1,380, 1,380 and 1,381 flops (run r17), so a load takes 4,696 shift
+cycles.
 
 Hand-off views
 ==============
