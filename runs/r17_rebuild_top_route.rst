@@ -61,6 +61,17 @@ r15's failures:
    clock tree            0.0 /   0.0          -14.1 / -20.2 / -27.0      24,753
    global route        -35.3 / -74.3          -30.8 / -39.7 / -49.2
    after repair        -32.0 / -71.0           +9.0 / -10.7 / -25.6
+   detailed route       -3.6 / -42.6          -13.9 / -19.9 / -30.1      (extracted)
+
+Detailed routing reached 0 violations in 48.6 minutes (6,166, 625, 268,
+7, 5, 5, 1, 1, 0; 13.6 GB peak; 412,367 um of wire), with no antenna
+violation. On the extracted wires, 10 pins are over the 320 ps slew limit
+at SS (worst 363 ps, a repair buffer in the north strip), against 50 in
+r14. The setup miss that remains at 0.980 ns (-3.6 ps, 7 endpoints) is the
+arbiter path below, and hold fails on up-converter inputs at every corner.
+The flavour-swap ECO stage and finish were still running when this was
+written, so no sign-off, IR drop, flat timing or port-register check of
+r17's top has been read.
 
 Global-route repair put in 2,836 hold buffers (the hold target was not
 reached, RSZ-0064) and 47 slew buffers, and took about an hour, most of it

@@ -233,3 +233,13 @@ slack here is an estimate.
      - not routed
      - 24,753 cells after the tree, 2,836 hold buffers
      - ``r17_rebuild_top_route.rst``
+   * - r17
+     - top, 2376bcb, routed partition's views
+     - detailed route
+     - −3.6 / −42.6 (routed, extracted)
+     - −3.6
+     - −13.9 slow, −19.9 typical, −30.1 fast
+     - 0
+     - 0, antennas 0
+     - 412,367 um of wire, 10 slew misses at SS
+     - ``r17_rebuild_top_route.rst``

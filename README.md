@@ -27,8 +27,8 @@ slack rests on the kit's typical-only SRAM views and is an estimate.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Clock at netlist freeze | 1.02 GHz (0.980 ns) | partition: SIGNOFF PASS, setup +53.6 ps at SS, hold +5.0 ps at FF and +8.0 ps at TT; top (r17, global route after repair, estimated wires): setup −32.0 ps in the arbiter's grant loop (123 ps of clock skew between two strip columns), hold −10.7 ps TT and −25.6 ps FF | 9215656, r17 |
-| Clock after ECO | 1.0625 GHz (0.941 ns), repaired in the base flow | partition routed: WNS +14.6 ps, hold +5.0 ps, so its ECO revision changes no instance; top (r17, global route): WNS −71.0 ps | 9215656, r17 |
+| Clock at netlist freeze | 1.02 GHz (0.980 ns) | partition: SIGNOFF PASS, setup +53.6 ps at SS, hold +5.0 ps at FF and +8.0 ps at TT; top (r17, detailed route, extracted): setup −3.6 ps in the arbiter's grant loop (123 ps of clock skew between two strip columns at global route), hold −13.9 ps SS, −19.9 ps TT, −30.1 ps FF on up-converter inputs | 9215656, r17 |
+| Clock after ECO | 1.0625 GHz (0.941 ns), repaired in the base flow | partition routed: WNS +14.6 ps, hold +5.0 ps, so its ECO revision changes no instance; top (r17, detailed route): WNS −42.6 ps | 9215656, r17 |
 | Top's own logic | 0.980 ns | synthesized, ideal clock: WNS +55.2 ps | 9d90efd, r04 |
 | Sample latency | at most 72 cycles, equal on every antenna | 72 on all 64 antennas, in all 12 bench runs | 8c69e19, bench |
 | Throughput | 64 samples per cycle | 64.00 (workload run) | 8c69e19, bench |
@@ -39,7 +39,7 @@ slack rests on the kit's typical-only SRAM views and is an estimate.
 | Scan | full scan, eight chains per partition | 9,389 scan flops in eight chains of 1,173 or 1,174; top: 16 chains of 4 partition segments and 3 lockup latches (4,692 to 4,696 stages), and its own four of 1,380, 1,380, 1,380 and 1,381 flops | 9d90efd, r03; 2376bcb, r17 |
 | Mutants | 26 of 30, 14 of 20 in control | top 29 of 30, 16 of 20; partition 29 of 30, 20 of 20; the five top survivors only add clock edges that nothing reads (record r17, no proof, since sign-off's proof does not run at the top's size); partition survivor 26 shown unkillable (r13) | dbf9f2a, 4f4bf03, sign-off mutants |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.4% of branches | be98c01, sign-off coverage |
-| Routing, DRC, LVS, IR drop | per the limits in `signoff/` | partition: SIGNOFF PASS with 0 router violations, 0 DRC markers beyond the stock classes, LVS, IR 0.384% against 0.5%, power 54.8 mW; top: r17 in detailed routing when this was written, its last full sign-off (r15, on r14) failed equiv, rtl, macros, ir, drc, slack, electrical, levels and record | 9215656, r17; ddd95df, r15 |
+| Routing, DRC, LVS, IR drop | per the limits in `signoff/` | partition: SIGNOFF PASS with 0 router violations, 0 DRC markers beyond the stock classes, LVS, IR 0.384% against 0.5%, power 54.8 mW; top: r17 routed with 0 violations and 0 antenna violations, 10 slew misses at SS (50 in r14), not signed off; its last full sign-off (r15, on r14) failed equiv, rtl, macros, ir, drc, slack, electrical, levels and record | 9215656, r17; ddd95df, r15 |
 | Top floorplan | one row of eight, east four mirrored, channels at most 12 um | die 936.63 × 301.59 um (282,478 um², goal 282,479), channels 9.94 um, floorplan check met; r17 placed on the routed partition's LEF: +50.1 ps at 0.980 ns and +11.1 ps at 0.941 ns, 18,922 cells | 2376bcb, r17 |
 
 The plan's first estimate of 28,000 cells a partition is corrected to about
@@ -54,14 +54,15 @@ account for most of the size, and run record r01 has the breakdown.
 ### What is open
 
 * The top on the RTL of dbf9f2a (r17) misses setup in the arbiter's grant
-  loop at global route (−32.0 ps at 0.980 ns). The cause is the clock: the
+  loop (−32.0 ps at 0.980 ns at global route, −3.6 ps routed). The cause is the clock: the
   rank and grant registers lie in the strip above the spine and were
   given to the trees of two strip columns, whose leaves differ by 123 ps.
   The clock stage now puts every arbiter register on the spine's tree
   (bff00b3); that has not been run.
-* Top hold after global-route repair: −10.7 ps at TT and −25.6 ps at FF on
-  the up-converter inputs, after 2,836 hold buffers (RSZ-0064). Both
-  repairs now time TT too.
+* Top hold, routed: −13.9 ps SS, −19.9 ps TT, −30.1 ps FF on the
+  up-converter inputs, after 2,836 hold buffers at global route
+  (RSZ-0064), which now times TT too. The flavour-swap ECO stage that
+  follows had not finished at this commit.
 * The top's IR drop with the 40 um bump array and the V6 cut pitch, its
   DRC, and its full sign-off have not been run on r17. The bump array is
   written as a requirement on the chip in `doc/integration.rst`.
