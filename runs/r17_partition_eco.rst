@@ -44,3 +44,21 @@ COMPONENTS section and unparsed lines.
 The top's revision reads the partition revision's LEF, views, netlist,
 SPEF and GDS. It has only been dry-run, since the top's base is not yet
 routed.
+
+Sign-off of the revision
+========================
+
+``signoff run signoff/cfr_partition-eco.toml -j 6`` on the revision: frozen
+(ports, pins, pin order, outline, clock tree and logic against the base),
+equiv, slack at 0.941 ns in both modes, drc and 20 more checks passed.
+Power failed:
+
+.. code-block:: text
+
+   FAIL  power   fail period/clk: the workload test=workload runs clk at 0.98 ns,
+                 and the mode func signs it off at 0.941 ns; pass the bench that
+                 period in power.workload
+
+Both revision configurations now run the workload with
+``+period_ns=0.941``. The run was stopped there and has not been repeated,
+so the revision has no verdict yet, and its IR drop was not read.

@@ -85,3 +85,7 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for a scan flop and stitches eight chains after global placement"
+
+# the workload at the revision's clock
+[power]
+workload = "test=workload +period_ns=0.941"
