@@ -44,12 +44,9 @@ foreach inst $partitions {
 # read data, whose gate feeds 273 registers, 280 ps late). So the gated
 # output registers of each south column form a group of their own, and
 # so does every other clock gate.
-# The arbiter's registers share one tree wherever they lie, since its grant
-# loop is one cycle. Split between two north columns by position, its rank
-# and grant registers saw 123 ps of skew (r17, -32.0 ps at 0.980 ns).
-proc register_group {x y {name ""}} {
+proc register_group {x y} {
   global row_south row_north centres
-  if {($y >= $row_south && $y < $row_north) || [string match u_peak_arbiter/* $name]} {
+  if {$y >= $row_south && $y < $row_north} {
     return spine
   }
   set column 0
@@ -85,7 +82,7 @@ foreach iterm [$port_net getITerms] {
     continue
   }
   lassign [$inst getLocation] x y
-  set group [register_group $x $y [$inst getName]]
+  set group [register_group $x $y]
   if {[string match ICG* [[$inst getMaster] getName]]} {
     if {[string match south_* $group]} {
       append group _gated
@@ -400,7 +397,7 @@ proc group_arrivals {} {
       set group [dict get $members $name]
     } else {
       lassign [[$block findInst $name] getLocation] x y
-      set group [register_group $x $y $name]
+      set group [register_group $x $y]
     }
     dict for {corner offset} $corners {
       dict lappend values [list $group $corner] [expr {$offset + [dict get $means $corner] * 1e12}]
