@@ -51,14 +51,16 @@ ROUTE_INPUTS = $(BUILD)/$(1)/5_1_global_route.odb $(FLOW_LIB) flow/$(1)/setup.tc
 ECO_INPUTS = $(BUILD)/$(1)/5_route.odb $(BUILD)/$(1)/5_route.spef $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/eco.tcl \
 	$(call CONSTRAINTS,$(1)) $(SRAM_LIBS)
 # The database that finish reads: each level's timing ECO (5_2_eco) swaps
-# threshold-voltage flavours on the routed database. At the top, a slew and
-# hold ECO with new buffers follows (5_3_eco_route): after r17's swaps the
-# up-converter inputs still missed hold by 15.6 ps at the fast corner, with
-# 70 ps of setup slack at the slow corner on the same paths, and only a
-# buffer adds that delay. Its first run (r15) stopped in detailed routing
-# with DRT-1231; the stage now routes the new cells' neighbours again.
+# threshold-voltage flavours on the routed database. The top's slew and
+# hold ECO with new buffers (5_3_eco_route, make eco-route-cfr_top) is not
+# in the flow yet. After r17's swaps the up-converter inputs still miss
+# hold by 15.6 ps at the fast corner, with 70 ps of setup slack at the slow
+# corner on the same paths, and only a buffer adds that delay; but both
+# runs of the stage stopped in detailed routing with DRT-1231 (r15; r18,
+# on a scan input beside a new delay cell, after the neighbours' nets had
+# been routed again).
 FINAL_SOURCE_cfr_partition := 5_2_eco
-FINAL_SOURCE_cfr_top := 5_3_eco_route
+FINAL_SOURCE_cfr_top := 5_2_eco
 FINAL_INPUTS = $(BUILD)/$(1)/$(FINAL_SOURCE_$(1)).odb $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/finish.tcl $(call CONSTRAINTS,$(1)) \
 	$(SRAM_LIBS) scripts/stream_gds.py scripts/layout_image.py
 VIEWS_INPUTS = $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef $(FLOW_LIB) flow/$(1)/setup.tcl flow/views.tcl \

@@ -231,7 +231,20 @@ if {!$slew_before && !$cap_before && $hold_before >= $eco_hold_margin} {
       lappend new_insts $inst
     }
   }
-  # Only the new buffers move in legalization.
+  # Only the new buffers move in legalization, and each keeps a site free
+  # on both sides: in r18 a delay cell set flush against a scan flop left
+  # its SI pin without an access point (DRT-1231), although the flop's nets
+  # were routed again.
+  set new_masters {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $old_insts [$inst getName]]} {
+      dict set new_masters [[$inst getMaster] getName] 1
+    }
+  }
+  if {[dict size $new_masters]} {
+    set_placement_padding -masters [get_lib_cells [lmap name [dict keys $new_masters] {string cat */ $name}]] \
+      -left 1 -right 1
+  }
   foreach inst [$block getInsts] {
     if {[dict exists $old_insts [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
