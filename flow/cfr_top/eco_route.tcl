@@ -242,8 +242,7 @@ if {!$slew_before && !$cap_before && $hold_before >= $eco_hold_margin} {
     }
   }
   if {[dict size $new_masters]} {
-    set_placement_padding -masters [get_lib_cells [lmap name [dict keys $new_masters] {string cat */ $name}]] \
-      -left 1 -right 1
+    set_placement_padding -masters [dict keys $new_masters] -left 1 -right 1
   }
   foreach inst [$block getInsts] {
     if {[dict exists $old_insts [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
