@@ -404,6 +404,11 @@ if {!$slew_before && !$cap_before && $hold_before >= $eco_hold_margin} {
   }
   puts "ECO route: [llength $new_insts] buffers, $neighbours neighbours, [dict size $nets] nets routed again"
   global_route -end_incremental -congestion_report_file $report_dir/5_3_congestion.rpt
+  # The placed change, before detailed routing, for a look at what the
+  # router stops on: r18's two runs both ended after 1 h 40 min with
+  # DRT-1231 on u_sample_regs/g_output[44].word[18] SI, with and without a
+  # free site beside each new cell.
+  write_db $level_dir/5_3_eco_placed.odb
   set_thread_count $::env(NUM_THREADS)
   detailed_route -output_drc $report_dir/5_3_eco_route_drc.rpt -verbose 1
 }
