@@ -370,31 +370,14 @@ if {!$slew_before && !$cap_before && $hold_before >= $eco_hold_margin} {
 
   # A new cell can take the access points of its neighbours' pins, and the
   # router then stops with DRT-1231 on a net that was not touched (r15).
-  # The nets of every cell within a micron of a new one are routed again
-  # as well.
-  set dbu [$block getDbUnitsPerMicron]
-  set halo [expr {round(1.0 * $dbu)}]
-  set boxes {}
-  foreach inst $new_insts {
-    set box [$inst getBBox]
-    lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-  }
-  set neighbours 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || ![dict exists $old_insts [$inst getName]]} continue
-    set box [$inst getBBox]
-    foreach area $boxes {
-      lassign $area x0 y0 x1 y1
-      if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
-      incr neighbours
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-        dict set nets [$net getName] $net
-      }
-      break
-    }
+  # Routing the nets of every cell within a micron of a new one again did
+  # not cure it: r18's two runs stopped after 1 h 40 min on the SI pin of a
+  # dpd output register with no new cell within 3 um, whose net had kept
+  # its wire. So every signal wire but the clock's is routed again, on the
+  # incremental global route: r17's whole detailed route took 49 minutes.
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial]} continue
+    dict set nets [$net getName] $net
   }
   dict for {name net} $nets {
     set wire [$net getWire]
@@ -402,7 +385,7 @@ if {!$slew_before && !$cap_before && $hold_before >= $eco_hold_margin} {
       odb::dbWire_destroy $wire
     }
   }
-  puts "ECO route: [llength $new_insts] buffers, $neighbours neighbours, [dict size $nets] nets routed again"
+  puts "ECO route: [llength $new_insts] buffers, [dict size $nets] signal nets routed again"
   global_route -end_incremental -congestion_report_file $report_dir/5_3_congestion.rpt
   # The placed change, before detailed routing, for a look at what the
   # router stops on: r18's two runs both ended after 1 h 40 min with

@@ -15,7 +15,10 @@ between partitions 3 and 4. The clock is 1.02 GHz at netlist freeze and
 ![placed cfr_top: each partition copy with its own cells by unit, the spine between copies 3 and 4, the north and south strips](runs/images/cfr_top_place.png)
 
 `cfr_partition` is signed off: `signoff` printed SIGNOFF PASS on it at
-9215656 (run r17). The top, and so the design, is **not signed off**. The
+9215656 (run r17), and on its 1.0625 GHz revision at fecd387 (run r18).
+The top, and so the design, is **not signed off**: its first sign-off on
+the current RTL (r18) failed hold at the typical and fast corners, slew,
+IR drop and DRC_SHORT. The
 state of each target is below, and every open item stands in
 `signoff/pending` with its figure.
 
@@ -27,19 +30,19 @@ slack rests on the kit's typical-only SRAM views and is an estimate.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Clock at netlist freeze | 1.02 GHz (0.980 ns) | partition: SIGNOFF PASS, setup +53.6 ps at SS, hold +5.0 ps at FF and +8.0 ps at TT; top (r17, detailed route, extracted): setup −3.6 ps in the arbiter's grant loop (123 ps of clock skew between two strip columns at global route), hold −13.9 ps SS, −19.9 ps TT, −30.1 ps FF on up-converter inputs | 9215656, r17 |
-| Clock after ECO | 1.0625 GHz (0.941 ns), repaired in the base flow | partition routed: WNS +14.6 ps, hold +5.0 ps, so its ECO revision changes no instance; top (r17, detailed route): WNS −42.6 ps | 9215656, r17 |
+| Clock at netlist freeze | 1.02 GHz (0.980 ns) | partition: SIGNOFF PASS, setup +53.6 ps at SS, hold +5.0 ps at FF and +8.0 ps at TT; top (sign-off of r18, after the flavour-swap ECO): setup passes in both modes, hold −6.2 ps TT (29 endpoints) and −17.0 ps FF (917 endpoints) on up-converter inputs | 9215656, r17; 4dcf8c1, r18 |
+| Clock after ECO | 1.0625 GHz (0.941 ns), repaired in the base flow | partition revision: SIGNOFF PASS at 0.941 ns, setup +14.6 ps, hold +5.0 ps, 0 instances changed, power 56.5 mW, IR 0.40%; top: revision not built, its base reads WNS −12.3 ps at 0.941 ns (flow figure, up-converter inputs) | fecd387, r18; 4dcf8c1, r18 |
 | Top's own logic | 0.980 ns | synthesized, ideal clock: WNS +55.2 ps | 9d90efd, r04 |
 | Sample latency | at most 72 cycles, equal on every antenna | 72 on all 64 antennas, in all 12 bench runs | 8c69e19, bench |
 | Throughput | 64 samples per cycle | 64.00 (workload run) | 8c69e19, bench |
 | Partition size | about 70,000 cells at GENERATORS = 2 (the plan's corrected size), ceiling 140,000 | 69,727 synthesized, 72,148 placed, 78,648 routed before fill | 9d90efd, r03; afdf3a3, r16 |
 | Top's own size | about 14,000 cells, ceiling 28,000 | 13,005 synthesized with the configuration-lane stage (11,671 before it) | be98c01, synthesis; 9d90efd, r04 |
-| SLVT share | at most 35% per level | partition 0% (r17); top 1.2% after the clock tree (r17), 1.76% routed with its ECO (r15) | 9215656, r17; ddd95df, r15 |
+| SLVT share | at most 35% per level | partition 0% (r17, and its revision); top 1.84% of cells, 2.17% of area (r18 final) | 9215656, r17; 4dcf8c1, r18 |
 | Partition utilization | 52%, about 1 : 2.5 | outline fixed at RTL freeze: core 97.20 × 246.24 um (1 : 2.53), 50.1% placed, 53.0% routed before fill | b75a27f, r11 |
-| Scan | full scan, eight chains per partition | 9,389 scan flops in eight chains of 1,173 or 1,174; top: 16 chains of 4 partition segments and 3 lockup latches (4,692 to 4,696 stages), and its own four of 1,380, 1,380, 1,380 and 1,381 flops | 9d90efd, r03; 2376bcb, r17 |
+| Scan | full scan, eight chains per partition | 9,389 scan flops in eight chains of 1,173 or 1,174; top: 16 chains of 4 partition segments and 3 lockup latches (4,692 to 4,696 stages), and its own four of 1,380, 1,380, 1,380 and 1,381 flops; all 20 shift (`make scan-cfr_top`) | 9d90efd, r03; 2376bcb, r17; 4dcf8c1, r18 |
 | Mutants | 26 of 30, 14 of 20 in control | top 29 of 30, 16 of 20; partition 29 of 30, 20 of 20; the five top survivors only add clock edges that nothing reads (record r17, no proof, since sign-off's proof does not run at the top's size); partition survivor 26 shown unkillable (r13) | dbf9f2a, 4f4bf03, sign-off mutants |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.4% of branches | be98c01, sign-off coverage |
-| Routing, DRC, LVS, IR drop | per the limits in `signoff/` | partition: SIGNOFF PASS with 0 router violations, 0 DRC markers beyond the stock classes, LVS, IR 0.384% against 0.5%, power 54.8 mW; top: r17 routed with 0 violations and 0 antenna violations, 10 slew misses at SS (50 in r14), not signed off; its last full sign-off (r15, on r14) failed equiv, rtl, macros, ir, drc, slack, electrical, levels and record | 9215656, r17; ddd95df, r15 |
+| Routing, DRC, LVS, IR drop | per the limits in `signoff/` | partition: SIGNOFF PASS with 0 router violations, 0 DRC markers beyond the stock classes, LVS, IR 0.384% against 0.5%, power 54.8 mW; top (r18 sign-off): equiv, rtl, macros, LVS, grid, clocks and power pass; IR VDD 2.34%, VSS 2.24% against 2.0% (r15: 3.75%, 4.12%); 5 pins over the 320 ps slew limit at SS; DRC_ROW | 9215656, r17; 4dcf8c1, r18 |
 | Top floorplan | one row of eight, east four mirrored, channels at most 12 um | die 936.63 × 301.59 um (282,478 um², goal 282,479), channels 9.94 um, floorplan check met; r17 placed on the routed partition's LEF: +50.1 ps at 0.980 ns and +11.1 ps at 0.941 ns, 18,922 cells | 2376bcb, r17 |
 
 The plan's first estimate of 28,000 cells a partition is corrected to about
@@ -53,31 +56,35 @@ account for most of the size, and run record r01 has the breakdown.
 
 ### What is open
 
-* The top on the RTL of dbf9f2a (r17) misses setup in the arbiter's grant
-  loop (−32.0 ps at 0.980 ns at global route, −3.6 ps routed). The cause is the clock: the
-  rank and grant registers lie in the strip above the spine and were
-  given to the trees of two strip columns, whose leaves differ by 123 ps.
-  The clock stage now puts every arbiter register on the spine's tree
-  (bff00b3); that has not been run.
-* Top hold, routed: −13.9 ps SS, −19.9 ps TT, −30.1 ps FF on the
-  up-converter inputs, after 2,836 hold buffers at global route
-  (RSZ-0064), which now times TT too. The flavour-swap ECO stage that
-  follows had not finished at this commit.
-* The top's IR drop with the 40 um bump array and the V6 cut pitch, its
-  DRC, and its full sign-off have not been run on r17. The bump array is
-  written as a requirement on the chip in `doc/integration.rst`.
-* Flat timing now takes the top's own registers as the port reference,
-  as the top's sign-off does, and fails when the reference is another; it
-  has not been run on r17.
-* The top's buffer ECO reroutes the nets of every cell beside a new one,
-  the cure for its DRT-1231 stop in r15; not run since.
+* Top hold (r18 sign-off): −6.2 ps TT and −17.0 ps FF on up-converter
+  inputs. Their budget counts from a reference register whose clock path
+  gets no pessimism removal against the port register's, so the 5%
+  derates apply to about 420 ps of latency at FF on both sides, and the
+  same paths have about 70 ps of setup slack at SS. The buffer ECO stage
+  (`5_3_eco_route`) gives each a delay cell chosen against its setup
+  slack (worst −3.0 ps left before routing), but both of its runs stopped
+  in detailed routing with DRT-1231 on one scan input after 1 h 40 min,
+  so finish still reads the swap stage (record r18).
+* Slew: 5 pins over 320 ps at SS; the same buffer ECO stage buffers them.
+* IR drop at the top: VDD 2.34%, VSS 2.24% against 2.0%, worst at the
+  middle of partitions 1 and 6, with the 40 um bump array. The fix is in
+  the grid over the partitions, not the limit.
+* DRC_OPEN
+* The port-register window: 32 response-lane output registers are 0.7
+  to 1.7 ps outside the 30 ps window at SS.
+* Flat timing (r18): setup −0.7 ps at SS on an up-converter input, hold
+  −15.8 ps at FF, the same class as sign-off's hold miss.
+* The arbiter spine group (bff00b3) was taken back out of the clock
+  stage until a run from the clock stage fits; it is the fix for the
+  grant loop at 0.941 ns.
+* The top's ECO revision at 1.0625 GHz, which starts from a signed-off
+  top base.
 * Top mutants 10, 92, 93, 94 and 96 survive. Each only adds clock edges to
   registers whose extra loads nothing reads, which 216 reruns of
   sign-off's mutant bench agree with, but sign-off's proof does not run
   at the top's size, so there is no proof (record r17).
 * The top chains through four partitions are 4,692 to 4,696 stages long,
   above the plan's figure of about 4,000.
-* The top's ECO revision at 1.0625 GHz, which needs the routed top.
 
 ## ECO revision at 1.0625 GHz
 
@@ -94,9 +101,11 @@ same locked limits, a `[frozen]` table on the base database, both modes at
 
 The base flow already repairs setup at 0.941 ns, so the partition's
 revision needed no change: both rounds left WNS at +14.6 ps and hold at
-+5.0 ps, 0 instances changed (r17, `runs/r17_partition_eco.rst`). The top's
-revision reads the partition revision's views, LEF, netlist, SPEF and GDS,
-and waits for the routed top.
++5.0 ps, 0 instances changed (r17, `runs/r17_partition_eco.rst`), and
+`signoff run signoff/cfr_partition-eco.toml` printed SIGNOFF PASS on it
+(fecd387, r18, `runs/r18_partition_eco_signoff.rst`). The top's revision
+reads the partition revision's views, LEF, netlist, SPEF and GDS, and
+waits for a signed-off top base.
 
 ## Layout of the repository
 
@@ -154,9 +163,9 @@ register without its reset, a rotated macro, a partition moved 2 um off
 its track, an edited case file, a DEF with its flops swapped to SLVT
 (40% of the area), a partition SPEF cut to 4,999 nets for the flat
 timing script, and the top's own chains in their old order (3,159, 2,113,
-124 and 125 flops) for the chain balance. The flat timing script's check
-of its port reference has not yet been seen to fail: its bad input
-(`FLAT_REFERENCE=all`, the mean over every register) needs a routed top.
+124 and 125 flops) for the chain balance, and, for the flat timing
+script's port reference, `FLAT_REFERENCE=all` (the mean over every
+register), on which it stops with the reference inside a partition (r18).
 
 Other targets:
 
