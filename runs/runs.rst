@@ -243,3 +243,23 @@ slack here is an estimate.
      - 0, antennas 0
      - 412,367 um of wire, 10 slew misses at SS
      - ``r17_rebuild_top_route.rst``
+   * - r18
+     - partition revision, fecd387
+     - SIGNOFF PASS at 0.941 ns
+     - +14.6 at 0.941 ns (sign-off)
+     - 0
+     - +5.0 (worst corner)
+     - 0
+     - 0 beyond the stock classes
+     - 0 instances changed
+     - ``r18_partition_eco_signoff.rst``
+   * - r18
+     - top, 4dcf8c1, r17's layout
+     - swap ECO, finish, sign-off
+     - setup passes (sign-off); 0.0 / −12.3 (flow)
+     - 0
+     - +11.5 slow, −6.2 typical, −17.0 fast (sign-off)
+     - 0
+     - 60,197 V6.S.1-2-3 markers (sign-off)
+     - 27,960 cells, 2,770 swapped
+     - ``r18_top_signoff.rst``
