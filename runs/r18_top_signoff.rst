@@ -67,7 +67,9 @@ Causes, read from the reports and the flow:
   five source points under each 16 um pad. The worst points are at the
   middles of partitions 1 and 6 (y = 150 um, the die's middle). The fix is
   in the grid over the partitions (M7 to M9, bump points), not the limit;
-  it has not been tried.
+  it has not been tried. With the partition's own drop (r17 sign-off:
+  VDD 0.357%, VSS 0.384%) the sums per rail are 2.70% and 2.62% against
+  2.5%.
 * DRC: the markers lie in the top's own grid, not over the partitions. The
   core grid joins the M2 rails to the M7 straps with ``add_pdn_connect
   -layers {M2 M7}``, which has no ``-cut_pitch``, so its stacked via

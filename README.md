@@ -69,8 +69,9 @@ account for most of the size, and run record r01 has the breakdown.
   so finish still reads the swap stage (record r18).
 * Slew: 5 pins over 320 ps at SS; the same buffer ECO stage buffers them.
 * IR drop at the top: VDD 2.34%, VSS 2.24% against 2.0%, worst at the
-  middle of partitions 1 and 6, with the 40 um bump array. The fix is in
-  the grid over the partitions, not the limit.
+  middle of partitions 1 and 6, with the 40 um bump array; with the
+  partition's own 0.357% and 0.384%, 2.70% and 2.62% per rail against
+  2.5%. The fix is in the grid over the partitions, not the limit.
 * DRC at the top: 60,197 V6.S.1-2-3 markers in the top's own grid. Its
   M2 to M7 connection (`flow/cfr_top/floorplan.tcl`) has no `-cut_pitch`;
   giving it one changes the floorplan and waits for the next rebuild.
