@@ -90,7 +90,11 @@ properties, since the block's IR-drop figures hold only for it:
      - 184 VDD and 168 VSS bumps
 
 Sign-off models each bump as five source points spread along 16 um of
-its strap.
+its strap. On this array the top's first sign-off on the current RTL
+(run r18) read 2.34% on VDD and 2.24% on VSS, over the 2.0% share, and
+the partition's read 0.357% and 0.384% (run r17): 2.70% and 2.62% per
+rail against the 2.5% budget. The block's grid is still to be improved;
+the array above stays the requirement.
 
 Scan
 ====
@@ -116,6 +120,7 @@ Liberty at the slow, typical and fast corners (each written in a session
 of its own, without a driving cell on the inputs), netlist, SPEF, and the
 SDC of each mode. A view belongs to the revision of its folder. The
 partition's base views come from the signed-off database of run r17, and
-its ECO revision has the same netlist and layout. The top's views are not
-delivered yet, since the top is not signed off. Every timing view rests on
+its ECO revision, signed off at 0.941 ns in run r18, has the same netlist
+and layout. The top's views are not delivered yet, since the top is not
+signed off (run r18 failed hold, slew, IR drop and DRC). Every timing view rests on
 the kit's typical-only SRAM views, so its figures are estimates.
