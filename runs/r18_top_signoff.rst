@@ -74,9 +74,12 @@ Causes, read from the reports and the flow:
   core grid joins the M2 rails to the M7 straps with ``add_pdn_connect
   -layers {M2 M7}``, which has no ``-cut_pitch``, so its stacked via
   arrays at V6 stand 34 nm apart; only the M6 to M7 connection of the
-  partitions' macro grid has ``-cut_pitch {0.34 0.08}``. The fix is a cut
-  pitch on that connection too; it changes the floorplan, so it waits
-  for the next top rebuild.
+  partitions' macro grid has ``-cut_pitch {0.34 0.08}``. That connection
+  has the same cut pitch now (8ccd2e0). A floorplan-only run of it, read
+  by the generated vias' parameters, gives V6 arrays of 1 x 2 cuts 308 nm
+  apart where the base had 1 x 8 cuts 34 nm apart (V5 single cuts in
+  both). The top has not been rebuilt or signed off with it, and the
+  fewer cuts may raise the drop a little.
 
 Own checks on the same database
 ===============================

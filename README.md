@@ -44,7 +44,7 @@ slack rests on the kit's typical-only SRAM views and is an estimate.
 | Scan | full scan, eight chains per partition | 9,389 scan flops in eight chains of 1,173 or 1,174; top: 16 chains of 4 partition segments and 3 lockup latches (4,692 to 4,696 stages), and its own four of 1,380, 1,380, 1,380 and 1,381 flops; all 20 shift (`make scan-cfr_top`) | 9d90efd, r03; 2376bcb, r17; 4dcf8c1, r18 |
 | Mutants | 26 of 30, 14 of 20 in control | top 29 of 30, 16 of 20; partition 29 of 30, 20 of 20; the five top survivors only add clock edges that nothing reads (record r17, no proof, since sign-off's proof does not run at the top's size); partition survivor 26 shown unkillable (r13) | dbf9f2a, 4f4bf03, sign-off mutants |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.4% of branches | be98c01, sign-off coverage |
-| Routing, DRC, LVS, IR drop | per the limits in `signoff/` | partition: SIGNOFF PASS with 0 router violations, 0 DRC markers beyond the stock classes, LVS, IR 0.384% against 0.5%, power 54.8 mW; top (r18 sign-off): equiv, rtl, macros, LVS, grid, clocks and power pass; IR VDD 2.34%, VSS 2.24% against 2.0% (r15: 3.75%, 4.12%); 5 pins over the 320 ps slew limit at SS; DRC: 60,197 V6.S.1-2-3 markers in the top's own grid (its M2 to M7 connection has no cut pitch) | 9215656, r17; 4dcf8c1, r18 |
+| Routing, DRC, LVS, IR drop | per the limits in `signoff/` | partition: SIGNOFF PASS with 0 router violations, 0 DRC markers beyond the stock classes, LVS, IR 0.384% against 0.5%, power 54.8 mW; top (r18 sign-off): equiv, rtl, macros, LVS, grid, clocks and power pass; IR VDD 2.34%, VSS 2.24% against 2.0% (r15: 3.75%, 4.12%); 5 pins over the 320 ps slew limit at SS; DRC: 60,197 V6.S.1-2-3 markers in the top's own grid (its M2 to M7 connection had no cut pitch; given one in 8ccd2e0, not rebuilt yet) | 9215656, r17; 4dcf8c1, r18 |
 | Top floorplan | one row of eight, east four mirrored, channels at most 12 um | die 936.63 × 301.59 um (282,478 um², goal 282,479), channels 9.94 um, floorplan check met; r17 placed on the routed partition's LEF: +50.1 ps at 0.980 ns and +11.1 ps at 0.941 ns, 18,922 cells | 2376bcb, r17 |
 
 The plan's first estimate of 28,000 cells a partition is corrected to about
@@ -72,9 +72,11 @@ account for most of the size, and run record r01 has the breakdown.
   middle of partitions 1 and 6, with the 40 um bump array; with the
   partition's own 0.357% and 0.384%, 2.70% and 2.62% per rail against
   2.5%. The fix is in the grid over the partitions, not the limit.
-* DRC at the top: 60,197 V6.S.1-2-3 markers in the top's own grid. Its
-  M2 to M7 connection (`flow/cfr_top/floorplan.tcl`) has no `-cut_pitch`;
-  giving it one changes the floorplan and waits for the next rebuild.
+* DRC at the top: 60,197 V6.S.1-2-3 markers in the top's own grid, whose
+  M2 to M7 connection had no `-cut_pitch`. It has one now (8ccd2e0): on a
+  floorplan-only run its V6 arrays stand 308 nm apart in place of 34, and
+  fewer cuts may raise the drop a little. The top has not been rebuilt or
+  signed off with it.
 * The port-register window: 32 response-lane output registers are 0.7
   to 1.7 ps outside the 30 ps window at SS.
 * Flat timing (r18): setup −0.7 ps at SS on an up-converter input, hold
