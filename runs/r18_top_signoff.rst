@@ -152,7 +152,14 @@ site on both sides (303 of 889 moved, at most 1.13 um), checked by
 no new cell lies within 3 um of that flop, and its SI net had kept its
 wire, so it is the stop on an untouched net that sign-off's closing notes
 describe. The stage now routes every signal wire but the clock's again on
-the incremental global route (32,076 nets); that run had not ended when this record was written, and finish reads the swap stage (``FINAL_SOURCE_cfr_top`` in the Makefile).
+the incremental global route (32,076 nets). That run (on 9a62f28's
+stage) was stopped after 30 minutes of detailed routing still at 10% of
+its first pass, which r17's whole route passed in about a minute, so it
+was not going to end in this session; why that part of the die is so slow
+in an incremental route was not read. Finish still reads the swap stage
+(``FINAL_SOURCE_cfr_top`` in the Makefile). The stage saves its placed
+change as ``5_3_eco_placed.odb`` before detailed routing, so the next
+attempt can start the router on it alone.
 
 .. image:: images/cfr_top_final.png
 

@@ -64,9 +64,11 @@ account for most of the size, and run record r01 has the breakdown.
   derates apply to about 420 ps of latency at FF on both sides, and the
   same paths have about 70 ps of setup slack at SS. The buffer ECO stage
   (`5_3_eco_route`) gives each a delay cell chosen against its setup
-  slack (worst −3.0 ps left before routing), but both of its runs stopped
-  in detailed routing with DRT-1231 on one scan input after 1 h 40 min,
-  so finish still reads the swap stage (record r18).
+  slack (worst −3.0 ps left before routing), but two of its runs stopped
+  in detailed routing with DRT-1231 on one untouched scan input after
+  1 h 40 min, and a third, with every signal wire routed again, was
+  stopped still in the first pass; finish still reads the swap stage
+  (record r18).
 * Slew: 5 pins over 320 ps at SS; the same buffer ECO stage buffers them.
 * IR drop at the top: VDD 2.34%, VSS 2.24% against 2.0%, worst at the
   middle of partitions 1 and 6, with the 40 um bump array; with the
