@@ -155,7 +155,7 @@ describe. The stage now routes every signal wire but the clock's again on
 the incremental global route (32,076 nets). That run (on 9a62f28's
 stage) was stopped after 30 minutes of detailed routing still at 10% of
 its first pass (r17's route from scratch reached 10% in a minute), so it
-was not going to end in this session; why that part of the die is so slow
+was not going to end in time for this record; why that part of the die is so slow
 in an incremental route was not read. Finish still reads the swap stage
 (``FINAL_SOURCE_cfr_top`` in the Makefile). The stage saves its placed
 change as ``5_3_eco_placed.odb`` before detailed routing, so the next
