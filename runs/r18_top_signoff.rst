@@ -9,8 +9,8 @@ The top of r17 (RTL of dbf9f2a, routed partition's LEF and views) went on
 from its flavour-swap ECO stage (``5_2_eco``) to finish and GDS, with
 ``make final-cfr_top`` on 4dcf8c1. The clock stage is r17's: the arbiter
 spine group of bff00b3 was taken back out of it, since a run from the
-clock stage (about three hours to the swaps) and a top sign-off (about an
-hour and a half) did not both fit before this record. It stays the fix to
+clock stage (about three hours to the swaps) and a top sign-off (about two
+hours) did not both fit before this record. It stays the fix to
 run for the grant loop at 0.941 ns.
 
 The swap stage (flow figures, extracted parasitics, scan enable free):
