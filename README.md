@@ -19,7 +19,7 @@ Both pictures are drawn by `scripts/layout_image.py` from the final DEF.
 `cfr_partition` is signed off: `signoff` printed SIGNOFF PASS on it at
 9215656 (run r17), and on its 1.0625 GHz revision at fecd387 (run r18).
 The top, and so the design, is **not signed off**: its first sign-off on
-the current RTL (r18) failed hold at the typical and fast corners, slew,
+the current RTL (4dcf8c1, run r18) failed hold at the typical and fast corners, slew,
 IR drop and DRC. The
 state of each target is below, and every open item stands in
 `signoff/pending` with its figure.
