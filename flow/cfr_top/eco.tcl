@@ -9,7 +9,8 @@
 #     window before the mean arrival gets a slower flavour on a clock
 #     buffer that drives only early port registers (the gated output
 #     groups at the east end of the south strip came 30 to 41 ps early in
-#     r14, against the global route stage's balance);
+#     r14, against the global route stage's balance), and a late one a
+#     faster flavour on a clock buffer that drives only late ones;
 #  1b. clock for hold: a faster flavour on a clock cell above an input
 #     register whose hold fails, within the same window;
 #  2. hold: a slower flavour on a cell of a failing hold path, first with
@@ -197,68 +198,73 @@ for {set round 1} {$round <= $rounds} {incr round} {
   dict for {corner time} $means {
     dict set means_ps $corner [expr {$time * 1e12}]
   }
-  # early port registers; none came late in r14
-  set early {}
-  dict for {name dir} $port_regs {
-    foreach corner $eco_corners {
-      if {[dict get $offsets $name $corner] < -$clock_target} {
-        dict set early $name 1
-      }
-    }
-  }
-  if {![dict size $early]} break
-  # candidates: up to five clock cells above each early register, each
-  # kept only where every port register under it is early at every corner
-  # and nothing under it is a partition
-  set candidates {}
-  foreach name [dict keys $early] {
-    set cell [clock_driver [$block findInst $name]]
-    for {set level 0} {$level < 5 && $cell ne "NULL"} {incr level} {
-      if {![dict exists $candidates [$cell getName]]} {
-        set cone [clock_cone $cell]
-        set ok 1
-        set ports {}
-        dict for {sink kind} $cone {
-          if {$kind eq "block"} { set ok 0; break }
-          if {![dict exists $port_regs $sink]} continue
-          lappend ports $sink
-          foreach corner $eco_corners {
-            if {[dict get $offsets $sink $corner] >= 0} { set ok 0 }
-          }
-        }
-        dict set candidates [$cell getName] [list $ok [dict size $cone] $ports]
-      }
-      set cell [clock_driver $cell]
-    }
-  }
-  # largest cones first: one swap high in a group moves all its leaves
-  set order {}
-  dict for {name entry} $candidates {
-    lassign $entry ok size ports
-    if {$ok && [llength $ports]} {
-      lappend order [list $name $size $ports]
-    }
-  }
+  # Early port registers get a slower flavour above them and late ones a
+  # faster one. None came late in r14; in r18 the 32 response-lane output
+  # registers came 30.6 to 31.7 ps late at the slow corner.
   set changed 0
-  foreach entry [lsort -integer -decreasing -index 1 $order] {
-    lassign $entry name size ports
-    set inst [$block findInst $name]
-    set master [$inst getMaster]
-    set slower [flavour $master slower]
-    if {$slower eq ""} continue
-    set before [cone_excess $ports $means_ps]
-    if {$before <= 0} continue
-    # a swap may not push any register of the group past the far side
-    swap $inst $slower
-    set after [cone_excess $ports $means_ps]
-    if {$after >= $before - 0.1} {
-      $inst swapMaster $master
-      continue
+  set outside 0
+  foreach {side sign direction} {early -1 slower late 1 faster} {
+    set found {}
+    dict for {name dir} $port_regs {
+      foreach corner $eco_corners {
+        if {$sign * [dict get $offsets $name $corner] > $clock_target} {
+          dict set found $name 1
+        }
+      }
     }
-    incr clock_swaps
-    incr changed
+    incr outside [dict size $found]
+    # candidates: up to five clock cells above each such register, each
+    # kept only where every port register under it lies on the same side
+    # of the mean at every corner and nothing under it is a partition
+    set candidates {}
+    foreach name [dict keys $found] {
+      set cell [clock_driver [$block findInst $name]]
+      for {set level 0} {$level < 5 && $cell ne "NULL"} {incr level} {
+        if {![dict exists $candidates [$cell getName]]} {
+          set cone [clock_cone $cell]
+          set ok 1
+          set ports {}
+          dict for {sink kind} $cone {
+            if {$kind eq "block"} { set ok 0; break }
+            if {![dict exists $port_regs $sink]} continue
+            lappend ports $sink
+            foreach corner $eco_corners {
+              if {$sign * [dict get $offsets $sink $corner] <= 0} { set ok 0 }
+            }
+          }
+          dict set candidates [$cell getName] [list $ok [dict size $cone] $ports]
+        }
+        set cell [clock_driver $cell]
+      }
+    }
+    # largest cones first: one swap high in a group moves all its leaves
+    set order {}
+    dict for {name entry} $candidates {
+      lassign $entry ok size ports
+      if {$ok && [llength $ports]} {
+        lappend order [list $name $size $ports]
+      }
+    }
+    foreach entry [lsort -integer -decreasing -index 1 $order] {
+      lassign $entry name size ports
+      set inst [$block findInst $name]
+      set master [$inst getMaster]
+      set other [flavour $master $direction]
+      if {$other eq ""} continue
+      set before [cone_excess $ports $means_ps]
+      if {$before <= 0} continue
+      # a swap may not push any register of the group past the far side
+      swap $inst $other
+      set after [cone_excess $ports $means_ps]
+      if {$after >= $before - 0.1} {
+        $inst swapMaster $master
+        continue
+      }
+      incr clock_swaps
+      incr changed
+    }
   }
-  puts "ECO: clock round $round, [dict size $early] early port registers, $changed swaps"
+  puts "ECO: clock round $round, $outside port registers beyond $clock_target ps, $changed swaps"
   if {!$changed} break
 }
 lassign [port_register_report clk $port_clock_window] clock_worst clock_outside

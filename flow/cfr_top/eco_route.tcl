@@ -13,6 +13,7 @@ source $::env(FLOW_DIR)/lib/stage.tcl
 source $flow_dir/$level/partition_views.tcl
 source $flow_dir/$level/constrained.tcl
 source $flow_dir/lib/clocks.tcl
+source $flow_dir/$level/hold.tcl
 
 # Free intervals of each row: every other instance's box and every hard
 # blockage is occupied. Each new cell goes to the nearest site-aligned spot,
@@ -230,106 +231,9 @@ if {!$slew_before && !$cap_before && $hold_before >= $eco_hold_margin} {
 
   # repair_timing stops with RSZ-0064 and leaves most of them: in r17 it
   # placed 257 buffers for 963 endpoints and the worst hold went from
-  # -15.6 to -14.8 ps at FF, on paths with 70 ps of setup slack at SS. Each
-  # register input still under the margin gets a delay cell of its own in
-  # front of its D pin. The ladder starts at the plain buffers, since on
-  # a first try 106 inputs that lacked up to 6 ps of hold at FF had no room
-  # at SS for the smallest hold buffer. Every cell of it is tried in turn, and the
-  # one kept is the one that meets the hold margin with the most setup
-  # slack; where none meets it, the one with the best hold among those that
-  # keep setup, and then one more stage (three at most). A stage that no
-  # cell can add without breaking setup is taken out again.
-  set hold_ladder {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_R
-    HB3xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_R}
-  set ladder_masters {}
-  foreach name $hold_ladder {
-    set master [[ord::get_db] findMaster $name]
-    if {$master eq "NULL"} {
-      fail "ECO route: no master $name"
-    }
-    lappend ladder_masters $master
-  }
-  set hold_ends {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
-      -slack_max [expr {$eco_hold_margin - 0.01}]] {
-    set pin [get_property $path endpoint]
-    if {[get_property $pin direction] ne "input"} continue
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || $iterm eq "" || [[$iterm getInst] getMaster] eq "NULL"} continue
-    if {[[[$iterm getInst] getMaster] isBlock] || [[$iterm getMTerm] getName] ne "D"} continue
-    lappend hold_ends [get_full_name $pin]
-  }
-  unset_dont_use [get_lib_cells [lmap name $hold_ladder {string cat */ $name}]]
-  set ladder_index 0
-  set ladder_added 0
-  set ladder_removed 0
-  set ladder_short {}
-  proc d_slacks {name} {
-    set pin [sta::find_pin $name]
-    return [list [get_property $pin slack_min] [get_property $pin slack_max]]
-  }
-  set ladder_done 0
-  foreach name $hold_ends {
-    if {[incr ladder_done] % 100 == 0} {
-      puts "ECO route: $ladder_done of [llength $hold_ends] register inputs, $ladder_added delay cells"
-    }
-    for {set stage 0} {$stage < 3} {incr stage} {
-      lassign [d_slacks $name] hold setup
-      if {$hold >= $eco_hold_margin} break
-      set pin [sta::find_pin $name]
-      set iterm [sta::sta_to_db_pin $pin]
-      lassign [$iterm getAvgXY] ok px py
-      insert_buffer -buffer_cell [lindex $hold_ladder 0] -net [get_nets -of_objects $pin] -load_pins $pin \
-        -buffer_name eco_hold_$ladder_index
-      set buffer [[$iterm getNet] getFirstOutput]
-      if {$buffer eq "NULL" || [dict exists $old_insts [[$buffer getInst] getName]]} {
-        fail "ECO route: no hold buffer was inserted before $name"
-      }
-      set buffer [$buffer getInst]
-      $buffer setLocation [expr {round($px)}] [expr {round($py)}]
-      $buffer setPlacementStatus PLACED
-      incr ladder_index
-      set best ""
-      set best_key {}
-      foreach master $ladder_masters {
-        $buffer swapMaster $master
-        lassign [d_slacks $name] try_hold try_setup
-        if {$try_setup < $eco_setup_margin} continue
-        set met [expr {$try_hold >= $eco_hold_margin}]
-        set key [list $met [expr {$met ? $try_setup : $try_hold}]]
-        if {$best eq "" || [lindex $key 0] > [lindex $best_key 0] ||
-            ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] > [lindex $best_key 1])} {
-          set best $master
-          set best_key $key
-        }
-      }
-      if {$best eq ""} {
-        # undone by hand: remove_buffers with a name that it doesn't match
-        # strips every buffer
-        set in_net [[$buffer findITerm A] getNet]
-        set out_net [[$buffer findITerm Y] getNet]
-        $iterm disconnect
-        $iterm connect $in_net
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $out_net
-        incr ladder_removed
-        break
-      }
-      $buffer swapMaster $best
-      incr ladder_added
-      if {[lindex $best_key 0]} break
-    }
-    lassign [d_slacks $name] hold setup
-    if {$hold < $eco_hold_margin} {
-      lappend ladder_short [format "%s hold %.1f setup %.1f" $name $hold $setup]
-    }
-  }
-  set_flow_dont_use $dont_use
-  puts "ECO route: [llength $hold_ends] register inputs under $eco_hold_margin ps after repair, $ladder_added delay\
-    cells added, $ladder_removed taken out again, [llength $ladder_short] still under"
-  foreach line [lrange $ladder_short 0 19] {
-    puts "ECO route: short: $line"
-  }
+  # -15.6 to -14.8 ps at FF, on paths with 70 ps of setup slack at SS. The
+  # rest get a delay cell of their own in front of each D pin.
+  hold_ladder $eco_hold_margin $eco_setup_margin eco_hold
 
   # Only the new buffers move in legalization. Each then keeps a site free
   # on both sides: in r18 a delay cell set flush against a scan flop left

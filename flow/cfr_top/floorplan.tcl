@@ -260,8 +260,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins $bump_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid core -layer M7 -width $strap_width_m7 -spacing [expr {5.4 - $strap_width_m7}] -pitch 10.8 -offset 2.7
+# M8 carries no signal: its straps are as wide as the deck allows (2 um)
+# and every 5.4 um. At 1.6 um every 10.8 um (r18), a quarter of M8's
+# resistance took the worst VDD drop from 16.4 to 12.7 mV.
+add_pdn_stripe -grid core -layer M8 -width $strap_width_m8 -spacing [expr {5.4 - $strap_width_m8}] -pitch 10.8 -offset 5.4
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$bump_pitch / 2.0 - 1.6}] -pitch $bump_pitch -offset [expr {$bump_pitch / 4.0}]
 add_pdn_connect -grid core -layers {M1 M2}
 # The M2 to M7 stack needs the cut pitch as well: pdngen's default V6
@@ -276,6 +279,185 @@ define_pdn_grid -name partition -voltage_domains CORE -macro -cells cfr_partitio
 # apart, and the deck wants 45 nm (V6.S.1-2-3, 58,965 markers in r14).
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
 pdngen
+
+# M7 straps over each partition's centre. Sign-off's static drop feeds a
+# partition's current into each of its M6 supply pins at the pin's middle,
+# the partition's centre line, and from there the current runs along the
+# thin M6 pin to the nearest V6 array. On r18 those were 2.3 to 3.1 um away
+# on u_partition_6, and with M6 at a quarter of its resistance the worst
+# VDD drop fell from 16.4 to 8.5 mV (2.34% to 1.21%). So each partition
+# gets a VDD strap on its centre line and a VSS strap on either side of it,
+# centre_strap_gap um away, with V6 arrays on every pin of their net and
+# V7 arrays on every M8 strap of their net, as pdngen made them elsewhere.
+proc block_via {net bottom top pattern} {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} continue
+      set via [$box getBlockVia]
+      if {$via eq "NULL"} continue
+      if {[[$via getBottomLayer] getName] eq $bottom && [[$via getTopLayer] getName] eq $top &&
+          [string match $pattern [$via getName]]} {
+        lassign [$box getViaXY] vx vy
+        if {2 * $vx != [$box xMin] + [$box xMax] || 2 * $vy != [$box yMin] + [$box yMax]} {
+          fail "centre straps: via [$via getName] is not centred on its origin"
+        }
+        return $via
+      }
+    }
+  }
+  fail "centre straps: no $bottom to $top via matching $pattern on [$net getName]"
+}
+
+proc centre_straps {partitions width_um gap_um} {
+  global block dbu
+  set width [expr {round($width_um * $dbu)}]
+  set half [expr {$width / 2}]
+  set gap [expr {round($gap_um * $dbu)}]
+  set m7 [[[ord::get_db] getTech] findLayer M7]
+  set clearance [expr {round(0.1 * $dbu)}]
+  set nets [dict create VDD [$block findNet VDD] VSS [$block findNet VSS]]
+  # existing M7 and M8 straps of each net
+  set m7_boxes {}
+  set m8_boxes {}
+  dict for {name net} $nets {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} continue
+        set layer [[$box getTechLayer] getName]
+        set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {$layer eq "M7"} { dict lappend m7_boxes $name $rect }
+        if {$layer eq "M8"} { dict lappend m8_boxes $name $rect }
+      }
+    }
+  }
+  # pdngen's arrays for an M7 strap on a partition's M6 pin and on M8
+  set vias [dict create]
+  dict for {name net} $nets {
+    dict set vias $name v6 [block_via $net M6 M7 via6_7_${width}_288_*]
+    dict set vias $name v7 [block_via $net M7 M8 via7_8_${width}_*]
+  }
+  set site [expr {round(0.054 * $dbu)}]
+  set reach [expr {round(1.0 * $dbu)}]
+  set near [expr {round(0.3 * $dbu)}]
+  set count 0
+  set served 0
+  set missed 0
+  foreach inst $partitions {
+    set bbox [$inst getBBox]
+    set centre [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
+    set y_low [$bbox yMin]
+    set y_high [$bbox yMax]
+    # the partition's M6 pins, in die coordinates
+    set pins {}
+    set master [$inst getMaster]
+    foreach mterm [$master getMTerms] {
+      set name [$mterm getName]
+      if {![dict exists $nets $name]} continue
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "M6"} continue
+          switch [$inst getOrient] {
+            R0 { set x0 [expr {[$bbox xMin] + [$box xMin]}]; set x1 [expr {[$bbox xMin] + [$box xMax]}] }
+            MY { set x0 [expr {[$bbox xMax] - [$box xMax]}]; set x1 [expr {[$bbox xMax] - [$box xMin]}] }
+            default { fail "centre straps: [$inst getName] in [$inst getOrient]" }
+          }
+          dict lappend pins $name [list $x0 [expr {$y_low + [$box yMin]}] $x1 [expr {$y_low + [$box yMax]}]]
+        }
+      }
+    }
+    # Each strap goes to the nearest free spot within reach_um of its
+    # target: it keeps clearance from the other net's straps, and a strap
+    # of its own net that already lies within near_um of the target serves
+    # instead of a new one.
+    foreach {name offset} [list VDD 0 VSS [expr {-$gap}] VSS $gap] {
+      set target [expr {$centre + $offset}]
+      set other [expr {$name eq "VDD" ? "VSS" : "VDD"}]
+      set placed ""
+      for {set step 0} {$step <= $reach / $site && $placed eq ""} {incr step} {
+        foreach x [lsort -unique [list [expr {$target - $step * $site}] [expr {$target + $step * $site}]]] {
+          set x0 [expr {$x - $half}]
+          set x1 [expr {$x + $half}]
+          set free 1
+          foreach rect [dict get $m7_boxes $other] {
+            lassign $rect ox0 oy0 ox1 oy1
+            if {$ox0 < $x1 + $clearance && $ox1 > $x0 - $clearance && $oy0 < $y_high && $oy1 > $y_low} {
+              set free 0
+            }
+          }
+          foreach rect [dict get $m7_boxes $name] {
+            lassign $rect ox0 oy0 ox1 oy1
+            if {$ox0 < $x1 + $clearance && $ox1 > $x0 - $clearance && $oy0 < $y_high && $oy1 > $y_low} {
+              # a strap of the same net here: it serves if it is near the
+              # target, and no new one may overlap it
+              if {abs(($ox0 + $ox1) / 2 - $target) <= $near} {
+                set placed served
+              }
+              set free 0
+            }
+          }
+          if {$placed ne ""} break
+          if {$free} {
+            set placed $x
+            break
+          }
+        }
+      }
+      if {$placed eq "served"} {
+        incr served
+        continue
+      }
+      if {$placed eq ""} {
+        puts [format "floorplan: no room for a %s centre strap over %s near %.3f um" $name [$inst getName] \
+          [expr {double($target) / $dbu}]]
+        incr missed
+        continue
+      }
+      set x $placed
+      set x0 [expr {$x - $half}]
+      set x1 [expr {$x + $half}]
+      set net [dict get $nets $name]
+      set swire [odb::dbSWire_create $net ROUTED]
+      odb::dbSBox_create $swire $m7 $x0 $y_low $x1 $y_high STRIPE
+      dict lappend m7_boxes $name [list $x0 $y_low $x1 $y_high]
+      set v6 0
+      foreach rect [dict get $pins $name] {
+        lassign $rect px0 py0 px1 py1
+        if {$px0 > $x0 || $px1 < $x1} continue
+        odb::dbSBox_create $swire [dict get $vias $name v6] $x [expr {($py0 + $py1) / 2}] STRIPE
+        incr v6
+      }
+      set v7 0
+      foreach rect [dict get $m8_boxes $name] {
+        lassign $rect mx0 my0 mx1 my1
+        if {$mx0 > $x0 || $mx1 < $x1 || $my0 < $y_low || $my1 > $y_high} continue
+        odb::dbSBox_create $swire [dict get $vias $name v7] $x [expr {($my0 + $my1) / 2}] STRIPE
+        incr v7
+      }
+      if {!$v6 || !$v7} {
+        fail "centre straps: $name strap over [$inst getName] has $v6 V6 and $v7 V7 arrays"
+      }
+      puts [format "floorplan: %s centre strap over %s at %.3f um (target %.3f), %d V6 and %d V7 arrays" \
+        $name [$inst getName] [expr {double($x) / $dbu}] [expr {double($target) / $dbu}] $v6 $v7]
+      incr count
+    }
+    # the centre line needs a strap of each net near it
+    foreach name {VDD VSS} {
+      set best ""
+      foreach rect [dict get $m7_boxes $name] {
+        lassign $rect ox0 oy0 ox1 oy1
+        if {$oy0 >= $y_high || $oy1 <= $y_low} continue
+        set distance [expr {abs(($ox0 + $ox1) / 2 - $centre)}]
+        if {$best eq "" || $distance < $best} { set best $distance }
+      }
+      if {$best eq "" || $best > $gap + $reach} {
+        fail "centre straps: no $name strap within [expr {double($gap + $reach) / $dbu}] um of [$inst getName]'s centre"
+      }
+    }
+  }
+  puts "floorplan: $count centre straps over [llength $partitions] partitions, $served served by a grid strap,\
+    $missed without room"
+}
+centre_straps $partitions $strap_width_m7 $centre_strap_gap
 
 # Bumps: VDD and VSS each on a square of bump_pitch, offset from each other
 # by half a pitch both ways, every one centred on an M9 strap of its net.

@@ -224,9 +224,28 @@ global_route -end_incremental -congestion_report_file $report_dir/5_congestion_r
 # Setup repair on global-route parasitics is left out. One pass over the
 # 1,253 failing endpoints had not ended after 25 minutes, nor one held to
 # 1,000 moves after 7, where the clock-tree stage's pass took 3.
+#
+# Hold is repaired against setup at the sign-off period. At the repair
+# period r17's passes stopped with RSZ-0064 (210 and 2,626 buffers, the
+# fast corner at -8.2 ps with the 10 ps margin still to meet, -25.6 ps
+# after the stage), since the up-converter input paths have too little
+# setup slack there for the buffers; r18's sign-off then missed hold by
+# 17.0 ps at FF and 6.2 ps at TT on them. The register inputs that the
+# passes leave get a delay cell each (hold_ladder), with ladder_setup_margin
+# ps of setup slack left at the sign-off period: r17's global-route
+# estimates read the worst setup slack at 980 ps as -32.0 ps, its
+# extracted route as -3.6 ps.
+estimate_parasitics -global_routing
+read_constraints $signoff_period
 estimate_parasitics -global_routing
 repair_top_hold
 repair_top_hold $hold_topup_cells
+lassign [hold_ladder $hold_margin $ladder_setup_margin grt_hold] ladder_ends ladder_added ladder_removed ladder_short
+write_report 5_1_hold_ladder.txt [join [list \
+  "hold ladder at $signoff_period ps: $ladder_ends register inputs under $hold_margin ps after repair_timing," \
+  "$ladder_added delay cells added, $ladder_removed taken out again, [llength $ladder_short] still under" \
+  {*}$ladder_short] \n]\n
+read_constraints $repair_period
 
 # design rules once more after timing repair, as in the partition
 repair_design -slew_margin $design_slew_margin -cap_margin $design_cap_margin

@@ -39,6 +39,10 @@ set bump_pitch 40
 set bump_pad 16
 set bump_point_step 4
 set bump_layer M9
+set strap_width_m7 0.544
+set strap_width_m8 1.9
+# distance of each partition's centre VSS straps from its centre VDD strap
+set centre_strap_gap 1.2
 
 # routing
 set signal_layers M2-M7
@@ -134,8 +138,14 @@ set hold_buffer_percent 40
 # path with one HB4 still lacked up to 19 ps of hold at the fast corner.
 set hold_topup_cells {*/HB1xp67_ASAP7_75t_L}
 
-# Slew and capacitance margins of the global-route repair, in percent
-set design_slew_margin 15
+# Setup slack in ps that a delay cell of the global-route hold ladder
+# leaves on its path, at the sign-off period on global-route estimates
+set ladder_setup_margin 5.0
+
+# Slew and capacitance margins of the global-route repair, in percent.
+# With 15, r18's sign-off still found 5 pins over the 320 ps limit at SS
+# (worst 360 ps, 12% over; 272 ps was the repair's target).
+set design_slew_margin 25
 set design_cap_margin 10
 
 # finish
