@@ -25,12 +25,15 @@ FLATTEN_cfr_top :=
 
 # The top reads the partition as an abstract, the routed partition's LEF.
 # CI, which has no routed partition, places the top on a preliminary one
-# written from the placed partition (PARTITION_LEF=$(PRELIM_LEF)).
+# written from the partition's floorplan (PARTITION_LEF=$(PRELIM_LEF)).
+# Outline and pins are fixed there, and the abstract was the same byte for
+# byte as one from the placed partition, so the top's placement can run
+# beside the partition's.
 PRELIM_LEF := $(BUILD)/cfr_top/prelim/cfr_partition.lef
 PARTITION_LEF ?= $(BUILD)/cfr_partition/views/cfr_partition.lef
 FLOORPLAN_EXTRA_cfr_top := $(PARTITION_LEF)
 IMAGE_ARGS_cfr_top = --lef $(PARTITION_LEF) --width 1600 \
-	--block-def cfr_partition=$(firstword $(wildcard $(BUILD)/cfr_partition/final.def) $(BUILD)/cfr_partition/3_place.def)
+	$(addprefix --block-def cfr_partition=,$(firstword $(wildcard $(BUILD)/cfr_partition/final.def $(BUILD)/cfr_partition/3_place.def)))
 CHECK_SCRIPT_cfr_partition := scripts/check_floorplan.tcl
 CHECK_SCRIPT_cfr_top := scripts/check_floorplan_top.tcl
 
@@ -120,7 +123,7 @@ $(BUILD)/%/check.stamp: $(BUILD)/%/3_place.odb FORCE
 $(BUILD)/cfr_top/floorplan.stamp: $(PARTITION_LEF)
 
 # preliminary partition abstract
-$(PRELIM_LEF): $(BUILD)/cfr_partition/3_place.odb flow/cfr_top/abstract.tcl
+$(PRELIM_LEF): $(BUILD)/cfr_partition/2_floorplan.odb flow/cfr_top/abstract.tcl
 	@mkdir -p $(@D) $(BUILD)/cfr_top/logs
 	ABSTRACT_DB=$< ABSTRACT_LEF=$@ $(OPENROAD) -log $(BUILD)/cfr_top/logs/prelim_abstract.log flow/cfr_top/abstract.tcl
 

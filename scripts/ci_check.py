@@ -17,7 +17,7 @@ LOGS = Path("build/ci_logs")
 # Verification, the partition's flow and the top's flow run side by side.
 # Within a lane each check waits for the one before it, and a check that
 # names another waits for that one too: the top is placed on the abstract
-# of the placed partition.
+# of the partition's floorplan.
 LANES = [
     [
         ("model tests", ["python3", "-m", "pytest", "-q", "model/test_model.py"]),
@@ -29,6 +29,7 @@ LANES = [
         ("reset check cfr_top", ["make", f"NUM_THREADS={THREADS}", "reset-check"]),
     ],
     [
+        ("floorplan cfr_partition", ["make", f"NUM_THREADS={THREADS}", "floorplan-cfr_partition"]),
         ("place cfr_partition", ["make", f"NUM_THREADS={THREADS}", "place-cfr_partition"]),
         ("scan shift cfr_partition", ["make", f"NUM_THREADS={THREADS}", "scan-cfr_partition"]),
         ("floorplan check cfr_partition", ["make", f"NUM_THREADS={THREADS}", "check-cfr_partition"]),
@@ -41,9 +42,9 @@ LANES = [
         ("early cfr_top", ["signoff", "run", "signoff/cfr_top.toml", "--early", "build/cfr_top/synth.v",
                            "-j", THREADS, "--out", "build/signoff/ci_early_cfr_top"]),
         ("place cfr_top", ["make", f"NUM_THREADS={THREADS}", PRELIM, "place-cfr_top",
-                           "-o", "build/cfr_partition/3_place.odb"], "place cfr_partition"),
+                           "-o", "build/cfr_partition/2_floorplan.odb"], "floorplan cfr_partition"),
         ("floorplan check cfr_top", ["make", f"NUM_THREADS={THREADS}", PRELIM, "check-cfr_top",
-                                     "-o", "build/cfr_partition/3_place.odb"]),
+                                     "-o", "build/cfr_partition/2_floorplan.odb"]),
     ],
 ]
 
