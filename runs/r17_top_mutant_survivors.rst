@@ -63,3 +63,33 @@ those cycles too.
 Scores from the same runs: top 29 of 30 and 16 of 20 in control (bars 26
 and 14, 821 s); partition 29 of 30 and 20 of 20 (437 s), whose survivor 26
 is the one shown in r13. No formal proof covers the five top survivors.
+
+Every output in every cycle
+===========================
+
+Sign-off counts an output in every cycle, valid or not. So the five
+survivors were run again through a copy of sign-off's compiled mutant bench
+(``mutated.v`` and the same Verilator flags) whose testbench writes every
+top output in every cycle, from cycle 0: ``dpd_valid``, all 2,048 bits of
+``dpd_data``, ``cfg_ready``, ``rsp_valid``, ``rsp_data`` and ``scan_out``.
+Each mutant run was compared with the unmutated run of the same case and
+start. The copy also counted the cycles in which each mutated enable is
+high and low, to show that the stimulus reaches it.
+
+.. code-block:: text
+
+   existing cases  12 cases x 4 starts (zeros, all ones, random seeds 1 and 2)
+                   240 mutant runs, 1,494 to 1,844 cycles each: 0 differing outputs
+   reset cases     9 cases of 1,500 cycles (reset edges 1 to 4 cycles after a
+                   partition-6 coefficient request, a 6-cycle reset, one in
+                   partition 2, gaps), 2 starts: 90 mutant runs, 0 differing outputs
+   reached         10, 93, 94, 96 by the existing cases (gate both on and off);
+                   92 only by the reset cases (gate open 1 to 4 extra cycles)
+
+No output of any kind differs in any cycle, so no check can catch them,
+and no test was added. The interface specification leaves ``dpd_data``
+undefined while ``dpd_valid`` is low, so it would not be tested there in
+any case. The bench, unchanged, passes in 12.5 s for all 12 runs
+(``--only design,bench``: design 14 of 14, bench 15 of 15). This is
+evidence from simulation, not a proof; sign-off's own proof does not run
+at this size.
