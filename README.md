@@ -89,9 +89,10 @@ account for most of the size, and run record r01 has the breakdown.
 * The top's ECO revision at 1.0625 GHz, which starts from a signed-off
   top base.
 * Top mutants 10, 92, 93, 94 and 96 survive. Each only adds clock edges to
-  registers whose extra loads nothing reads, which 216 reruns of
-  sign-off's mutant bench agree with, but sign-off's proof does not run
-  at the top's size, so there is no proof (record r17).
+  registers whose extra loads nothing reads. In 330 runs of sign-off's
+  mutant bench, with every top output compared in every cycle against the
+  unmutated design, none differed, so no check can catch them; sign-off's
+  proof does not run at the top's size, so there is no proof (record r17).
 * The top chains through four partitions are 4,692 to 4,696 stages long,
   above the plan's figure of about 4,000.
 
@@ -149,8 +150,9 @@ reset check, the partition flow through placement with its scan shift check
 and floorplan check, `signoff run --early` on the placed partition and on
 the synthesized top, and the top's placement with its floorplan check.
 Verification, the partition's flow and the top's flow run side by side in
-three lanes, the top's placement waiting for the partition's, and each
-check's output goes to `build/ci_logs/`. It prints a line as
+three lanes. The top is placed on an abstract written from the partition's
+floorplan (outline and pins are fixed there), so it need not wait for the
+partition's placement. Each check's output goes to `build/ci_logs/`. It prints a line as
 each check ends, the tail of the log of any that fails, and a total.
 
 `signoff` judges everything that it measures. The project's own scripts
