@@ -90,11 +90,12 @@ properties, since the block's IR-drop figures hold only for it:
      - 184 VDD and 168 VSS bumps
 
 Sign-off models each bump as five source points spread along 16 um of
-its strap. On this array the top's first sign-off on the current RTL
-(run r18) read 2.34% on VDD and 2.24% on VSS, over the 2.0% share, and
-the partition's read 0.357% and 0.384% (run r17): 2.70% and 2.62% per
-rail against the 2.5% budget. The block's grid is still to be improved;
-the array above stays the requirement.
+its strap. On this array the top reads 1.07% on VDD and 1.16% on VSS
+(run r19), within its 2.0% share, and the partition 0.357% and 0.384%
+(run r17): 1.43% and 1.54% per rail against the 2.5% budget. The top's
+grid has an M7 strap of each net over every partition's centre line,
+where the drop analysis feeds each partition's current, and M8 straps of
+1.9 um every 5.4 um.
 
 Scan
 ====
@@ -122,5 +123,6 @@ SDC of each mode. A view belongs to the revision of its folder. The
 partition's base views come from the signed-off database of run r17, and
 its ECO revision, signed off at 0.941 ns in run r18, has the same netlist
 and layout. The top's views are not delivered yet, since the top is not
-signed off (run r18 failed hold, slew, IR drop and DRC). Every timing view rests on
+signed off (run r19 fails hold at the fast corner, one slew pin and one
+router short, and its DRC has not finished). Every timing view rests on
 the kit's typical-only SRAM views, so its figures are estimates.

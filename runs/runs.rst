@@ -263,3 +263,13 @@ slack here is an estimate.
      - 60,197 V6.S.1-2-3 markers (sign-off)
      - 27,960 cells, 2,770 swapped
      - ``r18_top_signoff.rst``
+   * - r19
+     - top, 340aee1, from the floorplan
+     - swap ECO, finish, sign-off by groups
+     - setup passes (sign-off); 0.0 / −13.6 (flow)
+     - 0
+     - +16.9 slow, +1.7 typical, −15.1 fast (sign-off: passes at SS and TT, −15.1 at FF)
+     - 0
+     - router: 1 short; DRC not finished
+     - 28,658 cells, 1,404 swapped; IR 1.07% / 1.16%
+     - ``r19_top_rebuild.rst``

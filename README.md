@@ -12,15 +12,16 @@ between partitions 3 and 4. The clock is 1.02 GHz at netlist freeze and
 
 ![routed cfr_partition, cells by unit, fillers grey](runs/images/cfr_partition_route.png)
 
-![routed cfr_top (r18, 4dcf8c1): each partition copy with its own cells by unit, the spine between copies 3 and 4, the north and south strips](runs/images/cfr_top_final.png)
+![routed cfr_top (r19, 340aee1): each partition copy with its own cells by unit, the spine between copies 3 and 4, the north and south strips](runs/images/cfr_top_final.png)
 
 Both pictures are drawn by `scripts/layout_image.py` from the final DEF.
 
 `cfr_partition` is signed off: `signoff` printed SIGNOFF PASS on it at
 9215656 (run r17), and on its 1.0625 GHz revision at fecd387 (run r18).
-The top, and so the design, is **not signed off**: its first sign-off on
-the current RTL (4dcf8c1, run r18) failed hold at the typical and fast corners, slew,
-IR drop and DRC. The
+The top, and so the design, is **not signed off**. Rebuilt with the new
+grid and hold repair (340aee1, run r19), its sign-off by groups fails hold
+at the fast corner, one slew pin and one router short; setup passes
+everywhere and hold at the typical corner now passes. The
 state of each target is below, and every open item stands in
 `signoff/pending` with its figure.
 
@@ -32,19 +33,19 @@ slack rests on the kit's typical-only SRAM views and is an estimate.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Clock at netlist freeze | 1.02 GHz (0.980 ns) | partition: SIGNOFF PASS, setup +53.6 ps at SS, hold +5.0 ps at FF and +8.0 ps at TT; top (sign-off of r18, after the flavour-swap ECO): setup passes in both modes, hold −6.2 ps TT (29 endpoints) and −17.0 ps FF (917 endpoints) on up-converter inputs | 9215656, r17; 4dcf8c1, r18 |
-| Clock after ECO | 1.0625 GHz (0.941 ns), repaired in the base flow | partition revision: SIGNOFF PASS at 0.941 ns, setup +14.6 ps, hold +5.0 ps, 0 instances changed, power 56.5 mW, IR 0.40%; top: revision not built, its base reads WNS −12.3 ps at 0.941 ns (flow figure, up-converter inputs) | fecd387, r18; 4dcf8c1, r18 |
+| Clock at netlist freeze | 1.02 GHz (0.980 ns) | partition: SIGNOFF PASS, setup +53.6 ps at SS, hold +5.0 ps at FF and +8.0 ps at TT; top (sign-off timing of r19): setup passes in both modes at every corner, hold passes at SS and TT, −15.1 ps at FF (745 endpoints, scan hops between DPD output groups and up-converter inputs) | 9215656, r17; 340aee1, r19 |
+| Clock after ECO | 1.0625 GHz (0.941 ns), repaired in the base flow | partition revision: SIGNOFF PASS at 0.941 ns, setup +14.6 ps, hold +5.0 ps, 0 instances changed, power 56.5 mW, IR 0.40%; top: revision not built, its base reads WNS −13.6 ps at 0.941 ns (flow figure, up-converter inputs) | fecd387, r18; 340aee1, r19 |
 | Top's own logic | 0.980 ns | synthesized, ideal clock: WNS +55.2 ps | 9d90efd, r04 |
 | Sample latency | at most 72 cycles, equal on every antenna | 72 on all 64 antennas, in all 12 bench runs | 8c69e19, bench |
 | Throughput | 64 samples per cycle | 64.00 (workload run) | 8c69e19, bench |
 | Partition size | about 70,000 cells at GENERATORS = 2 (the plan's corrected size), ceiling 140,000 | 69,727 synthesized, 72,148 placed, 78,648 routed before fill | 9d90efd, r03; afdf3a3, r16 |
 | Top's own size | about 14,000 cells, ceiling 28,000 | 13,005 synthesized with the configuration-lane stage (11,671 before it) | be98c01, synthesis; 9d90efd, r04 |
-| SLVT share | at most 35% per level | partition 0% (r17, and its revision); top 1.84% of cells, 2.17% of area (r18 final) | 9215656, r17; 4dcf8c1, r18 |
+| SLVT share | at most 35% per level | partition 0% (r17, and its revision); top 2.13% of cells, 2.19% of area (r19 final) | 9215656, r17; 340aee1, r19 |
 | Partition utilization | 52%, about 1 : 2.5 | outline fixed at RTL freeze: core 97.20 × 246.24 um (1 : 2.53), 50.1% placed, 53.0% routed before fill | b75a27f, r11 |
-| Scan | full scan, eight chains per partition | 9,389 scan flops in eight chains of 1,173 or 1,174; top: 16 chains of 4 partition segments and 3 lockup latches (4,692 to 4,696 stages), and its own four of 1,380, 1,380, 1,380 and 1,381 flops; all 20 shift (`make scan-cfr_top`) | 9d90efd, r03; 2376bcb, r17; 4dcf8c1, r18 |
+| Scan | full scan, eight chains per partition | 9,389 scan flops in eight chains of 1,173 or 1,174; top: 16 chains of 4 partition segments and 3 lockup latches (4,692 to 4,696 stages), and its own four of 1,380, 1,380, 1,380 and 1,381 flops; all 20 shift (`make scan-cfr_top`) | 9d90efd, r03; 2376bcb, r17; 340aee1, r19 |
 | Mutants | 26 of 30, 14 of 20 in control | top 29 of 30, 16 of 20; partition 29 of 30, 20 of 20; the five top survivors only add clock edges that nothing reads (record r17, no proof, since sign-off's proof does not run at the top's size); partition survivor 26 shown unkillable (r13) | dbf9f2a, 4f4bf03, sign-off mutants |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.4% of branches | be98c01, sign-off coverage |
-| Routing, DRC, LVS, IR drop | per the limits in `signoff/` | partition: SIGNOFF PASS with 0 router violations, 0 DRC markers beyond the stock classes, LVS, IR 0.384% against 0.5%, power 54.8 mW; top (r18 sign-off): equiv, rtl, macros, LVS, grid, clocks and power pass; IR VDD 2.34%, VSS 2.24% against 2.0% (r15: 3.75%, 4.12%); 5 pins over the 320 ps slew limit at SS; DRC: 60,197 V6.S.1-2-3 markers in the top's own grid (its M2 to M7 connection had no cut pitch; given one in 8ccd2e0, not rebuilt yet) | 9215656, r17; 4dcf8c1, r18 |
+| Routing, DRC, LVS, IR drop | per the limits in `signoff/` | partition: SIGNOFF PASS with 0 router violations, 0 DRC markers beyond the stock classes, LVS, IR 0.384% against 0.5%, power 54.8 mW; top (r19, sign-off by groups): IR VDD 1.07%, VSS 1.16% against 2.0% (r18: 2.34%, 2.24%), with the partition's 1.43% and 1.54% against 2.5%; equiv, LVS, grid, macros, placement, clocks and power pass; 1 router short on M6 at partition 1's east edge; 1 pin over the 320 ps slew limit (344.5 ps at SS); DRC not finished (no V6.S.1-2-3 marker in 177 of 583 windows) | 9215656, r17; 340aee1, r19 |
 | Top floorplan | one row of eight, east four mirrored, channels at most 12 um | die 936.63 × 301.59 um (282,478 um², goal 282,479), channels 9.94 um, floorplan check met; r17 placed on the routed partition's LEF: +50.1 ps at 0.980 ns and +11.1 ps at 0.941 ns, 18,922 cells | 2376bcb, r17 |
 
 The plan's first estimate of 28,000 cells a partition is corrected to about
@@ -58,36 +59,26 @@ account for most of the size, and run record r01 has the breakdown.
 
 ### What is open
 
-* Top hold (r18 sign-off): −6.2 ps TT and −17.0 ps FF on up-converter
-  inputs. Their budget counts from a reference register whose clock path
-  gets no pessimism removal against the port register's, so the 5%
-  derates apply to about 420 ps of latency at FF on both sides, and the
-  same paths have about 70 ps of setup slack at SS. The buffer ECO stage
-  (`5_3_eco_route`) gives each a delay cell chosen against its setup
-  slack (worst −3.0 ps left before routing), but two of its runs stopped
-  in detailed routing with DRT-1231 on one untouched scan input after
-  1 h 40 min, and a third, with every signal wire routed again, was
-  stopped still in the first pass; finish still reads the swap stage
-  (record r18).
-* Slew: 5 pins over 320 ps at SS; the same buffer ECO stage buffers them.
-* IR drop at the top: VDD 2.34%, VSS 2.24% against 2.0%, worst at the
-  middle of partitions 1 and 6, with the 40 um bump array; with the
-  partition's own 0.357% and 0.384%, 2.70% and 2.62% per rail against
-  2.5%. The fix is in the grid over the partitions, not the limit.
-* DRC at the top: 60,197 V6.S.1-2-3 markers in the top's own grid, whose
-  M2 to M7 connection had no `-cut_pitch`. It has one now (8ccd2e0): on a
-  floorplan-only run its V6 arrays stand 308 nm apart in place of 34, and
-  fewer cuts may raise the drop a little. The top has not been rebuilt or
-  signed off with it.
-* The port-register window: 32 response-lane output registers are 0.7
-  to 1.7 ps outside the 30 ps window at SS.
-* Flat timing (r18): setup −0.7 ps at SS on an up-converter input, hold
-  −15.8 ps at FF, the same class as sign-off's hold miss.
-* The arbiter spine group (bff00b3) was taken back out of the clock
-  stage until a run from the clock stage fits; it is the fix for the
-  grant loop at 0.941 ns.
+* Top hold at FF (r19): −15.1 ps, 745 endpoints. The worst are scan hops
+  between DPD output groups whose routed clocks stand 80 ps apart, then
+  up-converter inputs at −11.8 ps. Hold at TT, which failed in r18, now
+  passes. The repair before routing reached +1.4 ps on global-route
+  estimates and lost 29 ps in routing; a post-route buffer stage
+  (`5_3_eco_route`) is written but stopped with DRT-1231 in r18 and is
+  not in the flow (record r19).
+* The detailed router left one short on M6 between `partition_wdata[221]`
+  and partition 1's abstract, at its east edge (r19).
+* Slew: 1 pin over 320 ps at SS (344.5 ps, on a wire buffer).
+* DRC of r19 did not finish before this record. The V6 markers of r18
+  were not in the finished windows; the raw window reports show markers
+  of rules outside r18's list that sign-off's filtering was not read for.
+* Flat timing (r19): hold −15.1 ps at FF in func and −14.3 ps in shift,
+  the same class as sign-off's; setup passes (0.0 ps at SS).
+* No whole top sign-off has run on r19, so none is recorded.
+* The arbiter spine group (bff00b3) is still out of the clock stage; it is
+  the fix for the grant loop at 0.941 ns.
 * The top's ECO revision at 1.0625 GHz, which starts from a signed-off
-  top base.
+  top base. r19's base reads WNS −13.6 ps at 0.941 ns in the flow.
 * Top mutants 10, 92, 93, 94 and 96 survive. Each only adds clock edges to
   registers whose extra loads nothing reads. In 330 runs of sign-off's
   mutant bench, with every top output compared in every cycle against the
