@@ -104,7 +104,7 @@ rail are 1.43% and 1.54% against 2.5%. Every slack rests on the
 kit's typical-only SRAM views inside the partition's views and is an
 estimate.
 
-DRC had finished 177 of its 583 windows at the time of this record, at
+DRC had finished 330 of its 583 windows at the time of this record, at
 about three windows a minute on three jobs. The raw window reports hold
 no V6.S.1-2-3 marker. Before sign-off's own filtering they also hold
 markers of rules outside r18's list, in the north strip's cells and near

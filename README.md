@@ -45,7 +45,7 @@ slack rests on the kit's typical-only SRAM views and is an estimate.
 | Scan | full scan, eight chains per partition | 9,389 scan flops in eight chains of 1,173 or 1,174; top: 16 chains of 4 partition segments and 3 lockup latches (4,692 to 4,696 stages), and its own four of 1,380, 1,380, 1,380 and 1,381 flops; all 20 shift (`make scan-cfr_top`) | 9d90efd, r03; 2376bcb, r17; 340aee1, r19 |
 | Mutants | 26 of 30, 14 of 20 in control | top 29 of 30, 16 of 20; partition 29 of 30, 20 of 20; the five top survivors only add clock edges that nothing reads (record r17, no proof, since sign-off's proof does not run at the top's size); partition survivor 26 shown unkillable (r13) | dbf9f2a, 4f4bf03, sign-off mutants |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.4% of branches | be98c01, sign-off coverage |
-| Routing, DRC, LVS, IR drop | per the limits in `signoff/` | partition: SIGNOFF PASS with 0 router violations, 0 DRC markers beyond the stock classes, LVS, IR 0.384% against 0.5%, power 54.8 mW; top (r19, sign-off by groups): IR VDD 1.07%, VSS 1.16% against 2.0% (r18: 2.34%, 2.24%), with the partition's 1.43% and 1.54% against 2.5%; equiv, LVS, grid, macros, placement, clocks and power pass; 1 router short on M6 at partition 1's east edge; 1 pin over the 320 ps slew limit (344.5 ps at SS); DRC not finished (no V6.S.1-2-3 marker in 177 of 583 windows) | 9215656, r17; 340aee1, r19 |
+| Routing, DRC, LVS, IR drop | per the limits in `signoff/` | partition: SIGNOFF PASS with 0 router violations, 0 DRC markers beyond the stock classes, LVS, IR 0.384% against 0.5%, power 54.8 mW; top (r19, sign-off by groups): IR VDD 1.07%, VSS 1.16% against 2.0% (r18: 2.34%, 2.24%), with the partition's 1.43% and 1.54% against 2.5%; equiv, LVS, grid, macros, placement, clocks and power pass; 1 router short on M6 at partition 1's east edge; 1 pin over the 320 ps slew limit (344.5 ps at SS); DRC not finished (no V6.S.1-2-3 marker in 330 of 583 windows) | 9215656, r17; 340aee1, r19 |
 | Top floorplan | one row of eight, east four mirrored, channels at most 12 um | die 936.63 × 301.59 um (282,478 um², goal 282,479), channels 9.94 um, floorplan check met; r17 placed on the routed partition's LEF: +50.1 ps at 0.980 ns and +11.1 ps at 0.941 ns, 18,922 cells | 2376bcb, r17 |
 
 The plan's first estimate of 28,000 cells a partition is corrected to about
