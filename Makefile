@@ -54,14 +54,12 @@ ROUTE_INPUTS = $(BUILD)/$(1)/5_1_global_route.odb $(FLOW_LIB) flow/$(1)/setup.tc
 ECO_INPUTS = $(BUILD)/$(1)/5_route.odb $(BUILD)/$(1)/5_route.spef $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/eco.tcl \
 	$(call CONSTRAINTS,$(1)) $(SRAM_LIBS)
 # The database that finish reads: each level's timing ECO (5_2_eco) swaps
-# threshold-voltage flavours on the routed database. The top's slew and
-# hold ECO with new buffers (5_3_eco_route, make eco-route-cfr_top) is not
-# in the flow yet. After r17's swaps the up-converter inputs still miss
-# hold by 15.6 ps at the fast corner, with 70 ps of setup slack at the slow
-# corner on the same paths, and only a buffer adds that delay; but both
-# runs of the stage stopped in detailed routing with DRT-1231 (r15; r18,
-# on a scan input beside a new delay cell, after the neighbours' nets had
-# been routed again).
+# threshold-voltage flavours on the routed database. The top's hold and
+# slew stage with resized and new delay cells (5_3_eco_route, make
+# eco-route-cfr_top) is not in the flow yet: in r20 it took hold at FF
+# from -15.1 to -5.0 ps on extracted parasitics, but its detailed route,
+# after two DRT-1231 stops that the stage now gets past, kept 585
+# violations against the supply rails in every pass to the 64th.
 FINAL_SOURCE_cfr_partition := 5_2_eco
 FINAL_SOURCE_cfr_top := 5_2_eco
 FINAL_INPUTS = $(BUILD)/$(1)/$(FINAL_SOURCE_$(1)).odb $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/finish.tcl $(call CONSTRAINTS,$(1)) \

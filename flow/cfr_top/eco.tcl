@@ -345,9 +345,17 @@ set instances [llength [std_cells]]
 
 # 1b. hold by the clock. An up-converter input register that lacks hold
 # once its data path is all hold buffers can take its clock earlier: a
-# faster flavour on a clock cell above it, kept where the registers under
-# that cell stay inside the port window, their setup holds the floor and
-# no hold check that they launch falls below the target.
+# faster flavour on a clock cell above it (up to ten levels), kept where
+# the registers under that cell stay inside the port window, no hold check
+# that they launch falls below the target, and the hold and setup misses
+# at their inputs shrink in sum, setup taken at the sign-off period. In
+# r19 the routed tree clocked the west half's input registers 10 to 20 ps
+# after the mean at FF (the tree stage had put them 12 ps before it), and
+# their hold missed by up to 15 ps there. A delay cell costs about 2.3
+# times its FF delay at SS, an earlier clock about 1.5 times, so the
+# clock comes first; the setup that it takes is won back by the setup
+# step's faster flavours. With setup held at the repair period, where
+# these inputs already missed, r19's step kept only leaf swaps.
 proc d_pin_slack {name side} {
   set worst 1e9
   set pin [sta::find_pin $name/D]
@@ -361,17 +369,29 @@ proc d_pin_slack {name side} {
 }
 
 proc cone_figures {names} {
+  global clock_hold_setup_margin hold_target
+  set cost 0.0
   set hold 1e9
-  set setup 1e9
   set launch 1e9
   foreach name $names {
-    set hold [expr {min($hold, [d_pin_slack $name min])}]
-    set setup [expr {min($setup, [d_pin_slack $name max])}]
+    set slack [d_pin_slack $name min]
+    set hold [expr {min($hold, $slack)}]
+    if {$slack < $hold_target} {
+      set cost [expr {$cost + $hold_target - $slack}]
+    }
+    set slack [d_pin_slack $name max]
+    if {$slack < $clock_hold_setup_margin} {
+      set cost [expr {$cost + $clock_hold_setup_margin - $slack}]
+    }
     set launch [expr {min($launch, [output_slack [$::block findInst $name] min])}]
   }
-  return [list $hold $setup $launch]
+  return [list $hold $cost $launch]
 }
 
+# setup slack at the sign-off period that the cost counts from, in ps
+set clock_hold_setup_margin 2.0
+read_constraints $signoff_period
+eval $read_parasitics
 set skew_swaps 0
 for {set round 1} {$round <= $rounds} {incr round} {
   lassign [register_offsets clk] offsets means
@@ -387,7 +407,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set inst [$iterm getInst]
     if {![dict exists $port_regs [$inst getName]] || [dict get $port_regs [$inst getName]] ne "in"} continue
     set cell [clock_driver $inst]
-    for {set level 0} {$level < 5 && $cell ne "NULL"} {incr level} {
+    for {set level 0} {$level < 10 && $cell ne "NULL"} {incr level} {
       dict set cells [$cell getName] 1
       set cell [clock_driver $cell]
     }
@@ -418,12 +438,12 @@ for {set round 1} {$round <= $rounds} {incr round} {
     foreach reg $regs {
       if {[dict exists $port_regs $reg]} { lappend ports $reg }
     }
-    lassign [cone_figures $regs] hold setup launch
+    lassign [cone_figures $regs] hold cost launch
     if {$hold >= $hold_target} continue
     swap $inst $faster
-    lassign [cone_figures $regs] new_hold new_setup new_launch
-    if {$new_hold <= $hold + 0.5 || $new_setup < min($setup_floor, $setup)
-        || $new_launch < min($hold_target, $launch) || [cone_excess $ports $means_ps] > 5.0} {
+    lassign [cone_figures $regs] new_hold new_cost new_launch
+    if {$new_cost >= $cost - 0.5 || $new_launch < min($hold_target, $launch)
+        || [cone_excess $ports $means_ps] > 5.0} {
       $inst swapMaster $master
       continue
     }
@@ -433,6 +453,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
   puts "ECO: clock hold round $round, [dict size $cells] clock cells above failing input registers, $changed swaps"
   if {!$changed} break
 }
+
+read_constraints $repair_period
+eval $read_parasitics
 
 # 2. hold
 set hold_swaps 0

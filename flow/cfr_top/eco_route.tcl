@@ -1,14 +1,22 @@
-# cfr_top slew and hold ECO on the swapped database: buffers on the nets
-# that break the slew limit on extracted parasitics, and hold buffers where
-# the flavour swaps left a hold miss, routed incrementally.
+# cfr_top hold, slew and short ECO on the swapped database: delay cells
+# where the flavour swaps left a hold miss, a buffer on each net that
+# breaks the slew limit on extracted parasitics, and the nets of the route
+# stage's remaining violations, all routed incrementally.
 #
-# After the global route stage's repair on its estimates, r14's routed
-# wires left 50 pins over 320 ps at the slow corner (long configuration and
-# arbiter request nets across the spine and the strips), and flavour swaps
-# on their drivers mended 29 of them. The rest need buffers. Every cell
-# that was there stays as it is and where it is: buffers are only added,
-# and the cells are locked during legalization, so only the new buffers
-# move, and only the nets on them are routed again.
+# r19's swaps left hold at FF at -15.1 ps on 811 register inputs (784
+# up-converter data inputs, 25 valid inputs, 2 scan hops between DPD
+# output groups). The routed tree clocks the west half's up-converter
+# input registers 10 to 20 ps after the mean at FF, where the tree stage
+# put them 12 ps before it, so their window between hold at FF and setup
+# at SS is narrow: the median failing input had 21 ps of setup slack at
+# 0.980 ns. A delay cell costs about 2.3 times its FF delay at SS, so
+# about 764 of the 811 can meet hold this way, each with the cell from a
+# ladder that meets the margin with the most setup slack left. Only
+# flavour swaps serve without new routing, and they are spent.
+#
+# Every cell that was there stays as it is and where it is: cells are
+# only added, and the old cells are locked during legalization, so only
+# the new ones move, and only the nets on them are routed again.
 source $::env(FLOW_DIR)/lib/stage.tcl
 source $flow_dir/$level/partition_views.tcl
 source $flow_dir/$level/constrained.tcl
@@ -122,12 +130,226 @@ proc gap_legalize {new_insts gap_sites max_rows} {
 }
 
 set eco_corners {slow typical fast}
-# Sign-off read r14's worst hold 1.7 ps lower than the flow did.
+# hold margin at every corner and setup margin at SS, in ps, at the
+# sign-off period. The flow's reference register lies 1.1 ps before
+# sign-off's at FF and 2.0 ps after it at SS (r19), both on the safe side.
 set eco_hold_margin 2.0
-# setup slack that a delay cell leaves on its path, at the sign-off period
-set eco_setup_margin 3.0
+set eco_setup_margin 1.5
 set eco_slew_buffer BUFx4_ASAP7_75t_L
+# detailed routing runs again after a DRT-1231 stop at most this often
+set eco_route_attempts 4
 set ::clock_tree_built 1
+
+# Delay cells one register input at a time, on D and on the scan input
+# SI, as hold_ladder does at global route for D alone (the global-route
+# stage keeps its own copy, so that its inputs stay as they are).
+proc eco_hold_ladder {hold_margin setup_margin prefix pin_names {max_stages 3}} {
+  global hold_ladder_cells dont_use
+  set block [ord::get_db_block]
+  set masters {}
+  foreach name $hold_ladder_cells {
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} {
+      fail "ECO route: no master $name"
+    }
+    lappend masters $master
+  }
+  set old_insts {}
+  foreach inst [$block getInsts] {
+    dict set old_insts [$inst getName] 1
+  }
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 20000 -endpoint_path_count 1 \
+      -slack_max [expr {$hold_margin - 0.01}]] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin direction] ne "input"} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} continue
+    if {[[[$iterm getInst] getMaster] isBlock] || [[$iterm getMTerm] getName] ni $pin_names} continue
+    lappend ends [get_full_name $pin]
+  }
+  unset_dont_use [get_lib_cells [lmap name $hold_ladder_cells {string cat */ $name}]]
+  set index 0
+  set added 0
+  set removed 0
+  set short {}
+  set done 0
+  foreach name $ends {
+    if {[incr done] % 100 == 0} {
+      puts "ECO route: $done of [llength $ends] register inputs, $added delay cells"
+    }
+    for {set stage 0} {$stage < $max_stages} {incr stage} {
+      lassign [d_pin_slacks $name] hold setup
+      if {$hold >= $hold_margin} break
+      set pin [sta::find_pin $name]
+      set iterm [sta::sta_to_db_pin $pin]
+      lassign [$iterm getAvgXY] ok px py
+      insert_buffer -buffer_cell [lindex $hold_ladder_cells 0] -net [get_nets -of_objects $pin] -load_pins $pin \
+        -buffer_name ${prefix}_$index
+      set buffer [[$iterm getNet] getFirstOutput]
+      if {$buffer eq "NULL" || [dict exists $old_insts [[$buffer getInst] getName]]} {
+        fail "ECO route: no delay cell was inserted before $name"
+      }
+      set buffer [$buffer getInst]
+      $buffer setLocation [expr {round($px)}] [expr {round($py)}]
+      $buffer setPlacementStatus PLACED
+      incr index
+      set best ""
+      set best_key {}
+      foreach master $masters {
+        $buffer swapMaster $master
+        lassign [d_pin_slacks $name] try_hold try_setup
+        if {$try_setup < $setup_margin} continue
+        set met [expr {$try_hold >= $hold_margin}]
+        set key [list $met [expr {$met ? $try_setup : $try_hold}]]
+        if {$best eq "" || [lindex $key 0] > [lindex $best_key 0] ||
+            ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] > [lindex $best_key 1])} {
+          set best $master
+          set best_key $key
+        }
+      }
+      if {$best eq ""} {
+        set in_net [[$buffer findITerm A] getNet]
+        set out_net [[$buffer findITerm Y] getNet]
+        $iterm disconnect
+        $iterm connect $in_net
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $out_net
+        incr removed
+        break
+      }
+      $buffer swapMaster $best
+      incr added
+      if {[lindex $best_key 0]} break
+    }
+    lassign [d_pin_slacks $name] hold setup
+    if {$hold < $hold_margin} {
+      lappend short [format "%s hold %.1f setup %.1f" $name $hold $setup]
+    }
+  }
+  set_flow_dont_use $dont_use
+  puts "ECO route: [llength $ends] register inputs under $hold_margin ps, $added delay cells added,\
+    $removed taken out again, [llength $short] still under"
+  return [list [llength $ends] $added $removed $short]
+}
+
+# Delay cells already on a failing path change size first: each buffer or
+# hold cell on the worst hold path to a register input under the margin
+# may take any master of the ladder, and the change that meets the margin
+# with the most setup slack (or else gains the most hold with setup held)
+# is kept, up to max_changes a path. This gives finer steps than a new
+# cell, whose smallest delay costs about 20 ps of setup at SS. Returns the
+# endpoints tried and the instances changed.
+proc eco_path_resize {hold_margin setup_margin pin_names {max_changes 2}} {
+  global hold_ladder_cells dont_use
+  set block [ord::get_db_block]
+  set masters {}
+  foreach name $hold_ladder_cells {
+    dict set masters $name [[ord::get_db] findMaster $name]
+  }
+  set paths {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 20000 -endpoint_path_count 1 \
+      -slack_max [expr {$hold_margin - 0.01}]] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin direction] ne "input"} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} continue
+    if {[[[$iterm getInst] getMaster] isBlock] || [[$iterm getMTerm] getName] ni $pin_names} continue
+    set cells {}
+    foreach point [get_property $path points] {
+      set point_pin [get_property $point pin]
+      if {[get_property $point_pin direction] ne "output"} continue
+      set point_iterm [sta::sta_to_db_pin $point_pin]
+      if {$point_iterm eq "NULL" || $point_iterm eq ""} continue
+      set inst [$point_iterm getInst]
+      if {![dict exists $masters [[$inst getMaster] getName]]} continue
+      # one load only, so that the change reaches no other endpoint
+      if {[llength [[$point_iterm getNet] getITerms]] != 2} continue
+      lappend cells [$inst getName]
+    }
+    lappend paths [list [get_full_name $pin] $cells]
+  }
+  unset_dont_use [get_lib_cells [lmap name $hold_ladder_cells {string cat */ $name}]]
+  set changed {}
+  set done 0
+  foreach entry $paths {
+    lassign $entry name cells
+    if {[incr done] % 100 == 0} {
+      puts "ECO route: resize, $done of [llength $paths] register inputs, [dict size $changed] cells changed"
+    }
+    for {set change 0} {$change < $max_changes} {incr change} {
+      lassign [d_pin_slacks $name] hold setup
+      if {$hold >= $hold_margin} break
+      set best {}
+      set best_key {}
+      foreach cell $cells {
+        set inst [$block findInst $cell]
+        set original [$inst getMaster]
+        dict for {master_name master} $masters {
+          if {$master eq $original} continue
+          $inst swapMaster $master
+          lassign [d_pin_slacks $name] try_hold try_setup
+          if {$try_setup >= $setup_margin && $try_hold > $hold + 0.2} {
+            set met [expr {$try_hold >= $hold_margin}]
+            set key [list $met [expr {$met ? $try_setup : $try_hold}]]
+            if {![llength $best] || [lindex $key 0] > [lindex $best_key 0] ||
+                ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] > [lindex $best_key 1])} {
+              set best [list $cell $master $original]
+              set best_key $key
+            }
+          }
+        }
+        $inst swapMaster $original
+      }
+      if {![llength $best]} break
+      lassign $best cell master original
+      [$block findInst $cell] swapMaster $master
+      if {![dict exists $changed $cell]} {
+        dict set changed $cell [$original getName]
+      }
+    }
+  }
+  set_flow_dont_use $dont_use
+  puts "ECO route: resize, [llength $paths] register inputs under $hold_margin ps, [dict size $changed] cells changed"
+  return [list [llength $paths] $changed]
+}
+
+# The nets of the violations in a detailed router's report
+proc drc_report_nets {file} {
+  if {![file exists $file]} {
+    fail "ECO route: no route violation report $file"
+  }
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set nets {}
+  foreach line [split $text \n] {
+    if {![regexp {^\s*srcs:} $line]} continue
+    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+      dict set nets [string map {\\ ""} $name] 1
+    }
+  }
+  return [dict keys $nets]
+}
+
+proc find_db_net {name} {
+  set block [ord::get_db_block]
+  foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
+    set net [$block findNet $candidate]
+    if {$net ne "NULL"} { return $net }
+  }
+  return NULL
+}
+
+proc find_db_inst {name} {
+  set block [ord::get_db_block]
+  foreach candidate [list $name [string map {\\ ""} $name] [string map {[ \\[ ] \\]} [string map {\\ ""} $name]]] {
+    set inst [$block findInst $candidate]
+    if {$inst ne "NULL"} { return $inst }
+  }
+  return NULL
+}
+
 open_top_stage 5_2_eco $eco_corners
 set_flow_dont_use $dont_use
 set block [ord::get_db_block]
@@ -136,29 +358,40 @@ dict for {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# The SDC's port budgets take the register nearest the mean arrival as
+# they are read, so the parasitics come first, and again after, for the
+# loads that the SDC sets.
 set read_parasitics {}
 foreach corner $eco_corners {
   append read_parasitics "read_spef -corner $corner $level_dir/5_2_eco.spef\n"
 }
 eval $read_parasitics
 read_constraints $signoff_period
+eval $read_parasitics
 set slew_before [sta::max_slew_violation_count]
 set cap_before [sta::max_capacitance_violation_count]
+set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set holds_before [corner_holds]
 sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -violators
 write_report 5_3_eco_route_before_electrical.txt [sta::redirect_string_end]
+set route_nets [drc_report_nets $report_dir/5_route_drc.rpt]
 
 set old_insts {}
 foreach inst [$block getInsts] {
   dict set old_insts [$inst getName] [$inst getPlacementStatus]
 }
-set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
-if {!$slew_before && !$cap_before && $hold_before >= $eco_hold_margin} {
-  puts "ECO route: no slew, capacitance or hold violation, nothing to do"
-  set new_insts {}
+set new_insts {}
+set ladder {0 0 0 {}}
+set resize_ends 0
+set resized {}
+set resized_insts {}
+set attempts 0
+if {!$slew_before && !$cap_before && $hold_before >= $eco_hold_margin && ![llength $route_nets]} {
+  puts "ECO route: no slew, capacitance, hold or route violation, nothing to do"
 } else {
   global_route -start_incremental
-
   # Slew: each signal net with a pin over the limit gets one buffer for all
   # its loads, halfway between its driver and their centre, so that each
   # half carries about a quarter of the wire's delay. The repair commands
@@ -218,22 +451,11 @@ if {!$slew_before && !$cap_before && $hold_before >= $eco_hold_margin} {
   }
   puts "ECO route: $index slew buffers on [dict size $slew_nets] nets"
 
-  # Hold misses that the swaps left (up-converter valid inputs at FF, whose
-  # paths are all slow flavours already) get the kit's hold buffers.
-  set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB1xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_L}]
-  set buffers [get_lib_cells */BUF*]
-  set_dont_use $buffers
-  unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
-  set_dont_use $hold_cells
-  unset_dont_use $buffers
-  set_flow_dont_use $dont_use
-
-  # repair_timing stops with RSZ-0064 and leaves most of them: in r17 it
-  # placed 257 buffers for 963 endpoints and the worst hold went from
-  # -15.6 to -14.8 ps at FF, on paths with 70 ps of setup slack at SS. The
-  # rest get a delay cell of their own in front of each D pin.
-  hold_ladder $eco_hold_margin $eco_setup_margin eco_hold
+  # Hold: the delay cells on each failing path change size first, then a
+  # new delay cell goes on each register input (D, and SI for the scan
+  # hops) still under the margin at any corner, with setup held at SS.
+  lassign [eco_path_resize $eco_hold_margin $eco_setup_margin {D SI}] resize_ends resized
+  set ladder [eco_hold_ladder $eco_hold_margin $eco_setup_margin eco_hold {D SI}]
 
   # Only the new buffers move in legalization. Each then keeps a site free
   # on both sides: in r18 a delay cell set flush against a scan flop left
@@ -242,7 +464,8 @@ if {!$slew_before && !$cap_before && $hold_before >= $eco_hold_margin} {
   # checkPadding on this database), so gap_legalize moves each new cell
   # from where the placer put it to the nearest spot with the gaps.
   foreach inst [$block getInsts] {
-    if {[dict exists $old_insts [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[dict exists $old_insts [$inst getName]] && ![dict exists $resized [$inst getName]]
+        && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
     }
   }
@@ -258,29 +481,32 @@ if {!$slew_before && !$cap_before && $hold_before >= $eco_hold_margin} {
       lappend new_insts $inst
     }
   }
-  lassign [gap_legalize $new_insts 1 12] moved worst_move
+  # resized cells are placed again like new ones, and their nets routed
+  # again
+  set resized_insts [lmap name [dict keys $resized] {$block findInst $name}]
+  lassign [gap_legalize [concat $new_insts $resized_insts] 1 12] moved worst_move
   puts [format "ECO route: %d new cells moved for a free site on each side, at most %.2f um" $moved $worst_move]
   check_placement -verbose
 
-  # every net on a new buffer is routed again
+  # every net on a new cell is routed again, and each net of the route
+  # stage's violations gets a new global route too (a pin moved off and
+  # back marks it for the incremental router)
   set nets {}
-  foreach inst $new_insts {
+  foreach inst [concat $new_insts $resized_insts] {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
       dict set nets [$net getName] $net
     }
   }
-
-  # A new cell can take the access points of its neighbours' pins, and the
-  # router then stops with DRT-1231 on a net that was not touched (r15).
-  # Routing the nets of every cell within a micron of a new one again did
-  # not cure it: r18's two runs stopped after 1 h 40 min on the SI pin of a
-  # dpd output register with no new cell within 3 um, whose net had kept
-  # its wire. So every signal wire but the clock's is routed again, on the
-  # incremental global route: r17's whole detailed route took 49 minutes.
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial]} continue
+  foreach name $route_nets {
+    set net [find_db_net $name]
+    if {$net eq "NULL"} {
+      fail "ECO route: no net $name from the route stage's violations"
+    }
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
     dict set nets [$net getName] $net
   }
   dict for {name net} $nets {
@@ -289,15 +515,47 @@ if {!$slew_before && !$cap_before && $hold_before >= $eco_hold_margin} {
       odb::dbWire_destroy $wire
     }
   }
-  puts "ECO route: [llength $new_insts] buffers, [dict size $nets] signal nets routed again"
+  puts "ECO route: [llength $new_insts] new cells, [dict size $nets] signal nets routed again"
   global_route -end_incremental -congestion_report_file $report_dir/5_3_congestion.rpt
-  # The placed change, before detailed routing, for a look at what the
-  # router stops on: r18's two runs both ended after 1 h 40 min with
-  # DRT-1231 on u_sample_regs/g_output[44].word[18] SI, with and without a
-  # free site beside each new cell.
   write_db $level_dir/5_3_eco_placed.odb
+
+  # An ECO's detailed route can stop with DRT-1231 on a pin that has no
+  # access point, on a net that was not touched (r15, r18). The nets of
+  # that pin's instance lose their wires too, and the router runs again.
   set_thread_count $::env(NUM_THREADS)
-  detailed_route -output_drc $report_dir/5_3_eco_route_drc.rpt -verbose 1
+  set freed {}
+  file delete -force $report_dir/5_3_eco_route_drc.rpt
+  for {set attempts 1} {$attempts <= $eco_route_attempts} {incr attempts} {
+    # the error's text reaches only the log, so the router's output is
+    # kept for it
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report_dir/5_3_eco_route_drc.rpt -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} break
+    if {![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
+      fail "ECO route: detailed route stopped: $message"
+    }
+    if {$attempts == $eco_route_attempts} {
+      fail "ECO route: DRT-1231 on $pin_name after $attempts attempts"
+    }
+    set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+    set inst [find_db_inst $inst_name]
+    if {$inst eq "NULL"} {
+      fail "ECO route: no instance $inst_name for $pin_name"
+    }
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr count
+      }
+    }
+    lappend freed $pin_name
+    puts "ECO route: DRT-1231 on $pin_name, $count nets of [$inst getName] unrouted, attempt [expr {$attempts + 1}]"
+  }
 }
 check_antennas -report_file $report_dir/5_3_eco_route_antennas.txt
 check_macros
@@ -320,15 +578,34 @@ read_constraints $signoff_period
 eval $read_parasitics
 lassign [port_register_report clk $port_clock_window] worst_port outside
 set lines [list "5_3_eco_route of [$block getName], at $signoff_period ps on extracted parasitics" ""]
-lappend lines [format "buffers added    %d" [llength $new_insts]]
+lassign $ladder ladder_ends ladder_added ladder_removed ladder_short
+lappend lines [format "new cells        %d (%d delay cells for %d register inputs, %d taken out again)" \
+  [llength $new_insts] $ladder_added $ladder_ends $ladder_removed]
+set route_violations 0
+if {[file exists $report_dir/5_3_eco_route_drc.rpt]} {
+  set handle [open $report_dir/5_3_eco_route_drc.rpt]
+  set route_violations [regexp -all -line {^violation type:} [read $handle]]
+  close $handle
+}
+lappend lines [format "resized          %d cells on %d failing paths" [dict size $resized] $resize_ends]
+lappend lines [format "route attempts   %d, %d violations left" $attempts $route_violations]
 lappend lines [format "slew violations  %d before, %d after" $slew_before [sta::max_slew_violation_count]]
 lappend lines [format "cap violations   %d before, %d after" $cap_before [sta::max_capacitance_violation_count]]
 lappend lines [format "worst hold       %.1f ps before, %.1f ps after" $hold_before \
   [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+lappend lines [format "worst setup      %.1f ps before, %.1f ps after" $setup_before \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+lappend lines "hold by corner   before $holds_before, after [corner_holds]"
 lappend lines [format "port registers: worst offset %+.1f ps, %d outside %d ps" $worst_port [llength $outside] \
   $port_clock_window]
+foreach line $ladder_short {
+  lappend lines "still under: $line"
+}
+dict for {name master} $resized {
+  lappend lines "resized: $name $master to [[[$block findInst $name] getMaster] getName]"
+}
 foreach inst $new_insts {
   lappend lines "added: [$inst getName] [[$inst getMaster] getName]"
 }
 write_report 5_3_eco_route_round.txt [join $lines \n]\n
-puts [join [lrange $lines 0 5] \n]
+puts [join [lrange $lines 0 10] \n]
