@@ -53,15 +53,15 @@ GRT_INPUTS = $(BUILD)/$(1)/4_cts.odb $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/g
 ROUTE_INPUTS = $(BUILD)/$(1)/5_1_global_route.odb $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/route.tcl $(call CONSTRAINTS,$(1)) $(SRAM_LIBS)
 ECO_INPUTS = $(BUILD)/$(1)/5_route.odb $(BUILD)/$(1)/5_route.spef $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/eco.tcl \
 	$(call CONSTRAINTS,$(1)) $(SRAM_LIBS)
-# The database that finish reads: each level's timing ECO (5_2_eco) swaps
-# threshold-voltage flavours on the routed database. The top's hold and
-# slew stage with resized and new delay cells (5_3_eco_route, make
-# eco-route-cfr_top) is not in the flow yet: in r20 it took hold at FF
-# from -15.1 to -5.0 ps on extracted parasitics, but its detailed route,
-# after two DRT-1231 stops that the stage now gets past, kept 585
-# violations against the supply rails in every pass to the 64th.
+# The database that finish reads. The partition's timing ECO (5_2_eco)
+# swaps threshold-voltage flavours on the routed database. The top's goes
+# on to a hold and slew stage with resized and new delay cells
+# (5_3_eco_route): in r20 it took sign-off's hold at FF from -15.1 ps on
+# 745 endpoints to -3.4 ps on 35, and sign-off's routing check found only
+# the route stage's one short, while the detailed router's own report
+# kept 585 markers against the supply rails (record r20).
 FINAL_SOURCE_cfr_partition := 5_2_eco
-FINAL_SOURCE_cfr_top := 5_2_eco
+FINAL_SOURCE_cfr_top := 5_3_eco_route
 FINAL_INPUTS = $(BUILD)/$(1)/$(FINAL_SOURCE_$(1)).odb $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/finish.tcl $(call CONSTRAINTS,$(1)) \
 	$(SRAM_LIBS) scripts/stream_gds.py scripts/layout_image.py
 VIEWS_INPUTS = $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef $(FLOW_LIB) flow/$(1)/setup.tcl flow/views.tcl \
