@@ -273,3 +273,13 @@ slack here is an estimate.
      - router: 1 short; DRC not finished
      - 28,658 cells, 1,404 swapped; IR 1.07% / 1.16%
      - ``r19_top_rebuild.rst``
+   * - r20
+     - top, 8212d13 and 0b65f39, on r19's route
+     - swap ECO with clock-for-hold at 0.980 ns, route ECO (resized and new delay cells), finish, sign-off by groups
+     - setup passes (sign-off); −1.4 / −15.1 (flow)
+     - −1.4 (flow)
+     - +16.9 slow, +11.5 typical, −5.0 fast (sign-off: passes at SS and TT, −3.4 at FF, 35 endpoints)
+     - 0
+     - router: 585 markers of its own against the rails; sign-off routing: 1 short; DRC not run
+     - 28,661 cells, 1,451 swapped, 798 resized, 3 added
+     - ``r20_top_hold_eco.rst``

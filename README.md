@@ -12,16 +12,16 @@ between partitions 3 and 4. The clock is 1.02 GHz at netlist freeze and
 
 ![routed cfr_partition, cells by unit, fillers grey](runs/images/cfr_partition_route.png)
 
-![routed cfr_top (r19, 340aee1): each partition copy with its own cells by unit, the spine between copies 3 and 4, the north and south strips](runs/images/cfr_top_final.png)
+![routed cfr_top (r20, 0b65f39): each partition copy with its own cells by unit, the spine between copies 3 and 4, the north and south strips](runs/images/cfr_top_final.png)
 
 Both pictures are drawn by `scripts/layout_image.py` from the final DEF.
 
 `cfr_partition` is signed off: `signoff` printed SIGNOFF PASS on it at
 9215656 (run r17), and on its 1.0625 GHz revision at fecd387 (run r18).
-The top, and so the design, is **not signed off**. Rebuilt with the new
-grid and hold repair (340aee1, run r19), its sign-off by groups fails hold
-at the fast corner, one slew pin and one router short; setup passes
-everywhere and hold at the typical corner now passes. The
+The top, and so the design, is **not signed off**. After the route ECO
+stage of run r20 (0b65f39), its sign-off by groups fails hold at the fast
+corner by 3.4 ps on 35 endpoints and keeps one router short; setup, slew
+and hold at SS and TT pass. The
 state of each target is below, and every open item stands in
 `signoff/pending` with its figure.
 
@@ -33,19 +33,19 @@ slack rests on the kit's typical-only SRAM views and is an estimate.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Clock at netlist freeze | 1.02 GHz (0.980 ns) | partition: SIGNOFF PASS, setup +53.6 ps at SS, hold +5.0 ps at FF and +8.0 ps at TT; top (sign-off timing of r19): setup passes in both modes at every corner, hold passes at SS and TT, −15.1 ps at FF (745 endpoints, scan hops between DPD output groups and up-converter inputs) | 9215656, r17; 340aee1, r19 |
-| Clock after ECO | 1.0625 GHz (0.941 ns), repaired in the base flow | partition revision: SIGNOFF PASS at 0.941 ns, setup +14.6 ps, hold +5.0 ps, 0 instances changed, power 56.5 mW, IR 0.40%; top: revision not built, its base reads WNS −13.6 ps at 0.941 ns (flow figure, up-converter inputs) | fecd387, r18; 340aee1, r19 |
+| Clock at netlist freeze | 1.02 GHz (0.980 ns) | partition: SIGNOFF PASS, setup +53.6 ps at SS, hold +5.0 ps at FF and +8.0 ps at TT; top (sign-off timing of r20): setup passes in both modes at every corner, hold passes at SS and TT, −3.4 ps at FF (35 up-converter inputs of partition 2; r19: −15.1 ps on 745) | 9215656, r17; 0b65f39, r20 |
+| Clock after ECO | 1.0625 GHz (0.941 ns), repaired in the base flow | partition revision: SIGNOFF PASS at 0.941 ns, setup +14.6 ps, hold +5.0 ps, 0 instances changed, power 56.5 mW, IR 0.40%; top: revision not built, its base reads WNS −15.1 ps, TNS −6,335 ps at 0.941 ns (flow figure, up-converter inputs) | fecd387, r18; 0b65f39, r20 |
 | Top's own logic | 0.980 ns | synthesized, ideal clock: WNS +55.2 ps | 9d90efd, r04 |
 | Sample latency | at most 72 cycles, equal on every antenna | 72 on all 64 antennas, in all 12 bench runs | 8c69e19, bench |
 | Throughput | 64 samples per cycle | 64.00 (workload run) | 8c69e19, bench |
 | Partition size | about 70,000 cells at GENERATORS = 2 (the plan's corrected size), ceiling 140,000 | 69,727 synthesized, 72,148 placed, 78,648 routed before fill | 9d90efd, r03; afdf3a3, r16 |
 | Top's own size | about 14,000 cells, ceiling 28,000 | 13,005 synthesized with the configuration-lane stage (11,671 before it) | be98c01, synthesis; 9d90efd, r04 |
-| SLVT share | at most 35% per level | partition 0% (r17, and its revision); top 2.13% of cells, 2.19% of area (r19 final) | 9215656, r17; 340aee1, r19 |
+| SLVT share | at most 35% per level | partition 0% (r17, and its revision); top 2.20% of cells, 2.45% of area (r20 final) | 9215656, r17; 0b65f39, r20 |
 | Partition utilization | 52%, about 1 : 2.5 | outline fixed at RTL freeze: core 97.20 × 246.24 um (1 : 2.53), 50.1% placed, 53.0% routed before fill | b75a27f, r11 |
 | Scan | full scan, eight chains per partition | 9,389 scan flops in eight chains of 1,173 or 1,174; top: 16 chains of 4 partition segments and 3 lockup latches (4,692 to 4,696 stages), and its own four of 1,380, 1,380, 1,380 and 1,381 flops; all 20 shift (`make scan-cfr_top`) | 9d90efd, r03; 2376bcb, r17; 340aee1, r19 |
 | Mutants | 26 of 30, 14 of 20 in control | top 29 of 30, 16 of 20; partition 29 of 30, 20 of 20; the five top survivors only add clock edges that nothing reads (record r17, no proof, since sign-off's proof does not run at the top's size); partition survivor 26 shown unkillable (r13) | dbf9f2a, 4f4bf03, sign-off mutants |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.4% of branches | be98c01, sign-off coverage |
-| Routing, DRC, LVS, IR drop | per the limits in `signoff/` | partition: SIGNOFF PASS with 0 router violations, 0 DRC markers beyond the stock classes, LVS, IR 0.384% against 0.5%, power 54.8 mW; top (r19, sign-off by groups): IR VDD 1.07%, VSS 1.16% against 2.0% (r18: 2.34%, 2.24%), with the partition's 1.43% and 1.54% against 2.5%; equiv, LVS, grid, macros, placement, clocks and power pass; 1 router short on M6 at partition 1's east edge; 1 pin over the 320 ps slew limit (344.5 ps at SS); DRC not finished (no V6.S.1-2-3 marker in 330 of 583 windows) | 9215656, r17; 340aee1, r19 |
+| Routing, DRC, LVS, IR drop | per the limits in `signoff/` | partition: SIGNOFF PASS with 0 router violations, 0 DRC markers beyond the stock classes, LVS, IR 0.384% against 0.5%, power 54.8 mW; top (sign-off by groups): IR VDD 1.07%, VSS 1.16% against 2.0% (r19; r18: 2.34%, 2.24%), with the partition's 1.43% and 1.54% against 2.5%; r20: equiv, LVS, grid, macros, placement, power and slew pass, 1 router short on M6 at partition 1's east edge, DRC not run (r19: not finished, no V6.S.1-2-3 marker in 330 of 583 windows) | 9215656, r17; 340aee1, r19; 0b65f39, r20 |
 | Top floorplan | one row of eight, east four mirrored, channels at most 12 um | die 936.63 × 301.59 um (282,478 um², goal 282,479), channels 9.94 um, floorplan check met; r17 placed on the routed partition's LEF: +50.1 ps at 0.980 ns and +11.1 ps at 0.941 ns, 18,922 cells | 2376bcb, r17 |
 
 The plan's first estimate of 28,000 cells a partition is corrected to about
@@ -59,26 +59,36 @@ account for most of the size, and run record r01 has the breakdown.
 
 ### What is open
 
-* Top hold at FF (r19): −15.1 ps, 745 endpoints. The worst are scan hops
-  between DPD output groups whose routed clocks stand 80 ps apart, then
-  up-converter inputs at −11.8 ps. Hold at TT, which failed in r18, now
-  passes. The repair before routing reached +1.4 ps on global-route
-  estimates and lost 29 ps in routing; a post-route buffer stage
-  (`5_3_eco_route`) is written but stopped with DRT-1231 in r18 and is
-  not in the flow (record r19).
+* Top hold at FF (r20): −3.4 ps on 35 up-converter data inputs of
+  partition 2. The routed tree clocks that group 15.9 ps after the mean
+  at FF, where the tree stage meant it 12 ps before, and no delay cell
+  fits their window between hold at FF and setup at SS. The fix at the
+  cause is a balance of the north groups on routed clock wires (record
+  r20).
+* The route ECO stage's detailed router keeps 585 markers of its own
+  against the supply rails on M1 and M2, mostly beside kept clock wires
+  and away from the changed cells; sign-off's routing check does not
+  report them, and DRC has not run on r20 (record r20).
 * The detailed router left one short on M6 between `partition_wdata[221]`
-  and partition 1's abstract, at its east edge (r19).
-* Slew: 1 pin over 320 ps at SS (344.5 ps, on a wire buffer).
-* DRC of r19 did not finish before this record. The V6 markers of r18
-  were not in the finished windows; the raw window reports show markers
-  of rules outside r18's list that sign-off's filtering was not read for.
-* Flat timing (r19): hold −15.1 ps at FF in func and −14.3 ps in shift,
-  the same class as sign-off's; setup passes (0.0 ps at SS).
-* No whole top sign-off has run on r19, so none is recorded.
+  and partition 1's abstract, at its east edge (r19, and again in r20's
+  route ECO stage after a new global route of that net).
+* DRC of the top has not finished on r19 or r20. The raw window reports
+  of r19 show markers of GCUT.AUX.1, M4.W.5, M2.A.1, V1.M2.EN.2 and
+  M2.S.2, the same classes that the partition's passing run has in its
+  raw reports; no V6.S.1-2-3 marker was in r19's 330 finished windows.
+* Flat timing (r20): slow func setup −2.0 ps on the reset input's 980 ps
+  bound, where sign-off's setup passes, hold +16.5 ps; fast func hold
+  −1.2 ps, setup +147.4 ps; slow shift +921.6 / +20.8 ps; fast shift had
+  not ended at the time of this record.
+* IR drop and the scan shift were not run again on r20 (r19: IR VDD 1.07%,
+  VSS 1.16%; scan PASS).
+* No whole top sign-off has run on r19 or r20, so none is recorded.
 * The arbiter spine group (bff00b3) is still out of the clock stage; it is
   the fix for the grant loop at 0.941 ns.
 * The top's ECO revision at 1.0625 GHz, which starts from a signed-off
-  top base. r19's base reads WNS −13.6 ps at 0.941 ns in the flow.
+  top base. r20's base reads WNS −15.1 ps and TNS −6,335 ps at 0.941 ns
+  in the flow, since the route ECO's resized delay cells were judged at
+  0.980 ns.
 * Top mutants 10, 92, 93, 94 and 96 survive. Each only adds clock edges to
   registers whose extra loads nothing reads. In 330 runs of sign-off's
   mutant bench, with every top output compared in every cycle against the
