@@ -314,6 +314,190 @@ proc eco_path_resize {hold_margin setup_margin pin_names {max_changes 2}} {
   return [list [llength $paths] $changed]
 }
 
+# Clock cells for hold. An up-converter input register whose hold still
+# fails once the delay cells on its path are resized can take its clock
+# earlier: a clock buffer above it changes size or flavour. In r20 the 35
+# inputs that sign-off failed at FF (-3.4 ps) were those of partition 2,
+# whose registers the routed tree clocks 15.9 ps after the mean there,
+# and no delay cell fitted their window: a delay cell costs about 2.3
+# times its FF delay in setup at SS, an earlier clock about 1.5 times.
+# The swap stage has already given those cells their fastest flavour
+# where that helped; this step adds the other drive strengths. Only
+# buffers whose input net has no other load are tried, so that a change
+# reaches no register outside its own cone: in the top these are the
+# group trunks, where one change moves a whole north column. A change is
+# kept where the sum of hold misses under the margin at any corner and
+# setup misses under the setup margin at SS, over the registers below
+# the cell, shrinks by more than 0.5 ps, no hold check that they launch
+# falls under the margin (or under what it was), and every port register
+# below stays inside the port window. Returns {cells-tried changed}.
+proc eco_clock_driver {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+    if {$pin eq "NULL" || $pin eq "" || ![sta::is_clock $pin]} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    return [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+  }
+  return NULL
+}
+
+# registers under a clock cell, through buffers and gates; "" where a
+# partition is among them
+proc eco_clock_cone {inst} {
+  set found {}
+  set front [list $inst]
+  while {[llength $front]} {
+    set next {}
+    foreach cell $front {
+      foreach iterm [$cell getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach sink [[$iterm getNet] getITerms] {
+          if {![$sink isInputSignal]} continue
+          set other [$sink getInst]
+          if {[[$other getMaster] isBlock]} {
+            return ""
+          }
+          set pin [sta::find_pin [$other getName]/[[$sink getMTerm] getName]]
+          if {$pin eq "NULL" || $pin eq "" || ![sta::is_clock $pin]} continue
+          if {[[$sink getMTerm] getName] eq "CLK" && ![string match ICG* [[$other getMaster] getName]]} {
+            lappend found [$other getName]
+          } else {
+            lappend next $other
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return $found
+}
+
+proc eco_pin_slack {name side} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    return 1e9
+  }
+  set slack [get_property $pin slack_$side]
+  return [expr {$slack eq "INF" ? 1e9 : $slack}]
+}
+
+# {cost worst-launch-hold worst-offset} over registers, in ps
+proc eco_clock_figures {regs hold_margin setup_margin means} {
+  set block [ord::get_db_block]
+  set cost 0.0
+  set launch 1e9
+  set offset 0.0
+  foreach name $regs {
+    foreach pin_name {D SI} {
+      set slack [eco_pin_slack $name/$pin_name min]
+      if {$slack < $hold_margin} {
+        set cost [expr {$cost + $hold_margin - $slack}]
+      }
+      set slack [eco_pin_slack $name/$pin_name max]
+      if {$slack < $setup_margin} {
+        set cost [expr {$cost + $setup_margin - $slack}]
+      }
+    }
+    set inst [$block findInst $name]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set launch [expr {min($launch, [eco_pin_slack $name/[[$iterm getMTerm] getName] min])}]
+    }
+    set pin [sta::find_pin $name/CLK]
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {[dict exists $times clk]} {
+      dict for {corner time} [dict get $times clk] {
+        set offset [expr {max($offset, abs($time * 1e12 - [dict get $means $corner]))}]
+      }
+    }
+  }
+  return [list $cost $launch $offset]
+}
+
+proc eco_clock_resize {hold_margin setup_margin window_ps {levels 10} {rounds 3}} {
+  set block [ord::get_db_block]
+  set masters {}
+  foreach size {2 3 4 4f 5 6f 8 10 12 12f 16f 24} {
+    foreach vt {L SL} {
+      set master [[ord::get_db] findMaster BUFx${size}_ASAP7_75t_$vt]
+      if {$master ne "NULL"} {
+        lappend masters $master
+      }
+    }
+  }
+  set port_regs [port_registers]
+  set changed {}
+  set tried 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    lassign [register_offsets clk] offsets means
+    set means_ps {}
+    dict for {corner time} $means {
+      dict set means_ps $corner [expr {$time * 1e12}]
+    }
+    set cells {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 20000 -endpoint_path_count 1 \
+        -slack_max [expr {$hold_margin - 0.01}]] {
+      set iterm [sta::sta_to_db_pin [get_property $path endpoint]]
+      if {$iterm eq "NULL" || $iterm eq ""} continue
+      set inst [$iterm getInst]
+      if {![dict exists $port_regs [$inst getName]] || [dict get $port_regs [$inst getName]] ne "in"} continue
+      set cell [eco_clock_driver $inst]
+      for {set level 0} {$level < $levels && $cell ne "NULL"} {incr level} {
+        if {[string match BUF* [[$cell getMaster] getName]]
+            && [llength [[[$cell findITerm A] getNet] getITerms]] == 2} {
+          dict set cells [$cell getName] 1
+        }
+        set cell [eco_clock_driver $cell]
+      }
+    }
+    if {![dict size $cells]} break
+    # smallest cones first: the least change that mends the hold
+    set order {}
+    foreach name [dict keys $cells] {
+      set regs [eco_clock_cone [$block findInst $name]]
+      if {[llength $regs]} {
+        lappend order [list $name [llength $regs] $regs]
+      }
+    }
+    set round_changes 0
+    foreach entry [lsort -integer -index 1 $order] {
+      lassign $entry name size regs
+      set inst [$block findInst $name]
+      set original [$inst getMaster]
+      lassign [eco_clock_figures $regs $hold_margin $setup_margin $means_ps] cost launch offset
+      if {$cost < 0.5} continue
+      incr tried
+      set best ""
+      set best_cost [expr {$cost - 0.5}]
+      foreach master $masters {
+        if {$master eq $original} continue
+        $inst swapMaster $master
+        lassign [eco_clock_figures $regs $hold_margin $setup_margin $means_ps] try_cost try_launch try_offset
+        if {$try_cost < $best_cost && $try_launch >= min($hold_margin, $launch)
+            && $try_offset <= max($window_ps, $offset)} {
+          set best $master
+          set best_cost $try_cost
+        }
+      }
+      if {$best eq ""} {
+        $inst swapMaster $original
+        continue
+      }
+      $inst swapMaster $best
+      if {![dict exists $changed $name]} {
+        dict set changed $name [$original getName]
+      }
+      incr round_changes
+      puts [format "ECO route: clock %s %s to %s, %d registers, cost %.1f to %.1f ps" $name \
+        [$original getName] [$best getName] $size $cost $best_cost]
+    }
+    puts "ECO route: clock round $round, [llength $order] clock buffers tried, $round_changes changed"
+    if {!$round_changes} break
+  }
+  return [list $tried $changed]
+}
+
 # The nets of the violations in a detailed router's report
 proc drc_report_nets {file} {
   if {![file exists $file]} {
@@ -387,6 +571,8 @@ set ladder {0 0 0 {}}
 set resize_ends 0
 set resized {}
 set resized_insts {}
+set clock_tried 0
+set clock_resized {}
 set attempts 0
 if {!$slew_before && !$cap_before && $hold_before >= $eco_hold_margin && ![llength $route_nets]} {
   puts "ECO route: no slew, capacitance, hold or route violation, nothing to do"
@@ -455,6 +641,12 @@ if {!$slew_before && !$cap_before && $hold_before >= $eco_hold_margin && ![lleng
   # new delay cell goes on each register input (D, and SI for the scan
   # hops) still under the margin at any corner, with setup held at SS.
   lassign [eco_path_resize $eco_hold_margin $eco_setup_margin {D SI}] resize_ends resized
+  lassign [eco_clock_resize $eco_hold_margin $eco_setup_margin $port_clock_window] clock_tried clock_resized
+  dict for {name master} $clock_resized {
+    if {![dict exists $resized $name]} {
+      dict set resized $name $master
+    }
+  }
   set ladder [eco_hold_ladder $eco_hold_margin $eco_setup_margin eco_hold {D SI}]
 
   # Only the new buffers move in legalization. Each then keeps a site free
@@ -587,7 +779,9 @@ if {[file exists $report_dir/5_3_eco_route_drc.rpt]} {
   set route_violations [regexp -all -line {^violation type:} [read $handle]]
   close $handle
 }
-lappend lines [format "resized          %d cells on %d failing paths" [dict size $resized] $resize_ends]
+lappend lines [format "resized          %d cells on %d failing paths and above failing input registers" \
+  [dict size $resized] $resize_ends]
+lappend lines [format "clock buffers    %d tried, %d resized" $clock_tried [dict size $clock_resized]]
 lappend lines [format "route attempts   %d, %d violations left" $attempts $route_violations]
 lappend lines [format "slew violations  %d before, %d after" $slew_before [sta::max_slew_violation_count]]
 lappend lines [format "cap violations   %d before, %d after" $cap_before [sta::max_capacitance_violation_count]]

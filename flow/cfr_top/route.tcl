@@ -6,6 +6,46 @@ set ::clock_tree_built 1
 open_top_stage 5_1_global_route $analysis_corners
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# The partitions' M6 pins stand on their east edge, inside an abstract
+# that blocks M6 over the whole outline. In r19 and r20 the router landed
+# a V6 via from M7 on the west end of one such pin
+# (u_partition_1/ctl_wdata), and the via's M6 enclosure reached past the
+# pin into the blockage: a short that 64 passes and the route ECO's new
+# route kept. M7 over each M6 pin, 64 nm around it and inside the
+# outline, is blocked, so that those pins are reached on M6 from the
+# channel, as the M4 pins already are (M5 over the partition is blocked).
+proc block_pin_via_blockages {pin_layer cover_layer margin_um} {
+  set block [ord::get_db_block]
+  set cover [[[ord::get_db] getTech] findLayer $cover_layer]
+  set margin [expr {round($margin_um * [$block getDbUnitsPerMicron])}]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set outline [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set on_layer 0
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach box [$mpin getGeometry] {
+          if {[[$box getTechLayer] getName] eq $pin_layer} {
+            set on_layer 1
+          }
+        }
+      }
+      if {!$on_layer} continue
+      set pin [$iterm getBBox]
+      odb::dbObstruction_create $block $cover \
+        [expr {max([$pin xMin] - $margin, [$outline xMin])}] [expr {max([$pin yMin] - $margin, [$outline yMin])}] \
+        [expr {min([$pin xMax] + $margin, [$outline xMax])}] [expr {min([$pin yMax] + $margin, [$outline yMax])}]
+      incr count
+    }
+  }
+  if {!$count} {
+    fail "no $pin_layer pins on the partitions"
+  }
+  return $count
+}
+puts "route: M7 blocked over [block_pin_via_blockages M6 M7 0.064] partition M6 pins"
+
 # The port registers' clock feeds are all in place from the global-route
 # stage, which balanced them on its own parasitics. The global route is
 # run again for the router's guides.
