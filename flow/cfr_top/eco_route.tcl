@@ -329,8 +329,10 @@ proc eco_path_resize {hold_margin setup_margin pin_names {max_changes 2}} {
 # kept where the sum of hold misses under the margin at any corner and
 # setup misses under the setup margin at SS, over the registers below
 # the cell, shrinks by more than 0.5 ps, no hold check that they launch
-# falls under the margin (or under what it was), and every port register
-# below stays inside the port window. Returns {cells-tried changed}.
+# falls under the margin (or under what it was), every port register
+# below stays inside the port window, and no pin newly breaks the slew or
+# capacitance limit. Drive strengths from BUFx4 up, the tree's smallest.
+# Returns {cells-tried changed}.
 proc eco_clock_driver {inst} {
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
@@ -418,7 +420,7 @@ proc eco_clock_figures {regs hold_margin setup_margin means} {
 proc eco_clock_resize {hold_margin setup_margin window_ps {levels 10} {rounds 3}} {
   set block [ord::get_db_block]
   set masters {}
-  foreach size {2 3 4 4f 5 6f 8 10 12 12f 16f 24} {
+  foreach size {4 4f 5 6f 8 10 12 12f 16f 24} {
     foreach vt {L SL} {
       set master [[ord::get_db] findMaster BUFx${size}_ASAP7_75t_$vt]
       if {$master ne "NULL"} {
@@ -470,12 +472,15 @@ proc eco_clock_resize {hold_margin setup_margin window_ps {levels 10} {rounds 3}
       incr tried
       set best ""
       set best_cost [expr {$cost - 0.5}]
+      set slews [sta::max_slew_violation_count]
+      set caps [sta::max_capacitance_violation_count]
       foreach master $masters {
         if {$master eq $original} continue
         $inst swapMaster $master
         lassign [eco_clock_figures $regs $hold_margin $setup_margin $means_ps] try_cost try_launch try_offset
         if {$try_cost < $best_cost && $try_launch >= min($hold_margin, $launch)
-            && $try_offset <= max($window_ps, $offset)} {
+            && $try_offset <= max($window_ps, $offset)
+            && [sta::max_slew_violation_count] <= $slews && [sta::max_capacitance_violation_count] <= $caps} {
           set best $master
           set best_cost $try_cost
         }
