@@ -65,6 +65,13 @@ account for most of the size, and run record r01 has the breakdown.
   fits their window between hold at FF and setup at SS. The fix at the
   cause is a balance of the north groups on routed clock wires (record
   r20).
+* The top's clock groups on routed wires differ from the tree and
+  global-route estimates by −21 to +36 ps at FF, group by group, and the
+  other nets move the clock wires as well (record r21). The route ECO
+  stage now resizes trunk and root buffers above failing input registers
+  on the extracted route (commit 8dc8fc5), and the route stage blocks M7
+  over the partitions' M6 pins against the r19 and r20 short; neither has
+  run on a routed top yet.
 * The route ECO stage's detailed router keeps 585 markers of its own
   against the supply rails on M1 and M2, mostly beside kept clock wires
   and away from the changed cells; sign-off's routing check does not
