@@ -100,9 +100,23 @@ is finally routed, which the route ECO's new clock step does, or on
 clock wires routed first and kept while the rest is routed, which the
 flow does not do yet.
 
+Top route on 8dc8fc5
+====================
+
+``make route-cfr_top NUM_THREADS=12``, with the M7 blockages over the 488
+partition M6 pins:
+
+.. code-block:: text
+
+   route: M7 blocked over 488 partition M6 pins
+   detailed route: 0 violations from the 2nd pass on, 34 min 52 s on 12 threads
+                   (r19: 1 M6 short left after 64 passes, 39 min 51 s)
+   extracted: WNS -9.0 / -22.7 ps at 0.980 / 0.941 ns, TNS -596.1 ps at 0.941 ns,
+              hold -11.0 / -19.9 / -27.6 ps (r19: -9.2 / -22.8, -591.2, the same hold)
+
 What this run does not show
 ===========================
 
-The top's detailed route on 8dc8fc5 had not ended at the time of this
-record, so the M7 blockages and the route ECO's clock step have not run
-on a routed top, and nothing of the top is signed off here.
+The swap stage, the route ECO stage with its new clock step, finish and
+sign-off have not run on this route, so the short's absence is the
+router's own count only, and nothing of the top is signed off here.

@@ -285,11 +285,11 @@ slack here is an estimate.
      - ``r20_top_hold_eco.rst``
    * - r21
      - both levels, 2fa1ca7 and 8dc8fc5, from an empty build folder
-     - partition to views and ECO revision; top to global route; clock nets routed alone (probe)
+     - partition to views and ECO revision; top to detailed route; clock nets routed alone (probe)
      - partition +53.6 / +14.6; top at global route after repair −33.6 / −47.3 (as r16 to r19)
      - top −2,377.5 (global route, estimates)
      - top +24.1 slow, +16.5 typical, +1.4 fast (global route); clock groups misjudged by −21 to +36 ps at FF against their routed wires
      - 0
-     - probe: 5 router markers on the clock nets alone
+     - top route: 0 (r19: 1 M6 short); probe: 5 router markers on the clock nets alone
      - partition 78,648 cells; top 28,658 cells
      - ``r21_rebuild_clock_estimates.rst``

@@ -69,9 +69,10 @@ account for most of the size, and run record r01 has the breakdown.
   global-route estimates by −21 to +36 ps at FF, group by group, and the
   other nets move the clock wires as well (record r21). The route ECO
   stage now resizes trunk and root buffers above failing input registers
-  on the extracted route (commit 8dc8fc5), and the route stage blocks M7
-  over the partitions' M6 pins against the r19 and r20 short; neither has
-  run on a routed top yet.
+  on the extracted route (commit 8dc8fc5), not yet run on a routed top.
+  The route stage now blocks M7 over the partitions' M6 pins: r21's
+  detailed route of the top ended with 0 violations, where r19's kept
+  the M6 short (router count; no sign-off on r21).
 * The route ECO stage's detailed router keeps 585 markers of its own
   against the supply rails on M1 and M2, mostly beside kept clock wires
   and away from the changed cells; sign-off's routing check does not
