@@ -123,6 +123,6 @@ SDC of each mode. A view belongs to the revision of its folder. The
 partition's base views come from the signed-off database of run r17, and
 its ECO revision, signed off at 0.941 ns in run r18, has the same netlist
 and layout. The top's views are not delivered yet, since the top is not
-signed off (run r20 fails hold at the fast corner by 3.4 ps on 35
-endpoints and keeps one router short, and DRC has not run on it). Every timing view rests on
+signed off (its whole sign-off in run r22 failed only the check that
+reads the partition's own run, which was then run again). Every timing view rests on
 the kit's typical-only SRAM views, so its figures are estimates.

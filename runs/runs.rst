@@ -293,3 +293,13 @@ slack here is an estimate.
      - top route: 0 (r19: 1 M6 short); probe: 5 router markers on the clock nets alone
      - partition 78,648 cells; top 28,658 cells
      - ``r21_rebuild_clock_estimates.rst``
+   * - r22
+     - top, 5a7ef39, on r21's route; partition sign-off again
+     - swap ECO, route ECO with the clock step, finish; whole sign-off (fails levels only), partition sign-off (PASS), partial top run (power, ir, levels pass); a second whole run stopped out of memory
+     - setup 0.0 at SS (sign-off); 0.0 / −12.8 (flow)
+     - 0
+     - +16.9 slow, +9.6 typical, +1.1 fast (sign-off, passes at every corner)
+     - 0
+     - router: 555 markers of its own; sign-off routing 0, DRC 0 beyond the stock classes
+     - 28,661 cells, 1,451 swapped, 808 resized, 3 added
+     - ``r22_top_signoff.rst``

@@ -12,17 +12,24 @@ between partitions 3 and 4. The clock is 1.02 GHz at netlist freeze and
 
 ![routed cfr_partition, cells by unit, fillers grey](runs/images/cfr_partition_route.png)
 
-![routed cfr_top (r20, 0b65f39): each partition copy with its own cells by unit, the spine between copies 3 and 4, the north and south strips](runs/images/cfr_top_final.png)
+![routed cfr_top (r22, 5a7ef39): each partition copy with its own cells by unit, the spine between copies 3 and 4, the north and south strips](runs/images/cfr_top_final.png)
 
 Both pictures are drawn by `scripts/layout_image.py` from the final DEF.
 
 `cfr_partition` is signed off: `signoff` printed SIGNOFF PASS on it at
 9215656 (run r17), and on its 1.0625 GHz revision at fecd387 (run r18).
-The top, and so the design, is **not signed off**. After the route ECO
-stage of run r20 (0b65f39), its sign-off by groups fails hold at the fast
-corner by 3.4 ps on 35 endpoints and keeps one router short; setup, slew
-and hold at SS and TT pass. The
-state of each target is below, and every open item stands in
+The top, and so the design, is **not signed off**. Its first whole
+sign-off since r18 (run r22 on 5a7ef39) passed 28 checks, slack at every
+corner among them (hold +1.1 ps at FF, where r20 missed by 3.4 ps),
+routing with 0 violations, DRC and LVS, and failed only `levels`: the
+partition's own sign-off run, which that check and the partitions' share
+of power and IR drop read, was not in the build folder on the new
+machine. Once the partition's run was in place (SIGNOFF PASS again),
+those three checks passed on the same database in a partial run (IR VDD
+1.07%, VSS 1.16% with every partition loaded). A second whole run was
+stopped by the machine's out-of-memory killer, so no single run has
+printed SIGNOFF PASS for the top yet (record r22).
+The state of each target is below, and every open item stands in
 `signoff/pending` with its figure.
 
 ## Targets and results
@@ -33,19 +40,19 @@ slack rests on the kit's typical-only SRAM views and is an estimate.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Clock at netlist freeze | 1.02 GHz (0.980 ns) | partition: SIGNOFF PASS, setup +53.6 ps at SS, hold +5.0 ps at FF and +8.0 ps at TT; top (sign-off timing of r20): setup passes in both modes at every corner, hold passes at SS and TT, −3.4 ps at FF (35 up-converter inputs of partition 2; r19: −15.1 ps on 745) | 9215656, r17; 0b65f39, r20 |
-| Clock after ECO | 1.0625 GHz (0.941 ns), repaired in the base flow | partition revision: SIGNOFF PASS at 0.941 ns, setup +14.6 ps, hold +5.0 ps, 0 instances changed, power 56.5 mW, IR 0.40%; top: revision not built, its base reads WNS −15.1 ps, TNS −6,335 ps at 0.941 ns (flow figure, up-converter inputs) | fecd387, r18; 0b65f39, r20 |
+| Clock at netlist freeze | 1.02 GHz (0.980 ns) | partition: SIGNOFF PASS, setup +53.6 ps at SS, hold +5.0 ps at FF and +8.0 ps at TT; top (whole sign-off, slack check): setup 0.0 ps at SS in both modes, hold +16.9 / +9.6 / +1.1 ps at SS / TT / FF (r20: −3.4 ps at FF) | 9215656, r17; 5a7ef39, r22 |
+| Clock after ECO | 1.0625 GHz (0.941 ns), repaired in the base flow | partition revision: SIGNOFF PASS at 0.941 ns, setup +14.6 ps, hold +5.0 ps, 0 instances changed, power 56.5 mW, IR 0.40%; top: revision not built, its base reads WNS −12.8 ps, TNS −5,607 ps at 0.941 ns (flow figure, up-converter inputs) | fecd387, r18; 5a7ef39, r22 |
 | Top's own logic | 0.980 ns | synthesized, ideal clock: WNS +55.2 ps | 9d90efd, r04 |
 | Sample latency | at most 72 cycles, equal on every antenna | 72 on all 64 antennas, in all 12 bench runs | 8c69e19, bench |
 | Throughput | 64 samples per cycle | 64.00 (workload run) | 8c69e19, bench |
 | Partition size | about 70,000 cells at GENERATORS = 2 (the plan's corrected size), ceiling 140,000 | 69,727 synthesized, 72,148 placed, 78,648 routed before fill | 9d90efd, r03; afdf3a3, r16 |
 | Top's own size | about 14,000 cells, ceiling 28,000 | 13,005 synthesized with the configuration-lane stage (11,671 before it) | be98c01, synthesis; 9d90efd, r04 |
-| SLVT share | at most 35% per level | partition 0% (r17, and its revision); top 2.20% of cells, 2.45% of area (r20 final) | 9215656, r17; 0b65f39, r20 |
+| SLVT share | at most 35% per level | partition 0% (r17, and its revision); top 2.42% of its own cell area (r22 final) | 9215656, r17; 5a7ef39, r22 |
 | Partition utilization | 52%, about 1 : 2.5 | outline fixed at RTL freeze: core 97.20 × 246.24 um (1 : 2.53), 50.1% placed, 53.0% routed before fill | b75a27f, r11 |
-| Scan | full scan, eight chains per partition | 9,389 scan flops in eight chains of 1,173 or 1,174; top: 16 chains of 4 partition segments and 3 lockup latches (4,692 to 4,696 stages), and its own four of 1,380, 1,380, 1,380 and 1,381 flops; all 20 shift (`make scan-cfr_top`) | 9d90efd, r03; 2376bcb, r17; 340aee1, r19 |
+| Scan | full scan, eight chains per partition | 9,389 scan flops in eight chains of 1,173 or 1,174; top: 16 chains of 4 partition segments and 3 lockup latches (4,692 to 4,696 stages), and its own four of 1,380, 1,380, 1,380 and 1,381 flops; all 20 shift (`make scan-cfr_top`, on the placed netlist) | 9d90efd, r03; 2376bcb, r17; 5a7ef39, r22 |
 | Mutants | 26 of 30, 14 of 20 in control | top 29 of 30, 16 of 20; partition 29 of 30, 20 of 20; the five top survivors only add clock edges that nothing reads (record r17, no proof, since sign-off's proof does not run at the top's size); partition survivor 26 shown unkillable (r13) | dbf9f2a, 4f4bf03, sign-off mutants |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.4% of branches | be98c01, sign-off coverage |
-| Routing, DRC, LVS, IR drop | per the limits in `signoff/` | partition: SIGNOFF PASS with 0 router violations, 0 DRC markers beyond the stock classes, LVS, IR 0.384% against 0.5%, power 54.8 mW; top (sign-off by groups): IR VDD 1.07%, VSS 1.16% against 2.0% (r19; r18: 2.34%, 2.24%), with the partition's 1.43% and 1.54% against 2.5%; r20: equiv, LVS, grid, macros, placement, power and slew pass, 1 router short on M6 at partition 1's east edge, DRC not run (r19: not finished, no V6.S.1-2-3 marker in 330 of 583 windows) | 9215656, r17; 340aee1, r19; 0b65f39, r20 |
+| Routing, DRC, LVS, IR drop | per the limits in `signoff/` | partition: SIGNOFF PASS with 0 router violations, 0 DRC markers beyond the stock classes, LVS, IR 0.384% against 0.5%, power 54.8 mW; top (whole sign-off r22): routing 0 violations, DRC 0 markers beyond the stock classes on 583 of 2,914 windows, LVS pass; IR VDD 1.07%, VSS 1.16% against 2.0% with each partition loaded with the 54.8 mW of its own run (partial run after the partition's; the whole run, without that run, read 0.69% and 0.87% of the top's own cells), and with the partition's own drop 1.43% and 1.54% against 2.5% | 9215656, r17; 5a7ef39, r22 |
 | Top floorplan | one row of eight, east four mirrored, channels at most 12 um | die 936.63 × 301.59 um (282,478 um², goal 282,479), channels 9.94 um, floorplan check met; r17 placed on the routed partition's LEF: +50.1 ps at 0.980 ns and +11.1 ps at 0.941 ns, 18,922 cells | 2376bcb, r17 |
 
 The plan's first estimate of 28,000 cells a partition is corrected to about
@@ -59,44 +66,31 @@ account for most of the size, and run record r01 has the breakdown.
 
 ### What is open
 
-* Top hold at FF (r20): −3.4 ps on 35 up-converter data inputs of
-  partition 2. The routed tree clocks that group 15.9 ps after the mean
-  at FF, where the tree stage meant it 12 ps before, and no delay cell
-  fits their window between hold at FF and setup at SS. The fix at the
-  cause is a balance of the north groups on routed clock wires (record
-  r20).
-* The top's clock groups on routed wires differ from the tree and
-  global-route estimates by −21 to +36 ps at FF, group by group, and the
-  other nets move the clock wires as well (record r21). The route ECO
-  stage now resizes trunk and root buffers above failing input registers
-  on the extracted route (commit 8dc8fc5), not yet run on a routed top.
-  The route stage now blocks M7 over the partitions' M6 pins: r21's
-  detailed route of the top ended with 0 violations, where r19's kept
-  the M6 short (router count; no sign-off on r21).
-* The route ECO stage's detailed router keeps 585 markers of its own
-  against the supply rails on M1 and M2, mostly beside kept clock wires
-  and away from the changed cells; sign-off's routing check does not
-  report them, and DRC has not run on r20 (record r20).
-* The detailed router left one short on M6 between `partition_wdata[221]`
-  and partition 1's abstract, at its east edge (r19, and again in r20's
-  route ECO stage after a new global route of that net).
-* DRC of the top has not finished on r19 or r20. The raw window reports
-  of r19 show markers of GCUT.AUX.1, M4.W.5, M2.A.1, V1.M2.EN.2 and
-  M2.S.2, the same classes that the partition's passing run has in its
-  raw reports; no V6.S.1-2-3 marker was in r19's 330 finished windows.
-* Flat timing (r20): slow func setup −2.0 ps on the reset input's 980 ps
-  bound, where sign-off's setup passes, hold +16.5 ps; fast func hold
-  −1.2 ps, setup +147.4 ps; slow shift +921.6 / +20.8 ps; fast shift had
-  not ended at the time of this record.
-* IR drop and the scan shift were not run again on r20 (r19: IR VDD 1.07%,
-  VSS 1.16%; scan PASS).
-* No whole top sign-off has run on r19 or r20, so none is recorded.
+* No single whole run of the top's sign-off has printed SIGNOFF PASS.
+  r22's whole run failed `levels` alone, on the missing partition run;
+  power, ir and levels then passed in a partial run, and a second whole
+  run was stopped by the out-of-memory killer beside the partition's run
+  (record r22).
+* The route ECO stage's detailed router ends with 555 markers of its own
+  (r22; r20: 585), most of them spacing between the supply rails and
+  clock nets that carry the tree's non-default rule. Sign-off's routing
+  check, which holds those nets to the LEF's spacing, and its DRC and
+  LVS pass on the same layout. Each run of the stage also stops twice on
+  DRT-1231 (a scan pin with no access point) and routes again, which
+  costs about 40 minutes of its 1 h 40 min on 12 threads (record r22).
+* The partitions are clocked 8 to 43 ps after the mean of the top's own
+  registers (r22 final: the west four 37 to 43 ps, the east four 8 to
+  16 ps). Flat timing passes with it; it was not tuned.
+* The top's scan check runs on its placed netlist, so it does not see
+  the route ECO's two delay cells on scan hops (non-inverting buffers).
 * The arbiter spine group (bff00b3) is still out of the clock stage; it is
   the fix for the grant loop at 0.941 ns.
 * The top's ECO revision at 1.0625 GHz, which starts from a signed-off
-  top base. r20's base reads WNS −15.1 ps and TNS −6,335 ps at 0.941 ns
-  in the flow, since the route ECO's resized delay cells were judged at
-  0.980 ns.
+  top base. r22's base reads WNS −12.8 ps and TNS −5,607 ps at 0.941 ns
+  in the flow, on up-converter inputs whose delay cells the route ECO
+  sized at 0.980 ns. A first round (swaps and sizing only) was stopped
+  before its route: it left 1,022 of 1,079 endpoints under 2 ps, so the
+  revision needs more than swaps on those paths.
 * Top mutants 10, 92, 93, 94 and 96 survive. Each only adds clock edges to
   registers whose extra loads nothing reads. In 330 runs of sign-off's
   mutant bench, with every top output compared in every cycle against the
