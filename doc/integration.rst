@@ -122,7 +122,7 @@ of its own, without a driving cell on the inputs), netlist, SPEF, and the
 SDC of each mode. A view belongs to the revision of its folder. The
 partition's base views come from the signed-off database of run r17, and
 its ECO revision, signed off at 0.941 ns in run r18, has the same netlist
-and layout. The top's views are not delivered yet, since the top is not
-signed off (its whole sign-off in run r22 failed only the check that
-reads the partition's own run, which was then run again). Every timing view rests on
+and layout. The top's base
+views come from the database that printed SIGNOFF PASS in run r23; its
+ECO revision is not built yet. Every timing view rests on
 the kit's typical-only SRAM views, so its figures are estimates.

@@ -303,3 +303,13 @@ slack here is an estimate.
      - router: 555 markers of its own; sign-off routing 0, DRC 0 beyond the stock classes
      - 28,661 cells, 1,451 swapped, 808 resized, 3 added
      - ``r22_top_signoff.rst``
+   * - r23
+     - top, bca8057, on r22's database
+     - whole sign-off with --record, run alone, the partition's run in place
+     - 0.0 (sign-off) / −12.8 (flow, r22)
+     - 0
+     - +16.9 slow, +9.6 typical, +1.1 fast (sign-off)
+     - 0
+     - sign-off routing 0, DRC 0 beyond the stock classes; SIGNOFF PASS
+     - 28,661 cells (as r22)
+     - ``r23_top_signoff.rst``

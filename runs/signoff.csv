@@ -38,7 +38,7 @@ cfr_top,exceptions,6
 cfr_top,hold_slack_ns,0.001092
 cfr_top,max_delays_ns,0.98
 cfr_top,period_ns,0.98
-cfr_top,power_mw,25.6562
+cfr_top,power_mw,464.159
 cfr_top,setup_slack_ns,0
 cfr_top,synth_cells,13109
 cfr_top,timed_endpoints,31738

@@ -16,19 +16,16 @@ between partitions 3 and 4. The clock is 1.02 GHz at netlist freeze and
 
 Both pictures are drawn by `scripts/layout_image.py` from the final DEF.
 
-`cfr_partition` is signed off: `signoff` printed SIGNOFF PASS on it at
-9215656 (run r17), and on its 1.0625 GHz revision at fecd387 (run r18).
-The top, and so the design, is **not signed off**. Its first whole
-sign-off since r18 (run r22 on 5a7ef39) passed 28 checks, slack at every
-corner among them (hold +1.1 ps at FF, where r20 missed by 3.4 ps),
-routing with 0 violations, DRC and LVS, and failed only `levels`: the
-partition's own sign-off run, which that check and the partitions' share
-of power and IR drop read, was not in the build folder on the new
-machine. Once the partition's run was in place (SIGNOFF PASS again),
-those three checks passed on the same database in a partial run (IR VDD
-1.07%, VSS 1.16% with every partition loaded). A second whole run was
-stopped by the machine's out-of-memory killer, so no single run has
-printed SIGNOFF PASS for the top yet (record r22).
+Both levels are signed off at 1.02 GHz: `signoff` printed SIGNOFF PASS
+on `cfr_partition` at 9215656 (run r17, and again on the same design in
+r22) and on `cfr_top` on the database of 5a7ef39 (run r23, at bca8057:
+29 checks passed, setup 0.0 ps at SS, hold +1.1 ps at FF, routing 0
+violations, DRC and LVS, IR 1.16% with every partition loaded). The
+partition's 1.0625 GHz revision is signed off too (fecd387, run r18). The
+top's 1.0625 GHz revision is **not built yet**, so the design is not
+released. Both levels were built stage by stage by `make` from committed
+files and signed off by hand; one `make signoff` from a clean checkout
+takes about ten hours here and has not been run (record r23).
 The state of each target is below, and every open item stands in
 `signoff/pending` with its figure.
 
@@ -40,7 +37,7 @@ slack rests on the kit's typical-only SRAM views and is an estimate.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Clock at netlist freeze | 1.02 GHz (0.980 ns) | partition: SIGNOFF PASS, setup +53.6 ps at SS, hold +5.0 ps at FF and +8.0 ps at TT; top (whole sign-off, slack check): setup 0.0 ps at SS in both modes, hold +16.9 / +9.6 / +1.1 ps at SS / TT / FF (r20: −3.4 ps at FF) | 9215656, r17; 5a7ef39, r22 |
+| Clock at netlist freeze | 1.02 GHz (0.980 ns) | partition: SIGNOFF PASS, setup +53.6 ps at SS, hold +5.0 ps at FF and +8.0 ps at TT; top: SIGNOFF PASS, setup 0.0 ps at SS in both modes, hold +16.9 / +9.6 / +1.1 ps at SS / TT / FF | 9215656, r17; 5a7ef39 and bca8057, r23 |
 | Clock after ECO | 1.0625 GHz (0.941 ns), repaired in the base flow | partition revision: SIGNOFF PASS at 0.941 ns, setup +14.6 ps, hold +5.0 ps, 0 instances changed, power 56.5 mW, IR 0.40%; top: revision not built, its base reads WNS −12.8 ps, TNS −5,607 ps at 0.941 ns (flow figure, up-converter inputs) | fecd387, r18; 5a7ef39, r22 |
 | Top's own logic | 0.980 ns | synthesized, ideal clock: WNS +55.2 ps | 9d90efd, r04 |
 | Sample latency | at most 72 cycles, equal on every antenna | 72 on all 64 antennas, in all 12 bench runs | 8c69e19, bench |
@@ -52,7 +49,7 @@ slack rests on the kit's typical-only SRAM views and is an estimate.
 | Scan | full scan, eight chains per partition | 9,389 scan flops in eight chains of 1,173 or 1,174; top: 16 chains of 4 partition segments and 3 lockup latches (4,692 to 4,696 stages), and its own four of 1,380, 1,380, 1,380 and 1,381 flops; all 20 shift (`make scan-cfr_top`, on the placed netlist) | 9d90efd, r03; 2376bcb, r17; 5a7ef39, r22 |
 | Mutants | 26 of 30, 14 of 20 in control | top 29 of 30, 16 of 20; partition 29 of 30, 20 of 20; the five top survivors only add clock edges that nothing reads (record r17, no proof, since sign-off's proof does not run at the top's size); partition survivor 26 shown unkillable (r13) | dbf9f2a, 4f4bf03, sign-off mutants |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.4% of branches | be98c01, sign-off coverage |
-| Routing, DRC, LVS, IR drop | per the limits in `signoff/` | partition: SIGNOFF PASS with 0 router violations, 0 DRC markers beyond the stock classes, LVS, IR 0.384% against 0.5%, power 54.8 mW; top (whole sign-off r22): routing 0 violations, DRC 0 markers beyond the stock classes on 583 of 2,914 windows, LVS pass; IR VDD 1.07%, VSS 1.16% against 2.0% with each partition loaded with the 54.8 mW of its own run (partial run after the partition's; the whole run, without that run, read 0.69% and 0.87% of the top's own cells), and with the partition's own drop 1.43% and 1.54% against 2.5% | 9215656, r17; 5a7ef39, r22 |
+| Routing, DRC, LVS, IR drop | per the limits in `signoff/` | partition: SIGNOFF PASS with 0 router violations, 0 DRC markers beyond the stock classes, LVS, IR 0.384% against 0.5%, power 54.8 mW; top (SIGNOFF PASS, r23): routing 0 violations, DRC 0 markers beyond the stock classes on 583 of 2,914 windows, LVS pass, power 464.2 mW with each partition at the 54.8 mW of its own run; IR 1.16% worst against 2.0% (r22's partial run: VDD 1.07%, VSS 1.16%, and with the partition's own drop 1.43% and 1.54% against 2.5%) | 9215656, r17; 5a7ef39 and bca8057, r23; r22 |
 | Top floorplan | one row of eight, east four mirrored, channels at most 12 um | die 936.63 × 301.59 um (282,478 um², goal 282,479), channels 9.94 um, floorplan check met; r17 placed on the routed partition's LEF: +50.1 ps at 0.980 ns and +11.1 ps at 0.941 ns, 18,922 cells | 2376bcb, r17 |
 
 The plan's first estimate of 28,000 cells a partition is corrected to about
@@ -66,11 +63,10 @@ account for most of the size, and run record r01 has the breakdown.
 
 ### What is open
 
-* No single whole run of the top's sign-off has printed SIGNOFF PASS.
-  r22's whole run failed `levels` alone, on the missing partition run;
-  power, ir and levels then passed in a partial run, and a second whole
-  run was stopped by the out-of-memory killer beside the partition's run
-  (record r22).
+* No `make signoff` from a clean checkout has run end to end: it takes
+  about ten hours on this machine, longer than one working session. Both
+  levels' PASS verdicts are on databases that `make` built from committed
+  files in stages (records r21 to r23).
 * The route ECO stage's detailed router ends with 555 markers of its own
   (r22; r20: 585), most of them spacing between the supply rails and
   clock nets that carry the tree's non-default rule. Sign-off's routing
