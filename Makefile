@@ -285,9 +285,10 @@ handoff-cfr_partition: $(BUILD)/cfr_partition/views/done
 signoff-cfr_top: $(BUILD)/cfr_top/final.odb
 	signoff run signoff/cfr_top.toml -j $(NUM_THREADS) --out $(BUILD)/signoff/cfr_top
 
-handoff-cfr_top: $(BUILD)/cfr_top/final.odb
+handoff-cfr_top: $(BUILD)/cfr_top/views/done
 	@mkdir -p $(HANDOFF)/cfr_top
-	cp $(BUILD)/cfr_top/final.gds $(BUILD)/cfr_top/final.v $(BUILD)/cfr_top/final.spef $(HANDOFF)/cfr_top/
+	cp $(BUILD)/cfr_top/final.gds $(BUILD)/cfr_top/final.v $(BUILD)/cfr_top/final.spef \
+	  $(BUILD)/cfr_top/views/*.lef $(BUILD)/cfr_top/views/cfr_top_*.lib $(HANDOFF)/cfr_top/
 	cp constraints/cfr_top.sdc constraints/cfr_top_scan.sdc $(HANDOFF)/cfr_top/
 
 # Every level and both revisions (1.02 GHz and the 1.0625 GHz ECO) from a

@@ -313,3 +313,14 @@ slack here is an estimate.
      - sign-off routing 0, DRC 0 beyond the stock classes; SIGNOFF PASS
      - 28,661 cells (as r22)
      - ``r23_top_signoff.rst``
+   * - r23
+     - top ECO revision, round 1 (flow of this commit), on r23's base
+     - delay-cell exchange, swaps, gap legalization, incremental route at 0.941 ns
+     - − / −7.6 (flow; base −12.8)
+     - −68.6 at 0.941 ns (base −5,606.9)
+     - +16.9 slow, +12.7 typical, +0.2 fast (flow)
+     - 0
+     - router: 0 violations, 0 antenna
+     - 1,126 changed (3.93%): 477 resized, 649 swapped, 244 moved
+     - ``r23_top_eco_round1.rst``
+

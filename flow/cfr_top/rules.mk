@@ -83,3 +83,22 @@ port-clocks-cfr_top: $(BUILD)/cfr_top/final.odb
 	    PORT_CLOCK_WINDOW_PS=30 CHECK_REPORT=$(BUILD)/cfr_top/reports/port_clocks_$$corner.txt \
 	    $(OPENROAD) -log $(BUILD)/cfr_top/logs/port_clocks_$$corner.log scripts/port_clocks.tcl || exit 1; \
 	done
+
+# The top's own timing views and abstract, for the hand-off: one session a
+# corner, each partition copy timed by its view at that corner. An explicit
+# rule, since the partition's pattern rule reads no partition views.
+TOP_OWN_VIEWS_INPUTS := $(BUILD)/cfr_top/final.odb $(BUILD)/cfr_top/final.spef $(FLOW_LIB) flow/cfr_top/setup.tcl \
+	flow/cfr_top/views.tcl flow/cfr_top/partition_views.tcl $(call CONSTRAINTS,cfr_top) $(SRAM_LIBS) $(PARTITION_VIEWS)
+$(BUILD)/cfr_top/views_top.stamp: $(BUILD)/cfr_top/final.odb $(PARTITION_VIEWS) FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(TOP_OWN_VIEWS_INPUTS)
+
+$(BUILD)/cfr_top/views/done: $(BUILD)/cfr_top/views_top.stamp
+	@mkdir -p $(@D)
+	for corner in $(TOP_VIEW_CORNERS); do \
+	  $(TOP_ENV) VIEW_CORNER=$$corner $(OPENROAD) -log $(@D)/../logs/7_views_$$corner.log flow/cfr_top/views.tcl || exit 1; \
+	done
+	@touch $@
+
+.PHONY: views-cfr_top
+views-cfr_top: $(BUILD)/cfr_top/views/done
+.PRECIOUS: $(BUILD)/cfr_top/views_top.stamp

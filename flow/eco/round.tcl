@@ -1,5 +1,6 @@
 # ECO round at the revision's period, on a routed database of the level
 source $::env(FLOW_DIR)/lib/stage.tcl
+source $flow_dir/eco/legalize.tcl
 if {$level eq "cfr_top"} {
   source $flow_dir/$level/partition_views.tcl
   source $flow_dir/$level/constrained.tcl
@@ -423,6 +424,129 @@ proc repair_electrical {step} {
   return $total
 }
 
+# Delay-cell exchange. A hold ladder that was sized against setup at a
+# longer period can leave its path short of setup at this one while its hold
+# at the fast corner is near its floor, so that neither a faster nor a slower
+# flavour alone serves. The kit's buffer-function cells differ in how their
+# delay scales from the fast to the slow corner: with a BUFx2_R driver and
+# 1.5 fF of load, HB4xp67 takes 110 / 48.8 ps (slow / fast, falling) in RVT,
+# 81.6 / 40.0 in LVT and 65.1 / 34.7 in SLVT, a ratio of 2.25, 2.04 and 1.88.
+# Each endpoint that fails setup gets the one exchange of a buffer on its
+# path, among these cells in every flavour, that brings it to setup_target
+# and leaves the most hold through the cell (half a ps more for the same
+# footprint, which needs no new route), at least exchange_hold_floor or what
+# was there if less; where none reaches the target, the one that gains most.
+# One change an endpoint keeps the count of changed instances down: on the
+# top's r22 base, 1,072 endpoints under 2 ps at 941 ps against a limit of
+# 1,146 changes. A second pass takes what the first left.
+#
+# The floor is low because the flow's fast-corner hold, timed with three
+# corners loaded, read 1.8 ps under sign-off's on that base (-0.7 against
+# +1.1 ps). A trial run of every exchange on that base (70,820 trials)
+# brought 946 endpoints to 2 ps with a floor of 2 ps and 1,018 with 1 ps;
+# the median hold left was 4.4 ps.
+set exchange_stems {HB1xp67 HB2xp67 HB3xp67 HB4xp67 BUFx2 BUFx3 BUFx4}
+set exchange_hold_floor 1.0
+set exchange_passes 2
+set exchange_masters {}
+foreach stem $exchange_stems {
+  foreach vt {R L SL} {
+    set master [$db findMaster ${stem}_ASAP7_75t_$vt]
+    if {$master eq "NULL"} {
+      fail "ECO round $round: no master ${stem}_ASAP7_75t_$vt"
+    }
+    lappend exchange_masters $master
+  }
+}
+proc delay_cell {master} {
+  expr {[lsearch -exact $::exchange_masters $master] >= 0}
+}
+
+# the SLVT share with one instance's master changed
+proc slvt_allows {old master} {
+  if {![string match *_SL [$master getName]] || [string match *_SL [$old getName]]} {
+    return 1
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  set trial [dict merge $::slvt [dict create slvt_cells [expr {[dict get $::slvt slvt_cells] + 1}] \
+    slvt_area [expr {[dict get $::slvt slvt_area] + $area}]]]
+  expr {[slvt_share $trial] <= $::slvt_cap}
+}
+
+# With a file name, every trial is written there and nothing is kept.
+proc exchange_delay_cells {{trial_file ""}} {
+  set total 0
+  for {set pass 1} {$pass <= $::exchange_passes} {incr pass} {
+    set count [exchange_pass $pass $trial_file]
+    incr total $count
+    if {!$count || $trial_file ne ""} break
+  }
+  return $total
+}
+
+proc exchange_pass {pass trial_file} {
+  set met 0
+  set gained 0
+  set trials 0
+  if {$trial_file ne ""} {
+    set out [open $trial_file w]
+  }
+  set failing [failing_paths max $::setup_target]
+  foreach entry $failing {
+    lassign $entry endpoint_name cells
+    set endpoint [endpoint_object $endpoint_name]
+    set slack [get_property $endpoint slack_max]
+    if {$slack >= $::setup_target} continue
+    set best ""
+    set best_score -1e9
+    foreach name $cells {
+      set inst [$::block findInst $name]
+      if {![editable $inst] || ![delay_cell [$inst getMaster]]} continue
+      set old [$inst getMaster]
+      set floor [expr {min([output_slack $inst min], $::exchange_hold_floor)}]
+      foreach master $::exchange_masters {
+        if {$master eq $old || ![slvt_allows $old $master]} continue
+        if {![$inst swapMaster $master]} continue
+        set setup [output_slack $inst max]
+        set hold [output_slack $inst min]
+        $inst swapMaster $old
+        incr trials
+        if {$trial_file ne ""} {
+          puts $out [format "%s %.2f %s %s %s %.2f %.2f %.2f" $endpoint_name $slack $name [$old getName] \
+            [$master getName] $setup $hold $floor]
+          continue
+        }
+        if {$hold < $floor} continue
+        if {$setup >= $::setup_target} {
+          set score [expr {1e6 + min($hold, 999.0) + ([$master getWidth] == [$old getWidth] ? 0.5 : 0.0)}]
+        } else {
+          set score $setup
+        }
+        if {$score > $best_score} {
+          set best_score $score
+          set best [list $inst $old $master $setup]
+        }
+      }
+    }
+    if {$best eq ""} continue
+    lassign $best inst old master setup
+    if {$setup < $::setup_target && $setup < $slack + 0.5} continue
+    $inst swapMaster $master
+    note_change $inst $old $master
+    if {$setup >= $::setup_target} {
+      incr met
+    } else {
+      incr gained
+    }
+  }
+  if {$trial_file ne ""} {
+    close $out
+  }
+  puts "ECO round $::round: delay-cell exchange pass $pass, [llength $failing] endpoints under $::setup_target ps,\
+    $trials trials, $met brought to it, $gained improved short of it"
+  return [expr {$met + $gained}]
+}
+
 set before [timing_figures]
 set electrical_before [electrical_violations]
 set slvt_start [slvt_share $slvt]
@@ -440,8 +564,28 @@ foreach inst [$block getInsts] {
   dict set locations [$inst getName] [$inst getLocation]
 }
 
-# Flavour swaps come first. The kit's RVT, LVT and SLVT cells of one name
-# share footprint and pins, so a swap keeps every wire legal.
+# Changes of footprint need the global router to follow them, from before
+# the first such change.
+set incremental 0
+proc start_incremental_route {} {
+  if {$::incremental} return
+  set_flow_dont_use $::dont_use
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  dict for {layer adjustment} $::routing_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -start_incremental
+  set ::incremental 1
+}
+
+# The delay-cell exchange comes first, as it gives each failing endpoint
+# at most one change; then flavour swaps. The kit's RVT, LVT and SLVT cells
+# of one name share footprint and pins, so a swap keeps every wire legal.
+set exchanges 0
+if {[llength [failing_paths max $setup_target]]} {
+  start_incremental_route
+  set exchanges [exchange_delay_cells]
+}
 set swaps [dict create setup [repair_paths setup faster] hold [repair_paths hold slower] \
   electrical [repair_electrical faster]]
 
@@ -457,13 +601,8 @@ set moved {}
 set movable {}
 set routed_nets 0
 set route_attempts 0
-if {$setup_left || $hold_left || $electrical_left} {
-  set_flow_dont_use $dont_use
-  set_routing_layers -signal $signal_layers -clock $clock_layers
-  dict for {layer adjustment} $routing_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
-  global_route -start_incremental
+if {$setup_left || $hold_left || $electrical_left || $incremental} {
+  start_incremental_route
 
   if {$setup_left} {
     dict set sizes setup [repair_paths setup larger]
@@ -502,7 +641,8 @@ if {$setup_left || $hold_left || $electrical_left} {
   # Legalization moves only the resized and new cells, each kept one site
   # from its neighbours: a new cell against a routed neighbour left M1
   # spacing errors beside the neighbour's pin vias that the router did not
-  # mend (run record r11).
+  # mend (run record r11). Each goes to the nearest spot with a free site
+  # on both sides, within 12 rows (flow/eco/legalize.tcl).
   set movable $buffers
   dict for {name first} $first_master {
     set inst [$block findInst $name]
@@ -511,35 +651,13 @@ if {$setup_left || $hold_left || $electrical_left} {
     }
   }
   if {[llength $movable]} {
-    set movable_names {}
-    foreach inst $movable {
-      dict set movable_names [$inst getName] 1
-      dpl::set_padding_inst $inst 1 1
-    }
-    set locked {}
-    foreach inst [$block getInsts] {
-      if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $movable_names [$inst getName]]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    }
-    # Where the gaps leave no room, the cells are placed without them.
-    set padded 1
-    if {[catch detailed_placement message]} {
-      puts "ECO round $round: legalization with a site each side failed ($message), again without"
-      set padded 0
-      foreach inst $movable {
-        dpl::set_padding_inst $inst 0 0
-      }
-      if {[catch detailed_placement message]} {
-        fail "ECO round $round: legalization failed: $message"
-      }
-    }
-    foreach inst $locked {
-      $inst setPlacementStatus PLACED
+    lassign [gap_legalize $movable 1 12] moved_count worst_move
+    puts [format "ECO round %d: %d of %d resized or new cells moved for a free site each side, at most %.2f um" \
+      $round $moved_count [llength $movable] $worst_move]
+    if {[catch {check_placement -verbose} message]} {
+      fail "ECO round $round: placement check after legalization: $message"
     }
     foreach inst $movable {
-      dpl::set_padding_inst $inst 0 0
       if {[dict exists $locations [$inst getName]] && [dict get $locations [$inst getName]] ne [$inst getLocation]} {
         lappend moved $inst
       }
@@ -691,6 +809,7 @@ foreach corner $eco_corners {
 }
 lappend lines [format "%-8s %10d %10d  (slew and capacitance violations)" electrical $electrical_before $electrical_after]
 lappend lines ""
+lappend lines [format "%-28s %6d  (endpoints, counted in the two lines below)" "delay-cell exchanges" $exchanges]
 lappend lines [format "%-28s %6d  (trials kept: setup %d, hold %d, slew and capacitance %d)" "flavour swaps" \
   [llength $swapped_names] [dict get $swaps setup] [dict get $swaps hold] [dict get $swaps electrical]]
 lappend lines [format "%-28s %6d  (trials kept: setup %d, slew and capacitance %d)" "larger drives" [llength $resized_names] \

@@ -27,7 +27,7 @@ ECO_ENV = $(call TOOL_ENV,$(1)) LEVEL_DIR=$(BUILD)/$(1)_eco PYTHON=$(PYTHON) SYN
 
 # inputs beyond the database that a round starts from
 ROUND_DEPENDS_cfr_top := $(ECO_PARTITION_VIEWS) $(ECO_PARTITION_LEF)
-ROUND_INPUTS = flow/eco/round.tcl scripts/eco_count.py $(FLOW_LIB) flow/$(1)/setup.tcl $(call CONSTRAINTS,$(1)) \
+ROUND_INPUTS = flow/eco/round.tcl flow/eco/legalize.tcl scripts/eco_count.py $(FLOW_LIB) flow/$(1)/setup.tcl $(call CONSTRAINTS,$(1)) \
 	$(SRAM_LIBS) $(ROUND_DEPENDS_$(1))
 ROUND_TOP_INPUTS := flow/cfr_top/partition_views.tcl flow/cfr_top/constrained.tcl
 

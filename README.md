@@ -38,7 +38,7 @@ slack rests on the kit's typical-only SRAM views and is an estimate.
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
 | Clock at netlist freeze | 1.02 GHz (0.980 ns) | partition: SIGNOFF PASS, setup +53.6 ps at SS, hold +5.0 ps at FF and +8.0 ps at TT; top: SIGNOFF PASS, setup 0.0 ps at SS in both modes, hold +16.9 / +9.6 / +1.1 ps at SS / TT / FF | 9215656, r17; 5a7ef39 and bca8057, r23 |
-| Clock after ECO | 1.0625 GHz (0.941 ns), repaired in the base flow | partition revision: SIGNOFF PASS at 0.941 ns, setup +14.6 ps, hold +5.0 ps, 0 instances changed, power 56.5 mW, IR 0.40%; top: revision not built, its base reads WNS −12.8 ps, TNS −5,607 ps at 0.941 ns (flow figure, up-converter inputs) | fecd387, r18; 5a7ef39, r22 |
+| Clock after ECO | 1.0625 GHz (0.941 ns), repaired in the base flow | partition revision: SIGNOFF PASS at 0.941 ns, setup +14.6 ps, hold +5.0 ps, 0 instances changed, power 56.5 mW, IR 0.40%; top: revision not signed off; its base reads WNS −12.8 ps, TNS −5,607 ps at 0.941 ns (flow figure, up-converter inputs), and round 1 leaves WNS −7.6 ps, TNS −68.6 ps, hold +0.2 ps at FF, 3.93% of instances changed (flow figures) | fecd387, r18; 5a7ef39, r22; this commit, r23 |
 | Top's own logic | 0.980 ns | synthesized, ideal clock: WNS +55.2 ps | 9d90efd, r04 |
 | Sample latency | at most 72 cycles, equal on every antenna | 72 on all 64 antennas, in all 12 bench runs | 8c69e19, bench |
 | Throughput | 64 samples per cycle | 64.00 (workload run) | 8c69e19, bench |
@@ -81,12 +81,16 @@ account for most of the size, and run record r01 has the breakdown.
   the route ECO's two delay cells on scan hops (non-inverting buffers).
 * The arbiter spine group (bff00b3) is still out of the clock stage; it is
   the fix for the grant loop at 0.941 ns.
-* The top's ECO revision at 1.0625 GHz, which starts from a signed-off
-  top base. r22's base reads WNS −12.8 ps and TNS −5,607 ps at 0.941 ns
-  in the flow, on up-converter inputs whose delay cells the route ECO
-  sized at 0.980 ns. A first round (swaps and sizing only) was stopped
-  before its route: it left 1,022 of 1,079 endpoints under 2 ps, so the
-  revision needs more than swaps on those paths.
+* The top's ECO revision at 1.0625 GHz is not signed off. Its base reads
+  WNS −12.8 ps at 0.941 ns in the flow, on up-converter input ladders
+  sized at 0.980 ns. Round 1, with a delay-cell exchange that picks for
+  each endpoint one buffer of lower threshold or larger size (lower
+  slow-to-fast delay ratio), left WNS −7.6 ps and TNS −68.6 ps, hold at FF
+  +0.2 ps, with 1,126 instances changed (3.93% of the 4%) and 0 routing
+  violations (record r23). Round 2, the revision's GDS, views and
+  sign-off have not run.
+* `make views-cfr_top` (the top's LEF and Liberty by corner, now in
+  `make handoff-cfr_top`) was added in this state and has not been run.
 * Top mutants 10, 92, 93, 94 and 96 survive. Each only adds clock edges to
   registers whose extra loads nothing reads. In 330 runs of sign-off's
   mutant bench, with every top output compared in every cycle against the
@@ -113,8 +117,9 @@ revision needed no change: both rounds left WNS at +14.6 ps and hold at
 +5.0 ps, 0 instances changed (r17, `runs/r17_partition_eco.rst`), and
 `signoff run signoff/cfr_partition-eco.toml` printed SIGNOFF PASS on it
 (fecd387, r18, `runs/r18_partition_eco_signoff.rst`). The top's revision
-reads the partition revision's views, LEF, netlist, SPEF and GDS, and
-waits for a signed-off top base.
+reads the partition revision's views, LEF, netlist, SPEF and GDS. Its
+first round ran on the signed-off base in r23 (`runs/r23_top_eco_round1.rst`);
+the partition's revision printed SIGNOFF PASS again in the same session.
 
 ## Layout of the repository
 
