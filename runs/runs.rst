@@ -314,7 +314,7 @@ slack here is an estimate.
      - 28,661 cells (as r22)
      - ``r23_top_signoff.rst``
    * - r23
-     - top ECO revision, round 1 (flow of this commit), on r23's base
+     - top ECO revision, round 1, 87902bb, on r23's base
      - delay-cell exchange, swaps, gap legalization, incremental route at 0.941 ns
      - − / −7.6 (flow; base −12.8)
      - −68.6 at 0.941 ns (base −5,606.9)

@@ -38,7 +38,7 @@ slack rests on the kit's typical-only SRAM views and is an estimate.
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
 | Clock at netlist freeze | 1.02 GHz (0.980 ns) | partition: SIGNOFF PASS, setup +53.6 ps at SS, hold +5.0 ps at FF and +8.0 ps at TT; top: SIGNOFF PASS, setup 0.0 ps at SS in both modes, hold +16.9 / +9.6 / +1.1 ps at SS / TT / FF | 9215656, r17; 5a7ef39 and bca8057, r23 |
-| Clock after ECO | 1.0625 GHz (0.941 ns), repaired in the base flow | partition revision: SIGNOFF PASS at 0.941 ns, setup +14.6 ps, hold +5.0 ps, 0 instances changed, power 56.5 mW, IR 0.40%; top: revision not signed off; its base reads WNS −12.8 ps, TNS −5,607 ps at 0.941 ns (flow figure, up-converter inputs), and round 1 leaves WNS −7.6 ps, TNS −68.6 ps, hold +0.2 ps at FF, 3.93% of instances changed (flow figures) | fecd387, r18; 5a7ef39, r22; this commit, r23 |
+| Clock after ECO | 1.0625 GHz (0.941 ns), repaired in the base flow | partition revision: SIGNOFF PASS at 0.941 ns, setup +14.6 ps, hold +5.0 ps, 0 instances changed, power 56.5 mW, IR 0.40%; top: revision not signed off; its base reads WNS −12.8 ps, TNS −5,607 ps at 0.941 ns (flow figure, up-converter inputs), and round 1 leaves WNS −7.6 ps, TNS −68.6 ps, hold +0.2 ps at FF, 3.93% of instances changed (flow figures) | fecd387, r18; 5a7ef39, r22; 87902bb, r23 |
 | Top's own logic | 0.980 ns | synthesized, ideal clock: WNS +55.2 ps | 9d90efd, r04 |
 | Sample latency | at most 72 cycles, equal on every antenna | 72 on all 64 antennas, in all 12 bench runs | 8c69e19, bench |
 | Throughput | 64 samples per cycle | 64.00 (workload run) | 8c69e19, bench |
