@@ -29,12 +29,11 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_256x32]
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_64x64]
 
-# Scan enable is held in each sign-off mode, and left free in the flow.
+# Scan enable is held at 0 in func. In shift and in the flow it is free,
+# with the budget that the scan constraints give it, so that its own paths
+# to every scan flop and clock gate are timed.
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
-}
-if {$mode eq "shift"} {
-  set_case_analysis 1 [get_ports scan_en]
 }
 
 # drivers and loads

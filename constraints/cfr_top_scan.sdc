@@ -25,11 +25,16 @@ if {$mode ne "shift"} {
   set_false_path -setup -through [get_pins {u_partition_*/scan_out[*]}] -to [get_ports {scan_out[*]}]
 }
 
-# The flow leaves scan_en free, so that shift paths get hold repair at the
-# functional period. Its setup is left out there, because scan_en changes
-# only between shift and capture, and sign-off times it at the shift
-# period. At the top its net spans the die and reaches about 4,900 flops
-# and clock gates.
+# scan_en changes only between shift and capture. In shift it is timed at
+# the shift period, setup and hold, with half the period for the pin, as
+# the chain ends have. The flow leaves it free too, so that its paths get
+# hold repair, but leaves out their setup at the functional period, which
+# they need not meet: the net spans the die and reaches about 4,900 flops
+# and clock gates. In func it is held at 0.
+if {$mode eq "shift"} {
+  set_input_delay {*}$outside -max [expr {0.50 * $period}] [get_ports scan_en]
+  set_input_delay {*}$outside -min 0 [get_ports scan_en]
+}
 if {$mode eq "flow"} {
   set_input_delay {*}$outside -max 0 [get_ports scan_en]
   set_input_delay {*}$outside -min 0 [get_ports scan_en]
