@@ -154,7 +154,8 @@ Packets
 -------
 
 A word is accepted in a cycle in which ``cfg_valid`` and ``cfg_ready`` are
-both 1. Every packet is two words, a header and a data word. The command
+both 1. ``cfg_valid`` may fall before its word is taken; only a taken word
+counts. Every packet is two words, a header and a data word. The command
 runs when its data word is accepted; below, that cycle is called *c*.
 
 .. list-table:: Header word
@@ -188,8 +189,8 @@ Register map
 Fields not listed read as 0 and ignore writes. Writes to read-only or
 unmapped addresses, and to targets 9 to 14, are ignored, and so are
 partition-target writes in the kernel range 0x100 to 0x1FF. A read of
-targets 9 to 14, or of an unmapped address, returns 0. A read of target 15
-reads partition 0.
+targets 9 to 14, of ``KERNEL`` or of an unmapped address returns 0. A read
+of target 15 reads partition 0.
 
 .. list-table:: Partition registers (targets 0 to 7, or 15 for a write to all)
    :header-rows: 1
@@ -237,7 +238,7 @@ reads partition 0.
    * - 0x013
      - ``CLIP_COUNT``
      - RO
-     - [31:0] output samples scaled by the clip
+     - [31:0] valid output samples scaled by the clip
      - 0
 
 .. list-table:: Top registers (target 8)
@@ -296,6 +297,9 @@ Timing of commands
      - the register's value in cycle c + 4 is returned; ``rsp_valid`` is 1
        from cycle c + 8 until the response is taken
      - 0 from c + 1 through the cycle in which the response is taken
+   * - Any other write
+     - none
+     - stays 1
 
 A register read in cycle c + 4 sees every write whose new value is held by
 then. A counter's value in cycle x counts exactly the events of its kind

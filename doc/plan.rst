@@ -58,7 +58,9 @@ reset flop exactly five clock edges after ``rst_n`` is sampled: if the
 synchronizer's first stage samples ``rst_n`` low at rising edge *e*, every
 reset flop takes its reset value at edge *e* + 5. A rising edge at which a
 reset flop takes its reset value is a *reset edge*. The *first cycle after
-reset* is the cycle that follows the last reset edge.
+reset* is the cycle that follows the last reset edge. Reset edges that are
+not consecutive are separate resets, each with its own first cycle after
+reset.
 
 The reset has these effects, in every unit at once:
 
@@ -75,7 +77,9 @@ The reset has these effects, in every unit at once:
 * Configuration registers return to their reset values, which put the
   engine in bypass: cancellation and clip are off, so a sample leaves
   72 cycles after it entered, unchanged.
-* Kernel memories keep their contents.
+* Kernel memories keep their contents. A kernel write that the reset
+  cuts short may have reached only some copies, so the word must be
+  written again.
 * Sample indices, counters, the active-pulse count and the tie-break
   rotation restart from 0.
 
