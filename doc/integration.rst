@@ -47,6 +47,11 @@ Port timing
    * - ``scan_in``, ``scan_out``
      - 50% in and out, in both modes
      - chain ends
+   * - ``scan_en``
+     - held at 0 in ``func``; in ``shift``, input delay 50% of the 10 ns
+       period, hold from 0
+     - changes only between shift and capture, and reaches every scan flop
+       and clock gate of both levels
 
 Budgets count from the mean clock arrival at the block's port registers,
 which lie within 30 ps of one another. Each input is driven by the
