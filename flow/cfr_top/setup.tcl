@@ -113,9 +113,11 @@ set port_feed_buffer BUFx12_ASAP7_75t_L
 set port_feed_span 60
 
 # Hold margin in ps, for the change from estimated to extracted wires. The
-# 15 ps that the partition adds on its ports is already in its views, so
-# the top's crossings need no more, and the top's own ports are timed here
-# as sign-off times them.
+# partition repairs its port paths to 20 ps on estimated wires; routed,
+# they keep at least 32 ps at its outputs and 10 ps at its inputs at FF
+# (scan_in into a chain head), and its views carry that. The crossings get
+# the top's 10 ps and no more, and the top's own ports are timed here as
+# sign-off times them.
 set hold_margin 10
 
 # Each upc and dpd path needs about one hold buffer, because its budget
