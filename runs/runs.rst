@@ -324,3 +324,13 @@ slack here is an estimate.
      - 1,126 changed (3.93%): 477 resized, 649 swapped, 244 moved
      - ``r23_top_eco_round1.rst``
 
+   * - r24
+     - partition, 0d15228, from an empty build folder; ECO revision again
+     - to views (port hold margin fixed, scan_en free in shift); whole sign-off
+     - +53.6 / +14.6 (sign-off at SS; revision 0 changes)
+     - 0
+     - +8.8 slow, +8.0 typical, +5.0 fast; outputs +80.2 / +51.0 / +32.8 (sign-off)
+     - 0
+     - router 0; sign-off routing 0, DRC 0 beyond the stock classes; SIGNOFF PASS
+     - 78,648 cells (as r17, layout unchanged)
+     - ``r24_port_hold_scan_en.rst``
