@@ -37,19 +37,19 @@ slack rests on the kit's typical-only SRAM views and is an estimate.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Clock at netlist freeze | 1.02 GHz (0.980 ns) | partition: SIGNOFF PASS, setup +53.6 ps at SS, hold +5.0 ps at FF and +8.0 ps at TT; top: SIGNOFF PASS, setup 0.0 ps at SS in both modes, hold +16.9 / +9.6 / +1.1 ps at SS / TT / FF | 9215656, r17; 5a7ef39 and bca8057, r23 |
-| Clock after ECO | 1.0625 GHz (0.941 ns), repaired in the base flow | partition revision: SIGNOFF PASS at 0.941 ns, setup +14.6 ps, hold +5.0 ps, 0 instances changed, power 56.5 mW, IR 0.40%; top: revision not signed off; its base reads WNS −12.8 ps, TNS −5,607 ps at 0.941 ns (flow figure, up-converter inputs), and round 1 leaves WNS −7.6 ps, TNS −68.6 ps, hold +0.2 ps at FF, 3.93% of instances changed (flow figures) | fecd387, r18; 5a7ef39, r22; 87902bb, r23 |
+| Clock at netlist freeze | 1.02 GHz (0.980 ns) | partition: SIGNOFF PASS, setup +53.6 ps at SS, scan_en in shift +3,203.5 ps, hold +5.0 ps at FF and +8.0 ps at TT, outputs at least +32.8 ps; top: SIGNOFF PASS, setup 0.0 ps at SS in both modes, hold +16.9 / +9.6 / +1.1 ps at SS / TT / FF | 0d15228, r24; 5a7ef39 and bca8057, r23 |
+| Clock after ECO | 1.0625 GHz (0.941 ns), repaired in the base flow | partition revision: SIGNOFF PASS at 0.941 ns, setup +14.6 ps, hold +5.0 ps, 0 instances changed, power 56.5 mW, IR 0.40% (again in r24, with scan_en timed in shift); top: revision not signed off; its base reads WNS −12.8 ps, TNS −5,607 ps at 0.941 ns (flow figure, up-converter inputs), and round 1 leaves WNS −7.6 ps, TNS −68.6 ps, hold +0.2 ps at FF, 3.93% of instances changed (flow figures) | fecd387, r18; 0d15228, r24; 5a7ef39, r22; 87902bb, r23 |
 | Top's own logic | 0.980 ns | synthesized, ideal clock: WNS +55.2 ps | 9d90efd, r04 |
 | Sample latency | at most 72 cycles, equal on every antenna | 72 on all 64 antennas, in all 12 bench runs | 8c69e19, bench |
 | Throughput | 64 samples per cycle | 64.00 (workload run) | 8c69e19, bench |
 | Partition size | about 70,000 cells at GENERATORS = 2 (the plan's corrected size), ceiling 140,000 | 69,727 synthesized, 72,148 placed, 78,648 routed before fill | 9d90efd, r03; afdf3a3, r16 |
 | Top's own size | about 14,000 cells, ceiling 28,000 | 13,005 synthesized with the configuration-lane stage (11,671 before it) | be98c01, synthesis; 9d90efd, r04 |
-| SLVT share | at most 35% per level | partition 0% (r17, and its revision); top 2.42% of its own cell area (r22 final) | 9215656, r17; 5a7ef39, r22 |
+| SLVT share | at most 35% per level | partition 0% (r17 and r24, and its revision); top 2.42% of its own cell area (r22 final) | 9215656, r17; 5a7ef39, r22 |
 | Partition utilization | 52%, about 1 : 2.5 | outline fixed at RTL freeze: core 97.20 × 246.24 um (1 : 2.53), 50.1% placed, 53.0% routed before fill | b75a27f, r11 |
 | Scan | full scan, eight chains per partition | 9,389 scan flops in eight chains of 1,173 or 1,174; top: 16 chains of 4 partition segments and 3 lockup latches (4,692 to 4,696 stages), and its own four of 1,380, 1,380, 1,380 and 1,381 flops; all 20 shift (`make scan-cfr_top`, on the placed netlist) | 9d90efd, r03; 2376bcb, r17; 5a7ef39, r22 |
 | Mutants | 26 of 30, 14 of 20 in control | top 29 of 30, 16 of 20; partition 29 of 30, 20 of 20; the five top survivors only add clock edges that nothing reads (record r17, no proof, since sign-off's proof does not run at the top's size); partition survivor 26 shown unkillable (r13) | dbf9f2a, 4f4bf03, sign-off mutants |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.4% of branches | be98c01, sign-off coverage |
-| Routing, DRC, LVS, IR drop | per the limits in `signoff/` | partition: SIGNOFF PASS with 0 router violations, 0 DRC markers beyond the stock classes, LVS, IR 0.384% against 0.5%, power 54.8 mW; top (SIGNOFF PASS, r23): routing 0 violations, DRC 0 markers beyond the stock classes on 583 of 2,914 windows, LVS pass, power 464.2 mW with each partition at the 54.8 mW of its own run; IR 1.16% worst against 2.0% (r22's partial run: VDD 1.07%, VSS 1.16%, and with the partition's own drop 1.43% and 1.54% against 2.5%) | 9215656, r17; 5a7ef39 and bca8057, r23; r22 |
+| Routing, DRC, LVS, IR drop | per the limits in `signoff/` | partition: SIGNOFF PASS with 0 router violations, 0 DRC markers beyond the stock classes, LVS, IR 0.384% against 0.5%, power 54.8 mW; top (SIGNOFF PASS, r23): routing 0 violations, DRC 0 markers beyond the stock classes on 583 of 2,914 windows, LVS pass, power 464.2 mW with each partition at the 54.8 mW of its own run; IR 1.16% worst against 2.0% (r22's partial run: VDD 1.07%, VSS 1.16%, and with the partition's own drop 1.43% and 1.54% against 2.5%) | 9215656, r17; 0d15228, r24; 5a7ef39 and bca8057, r23; r22 |
 | Top floorplan | one row of eight, east four mirrored, channels at most 12 um | die 936.63 × 301.59 um (282,478 um², goal 282,479), channels 9.94 um, floorplan check met; r17 placed on the routed partition's LEF: +50.1 ps at 0.980 ns and +11.1 ps at 0.941 ns, 18,922 cells | 2376bcb, r17 |
 
 The plan's first estimate of 28,000 cells a partition is corrected to about
@@ -74,6 +74,11 @@ account for most of the size, and run record r01 has the breakdown.
   LVS pass on the same layout. Each run of the stage also stops twice on
   DRT-1231 (a scan pin with no access point) and routes again, which
   costs about 40 minutes of its 1 h 40 min on 12 threads (record r22).
+* The partition's hold repair asks 20 ps (its 5 ps margin and 15 ps on
+  port paths) on estimated wires. Routed, its outputs keep at least
+  32.8 ps at FF, but its inputs keep only 10.0 ps (``scan_in[5]`` into a
+  chain head) and 16.7 ps (``in_data[112]``); sign-off and flat timing
+  pass on them, and no repair was added (record r24).
 * The partitions are clocked 8 to 43 ps after the mean of the top's own
   registers (r22 final: the west four 37 to 43 ps, the east four 8 to
   16 ps). Flat timing passes with it; it was not tuned.
