@@ -125,9 +125,11 @@ the 1.0625 GHz ECO revision's into ``build/handoff/LEVEL_eco``: GDS, LEF,
 Liberty at the slow, typical and fast corners (each written in a session
 of its own, without a driving cell on the inputs), netlist, SPEF, and the
 SDC of each mode. A view belongs to the revision of its folder. The
-partition's base views come from the signed-off database of run r17, and
-its ECO revision, signed off at 0.941 ns in run r18, has the same netlist
-and layout. The top's base
-views come from the database that printed SIGNOFF PASS in run r23; its
-ECO revision is not built yet. Every timing view rests on
+partition's base views come from the database of run r17, rebuilt and
+signed off again in run r24 with ``scan_en`` timed in shift, and its ECO
+revision, signed off at 0.941 ns in the same run, has the same netlist
+and layout. The top's base views come from the database that printed
+SIGNOFF PASS in run r23, when ``scan_en`` was still held at 1 in shift;
+its sign-off with ``scan_en`` timed has not run. Its ECO revision is not
+built yet. Every timing view rests on
 the kit's typical-only SRAM views, so its figures are estimates.

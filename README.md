@@ -16,16 +16,20 @@ between partitions 3 and 4. The clock is 1.02 GHz at netlist freeze and
 
 Both pictures are drawn by `scripts/layout_image.py` from the final DEF.
 
-Both levels are signed off at 1.02 GHz: `signoff` printed SIGNOFF PASS
-on `cfr_partition` at 9215656 (run r17, and again on the same design in
-r22) and on `cfr_top` on the database of 5a7ef39 (run r23, at bca8057:
-29 checks passed, setup 0.0 ps at SS, hold +1.1 ps at FF, routing 0
-violations, DRC and LVS, IR 1.16% with every partition loaded). The
-partition's 1.0625 GHz revision is signed off too (fecd387, run r18). The
-top's 1.0625 GHz revision is **not built yet**, so the design is not
-released. Both levels were built stage by stage by `make` from committed
-files and signed off by hand; one `make signoff` from a clean checkout
-takes about ten hours here and has not been run (record r23).
+`cfr_partition` is signed off at 1.02 GHz and at 1.0625 GHz under the
+present constraints: `signoff` printed SIGNOFF PASS on its base and on
+its 1.0625 GHz revision at 0d15228 (run r24, rebuilt from an empty build
+folder; the layout of r17), with `scan_en` timed in shift. `cfr_top`
+printed SIGNOFF PASS on the database of 5a7ef39 (run r23, at bca8057: 29
+checks passed, setup 0.0 ps at SS, hold +1.1 ps at FF, routing 0
+violations, DRC and LVS, IR 1.16% with every partition loaded), but
+under the earlier shift constraints, which held `scan_en` at 1 and so
+left its paths untimed; its sign-off under the present ones **has not
+run**. The top's 1.0625 GHz revision is **not built yet**, so the design
+is not released. Both levels were built stage by stage by `make` from
+committed files and signed off by hand; one `make signoff` from a clean
+checkout takes several hours here and has not been run (records r23 and
+r24).
 The state of each target is below, and every open item stands in
 `signoff/pending` with its figure.
 
@@ -37,7 +41,7 @@ slack rests on the kit's typical-only SRAM views and is an estimate.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Clock at netlist freeze | 1.02 GHz (0.980 ns) | partition: SIGNOFF PASS, setup +53.6 ps at SS, scan_en in shift +3,203.5 ps, hold +5.0 ps at FF and +8.0 ps at TT, outputs at least +32.8 ps; top: SIGNOFF PASS, setup 0.0 ps at SS in both modes, hold +16.9 / +9.6 / +1.1 ps at SS / TT / FF | 0d15228, r24; 5a7ef39 and bca8057, r23 |
+| Clock at netlist freeze | 1.02 GHz (0.980 ns) | partition: SIGNOFF PASS, setup +53.6 ps at SS, scan_en in shift +3,203.5 ps, hold +5.0 ps at FF and +8.0 ps at TT, outputs at least +32.8 ps; top: SIGNOFF PASS with scan_en held in shift (r23), setup 0.0 ps at SS, hold +16.9 / +9.6 / +1.1 ps at SS / TT / FF; not signed off with scan_en timed | 0d15228, r24; 5a7ef39 and bca8057, r23 |
 | Clock after ECO | 1.0625 GHz (0.941 ns), repaired in the base flow | partition revision: SIGNOFF PASS at 0.941 ns, setup +14.6 ps, hold +5.0 ps, 0 instances changed, power 56.5 mW, IR 0.40% (again in r24, with scan_en timed in shift); top: revision not signed off; its base reads WNS −12.8 ps, TNS −5,607 ps at 0.941 ns (flow figure, up-converter inputs), and round 1 leaves WNS −7.6 ps, TNS −68.6 ps, hold +0.2 ps at FF, 3.93% of instances changed (flow figures) | fecd387, r18; 0d15228, r24; 5a7ef39, r22; 87902bb, r23 |
 | Top's own logic | 0.980 ns | synthesized, ideal clock: WNS +55.2 ps | 9d90efd, r04 |
 | Sample latency | at most 72 cycles, equal on every antenna | 72 on all 64 antennas, in all 12 bench runs | 8c69e19, bench |
