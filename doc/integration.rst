@@ -53,6 +53,11 @@ Port timing
      - changes only between shift and capture, and reaches every scan flop
        and clock gate of both levels
 
+The top does not meet the ``scan_en`` budget yet: at SS its net reaches
+the south strip's clock gates about 6 ns after the pin (run r24, 1,324.6
+ps short), so until that is mended ``scan_en`` must be at the pin within
+3.6 ns of the clock in shift at SS.
+
 Budgets count from the mean clock arrival at the block's port registers,
 which lie within 30 ps of one another. Each input is driven by the
 equivalent of a BUFx4 and each output sees 5 fF. Every sample and lane port

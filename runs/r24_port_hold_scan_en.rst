@@ -144,3 +144,53 @@ figures), as in r17 and r21. Its sign-off, beside the top's flow:
 
 Every slack here rests on the kit's typical-only SRAM views and is an
 estimate.
+
+Top rebuild and scan_en at the top
+==================================
+
+``make final-cfr_top NUM_THREADS=12`` on 28b85da (flow as 5a7ef39 apart
+from the shift constraints and a comment), 00:39 to 03:40, on the
+partition above. Every stage repeats r21 and r22: 28,658 cells after
+global-route repair (WNS -33.6 / -47.3 ps, hold +24.1 / +16.5 / +1.4 ps),
+and at the end of the route ECO stage, with 3 route attempts and 555
+router markers, WNS 0.0 / -12.8 ps at 0.980 / 0.941 ns, TNS -5,606.9 ps
+at 0.941 ns, hold +16.9 / +9.6 / -0.7 ps (flow figures). So the top's
+final database is r22's layout again.
+
+With ``scan_en`` timed in shift, the top misses setup on it. OpenSTA on
+the top's final database and SPEF, partitions as their views, one corner
+a session, ``report_checks -from [get_ports scan_en]``:
+
+.. code-block:: text
+
+   029f852 (set_case_analysis 1 on scan_en), SS and FF, setup and hold:
+   No paths found.
+
+   28b85da, SS, setup
+   5000.00 5679.50 v input external delay
+      5.33 5684.83 v scan_en (in)
+     39.92 5724.75 v input36/Y (BUFx8_ASAP7_75t_R)
+    107.53 5832.28 v hold13918/Y (HB4xp67_ASAP7_75t_R)
+    ...    (51 BUFx24 and BUFx16f, wire* and load_slew*, 100 to 130 ps each)
+    114.90 11704.05 v load_slew8008/Y (BUFx24_ASAP7_75t_R)
+     35.00 11739.05 v u_sample_regs/g_output[56].u_gate/u_icg/SE (ICGx1_ASAP7_75t_R)
+           10414.46   data required time
+          -1324.59   slack (VIOLATED)
+   28b85da, TT, setup   -276.90 ps, same endpoint
+   28b85da, FF, setup   +376.29 ps, same endpoint
+   28b85da, hold        +75.56 ps at SS, +31.60 at TT, +9.72 at FF,
+                        scan_en to u_cfg_parser/rsp_data[19]$_DFF_P_/SE
+
+Cause. The flow false-paths scan_en's setup at the top, and the placement
+stage leaves its net alone until ``repair_design``, which then buffers it
+for slew and wire length only. It strung the net across the die as a
+chain of about 50 large buffers, so the far clock gates of the south
+output strip see scan_en about 6 ns after the pin at SS, which leaves
+nothing of the 50% budget. Hold is met, since the flow repairs it with
+scan_en free.
+
+Not fixed here: the fix is a flow change (scan_en's net built as a tree,
+or its setup given a budget in the flow that repair can act on) and a new
+run of the top, which did not fit in this session. The top is therefore
+not signed off with scan_en timed; ``signoff/pending`` has the figure.
+The top's whole sign-off was not run on this database.

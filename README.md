@@ -24,8 +24,10 @@ printed SIGNOFF PASS on the database of 5a7ef39 (run r23, at bca8057: 29
 checks passed, setup 0.0 ps at SS, hold +1.1 ps at FF, routing 0
 violations, DRC and LVS, IR 1.16% with every partition loaded), but
 under the earlier shift constraints, which held `scan_en` at 1 and so
-left its paths untimed; its sign-off under the present ones **has not
-run**. The top's 1.0625 GHz revision is **not built yet**, so the design
+left its paths untimed. Under the present ones it **fails**: rebuilt from
+an empty build folder to the same layout, the top reads scan_en 1,324.6 ps
+short of setup at SS in shift, through a chain of about 50 buffers across
+the die (record r24), and its whole sign-off has not run. The top's 1.0625 GHz revision is **not built yet**, so the design
 is not released. Both levels were built stage by stage by `make` from
 committed files and signed off by hand; one `make signoff` from a clean
 checkout takes several hours here and has not been run (records r23 and
@@ -41,7 +43,7 @@ slack rests on the kit's typical-only SRAM views and is an estimate.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Clock at netlist freeze | 1.02 GHz (0.980 ns) | partition: SIGNOFF PASS, setup +53.6 ps at SS, scan_en in shift +3,203.5 ps, hold +5.0 ps at FF and +8.0 ps at TT, outputs at least +32.8 ps; top: SIGNOFF PASS with scan_en held in shift (r23), setup 0.0 ps at SS, hold +16.9 / +9.6 / +1.1 ps at SS / TT / FF; not signed off with scan_en timed | 0d15228, r24; 5a7ef39 and bca8057, r23 |
+| Clock at netlist freeze | 1.02 GHz (0.980 ns) | partition: SIGNOFF PASS, setup +53.6 ps at SS, scan_en in shift +3,203.5 ps, hold +5.0 ps at FF and +8.0 ps at TT, outputs at least +32.8 ps; top: SIGNOFF PASS with scan_en held in shift (r23), setup 0.0 ps at SS, hold +16.9 / +9.6 / +1.1 ps at SS / TT / FF; with scan_en timed, setup in shift −1,324.6 ps at SS (scan_en, OpenSTA) | 0d15228, r24; 5a7ef39 and bca8057, r23; 28b85da, r24 |
 | Clock after ECO | 1.0625 GHz (0.941 ns), repaired in the base flow | partition revision: SIGNOFF PASS at 0.941 ns, setup +14.6 ps, hold +5.0 ps, 0 instances changed, power 56.5 mW, IR 0.40% (again in r24, with scan_en timed in shift); top: revision not signed off; its base reads WNS −12.8 ps, TNS −5,607 ps at 0.941 ns (flow figure, up-converter inputs), and round 1 leaves WNS −7.6 ps, TNS −68.6 ps, hold +0.2 ps at FF, 3.93% of instances changed (flow figures) | fecd387, r18; 0d15228, r24; 5a7ef39, r22; 87902bb, r23 |
 | Top's own logic | 0.980 ns | synthesized, ideal clock: WNS +55.2 ps | 9d90efd, r04 |
 | Sample latency | at most 72 cycles, equal on every antenna | 72 on all 64 antennas, in all 12 bench runs | 8c69e19, bench |
@@ -78,6 +80,12 @@ account for most of the size, and run record r01 has the breakdown.
   LVS pass on the same layout. Each run of the stage also stops twice on
   DRT-1231 (a scan pin with no access point) and routes again, which
   costs about 40 minutes of its 1 h 40 min on 12 threads (record r22).
+* The top misses setup on `scan_en` in shift: -1,324.6 ps at SS and
+  -276.9 ps at TT against its 50% budget, at the clock gates of the south
+  output strip. The flow false-paths scan_en's setup at the top, so
+  `repair_design` buffered its net for slew and length alone, as a chain
+  of about 50 BUFx24 and BUFx16f across the die (6 ns at SS). It needs a
+  flow change and a new top run (record r24).
 * The partition's hold repair asks 20 ps (its 5 ps margin and 15 ps on
   port paths) on estimated wires. Routed, its outputs keep at least
   32.8 ps at FF, but its inputs keep only 10.0 ps (``scan_in[5]`` into a
