@@ -189,6 +189,30 @@ output strip see scan_en about 6 ns after the pin at SS, which leaves
 nothing of the 50% budget. Hold is met, since the flow repairs it with
 scan_en free.
 
+Sign-off's timing check alone on the same database (``signoff run
+signoff/cfr_top.toml --only slack -j 8 --out build/signoff/cfr_top_slack``,
+03:41 to 03:52) reads the same:
+
+.. code-block:: text
+
+   FAIL  slack        28 of 30 items passed, 637 s
+         fail setup/shift/SS: -1.3246 ns (at least 0), scan_en to
+              u_sample_regs/g_output[56].u_gate/u_icg/SE; 499 of 19317 endpoints miss, by 320.8 ns in all
+         fail setup/shift/TT: -0.2769 ns (at least 0), scan_en to
+              u_sample_regs/g_output[56].u_gate/u_icg/SE; 129 of 19317 endpoints miss, by 16.18 ns in all
+   pass  setup/shift/FF +0.37629 ns; setup/func/SS 0 ns; hold/func +16.9 / +9.6 / +1.1 ps
+         at SS / TT / FF, the same in shift
+
+and so does flat timing (``make flat-timing NUM_THREADS=4``), both levels
+on their routed netlists and SPEF:
+
+.. code-block:: text
+
+   corner slow, mode func    setup_wns_ps 0.0      hold_wns_ps 16.5   PASS
+   corner slow, mode shift   setup_wns_ps -1341.2  hold_wns_ps 16.5   tns max -329148.2
+                             FAIL: negative slack
+   corner fast, mode func    setup_wns_ps 147.9    hold_wns_ps 1.1    PASS
+
 Not fixed here: the fix is a flow change (scan_en's net built as a tree,
 or its setup given a budget in the flow that repair can act on) and a new
 run of the top, which did not fit in this session. The top is therefore
