@@ -212,6 +212,7 @@ on their routed netlists and SPEF:
    corner slow, mode shift   setup_wns_ps -1341.2  hold_wns_ps 16.5   tns max -329148.2
                              FAIL: negative slack
    corner fast, mode func    setup_wns_ps 147.9    hold_wns_ps 1.1    PASS
+   corner fast, mode shift   setup_wns_ps 355.2    hold_wns_ps 1.1    PASS
 
 Not fixed here: the fix is a flow change (scan_en's net built as a tree,
 or its setup given a budget in the flow that repair can act on) and a new

@@ -334,3 +334,13 @@ slack here is an estimate.
      - router 0; sign-off routing 0, DRC 0 beyond the stock classes; SIGNOFF PASS
      - 78,648 cells (as r17, layout unchanged)
      - ``r24_port_hold_scan_en.rst``
+   * - r24
+     - top, 28b85da, from an empty build folder on r24's partition
+     - to final (r22's layout again); slack-only sign-off and flat timing with scan_en timed in shift
+     - 0.0 / −12.8 (flow); shift −1,324.6 at SS (sign-off, scan_en)
+     - −320,800 in shift at SS, 499 endpoints (sign-off)
+     - +16.9 slow, +9.6 typical, +1.1 fast (sign-off); scan_en +9.7 at FF
+     - 0
+     - router: 555 markers of its own, as r22; whole sign-off not run
+     - 28,661 cells (as r22)
+     - ``r24_port_hold_scan_en.rst``
