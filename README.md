@@ -69,10 +69,11 @@ account for most of the size, and run record r01 has the breakdown.
 
 ### What is open
 
-* No `make signoff` from a clean checkout has run end to end: it takes
-  about ten hours on this machine, longer than one working session. Both
-  levels' PASS verdicts are on databases that `make` built from committed
-  files in stages (records r21 to r23).
+* No `make signoff` from a clean checkout has run end to end. In r24 the
+  partition's flow took 1 h 26 min and the top's 3 h 1 min, and the
+  sign-offs take about 3 h more, run one at a time. The PASS verdicts are
+  on databases that `make` built from committed files in stages (records
+  r21 to r24).
 * The route ECO stage's detailed router ends with 555 markers of its own
   (r22; r20: 585), most of them spacing between the supply rails and
   clock nets that carry the tree's non-default rule. Sign-off's routing
