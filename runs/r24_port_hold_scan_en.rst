@@ -203,8 +203,11 @@ signoff/cfr_top.toml --only slack -j 8 --out build/signoff/cfr_top_slack``,
    pass  setup/shift/FF +0.37629 ns; setup/func/SS 0 ns; hold/func +16.9 / +9.6 / +1.1 ps
          at SS / TT / FF, the same in shift
 
-and so does flat timing (``make flat-timing NUM_THREADS=4``), both levels
-on their routed netlists and SPEF:
+With the row ``cfr_top:slack:setup/shift/*`` in ``signoff/pending``, the
+same command (``--out build/signoff/cfr_top_slack2``) prints ``SIGNOFF
+PARTIAL ... open: slack``, so the row covers the two misses and no
+other item. Flat timing (``make flat-timing NUM_THREADS=4``), both levels on
+their routed netlists and SPEF, reads the same:
 
 .. code-block:: text
 
@@ -216,6 +219,6 @@ on their routed netlists and SPEF:
 
 Not fixed here: the fix is a flow change (scan_en's net built as a tree,
 or its setup given a budget in the flow that repair can act on) and a new
-run of the top, which did not fit in this session. The top is therefore
+run of the top, which have not been made. The top is therefore
 not signed off with scan_en timed; ``signoff/pending`` has the figure.
 The top's whole sign-off was not run on this database.
