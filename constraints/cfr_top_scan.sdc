@@ -27,10 +27,12 @@ if {$mode ne "shift"} {
 
 # scan_en changes only between shift and capture. In shift it is timed at
 # the shift period, setup and hold, with half the period for the pin, as
-# the chain ends have. The flow leaves it free too, so that its paths get
-# hold repair, but leaves out their setup at the functional period, which
-# they need not meet: the net spans the die and reaches about 4,900 flops
-# and clock gates. In func it is held at 0.
+# the chain ends have. In func it is held at 0. The flow leaves it free,
+# so that its paths get hold repair, and gives its setup a fixed 2 ns in
+# place of the functional period, which it need not meet: the net spans
+# the die and reaches about 5,600 flops, clock gates and partition pins.
+# 2 ns is under half of the 5 ns that shift leaves it, and it keeps the
+# net's buffer tree under repair from placement on.
 if {$mode eq "shift"} {
   set_input_delay {*}$outside -max [expr {0.50 * $period}] [get_ports scan_en]
   set_input_delay {*}$outside -min 0 [get_ports scan_en]
@@ -38,5 +40,5 @@ if {$mode eq "shift"} {
 if {$mode eq "flow"} {
   set_input_delay {*}$outside -max 0 [get_ports scan_en]
   set_input_delay {*}$outside -min 0 [get_ports scan_en]
-  set_false_path -setup -from [get_ports scan_en]
+  set_max_delay 2000 -from [get_ports scan_en]
 }

@@ -37,7 +37,7 @@ run on it too.
        typical view only
    * - Modes
      - ``func`` (``clk`` at 0.980 ns, ``scan_en`` = 0) and ``shift``
-       (``clk`` at 10 ns, ``scan_en`` = 1)
+       (``clk`` at 10 ns, ``scan_en`` timed from its pin)
 
 The RTL is pipelined for 0.941 ns. The base flow repairs setup to 0.941 ns
 while the base database signs off at 0.980 ns, so the 39 ps between the two
@@ -647,6 +647,13 @@ flops. A lockup latch (``cfr_scan_lockup``, the kit's DLLx1, transparent
 while ``clk`` is low) sits on each of the 48 hops from one partition to the
 next. The latches are in the RTL, so that the synthesized netlist and the
 layout feed the partitions' ``scan_in`` pins alike.
+
+``scan_en`` reaches about 5,600 loads at the top: every scan flop, every
+clock gate's test enable and the eight partitions' ``scan_en`` pins. Its
+net is built as a buffer tree by location after global placement, one
+subtree for the north strip with the partitions' pins below it and one
+for the south strip, with at most 20 loads on each leaf buffer and 12 on
+each buffer above.
 
 Clock gates are instances of ``cfr_clock_gate`` in the RTL, each an ICG
 whose test enable is ``scan_en``. Idle generators, the coefficient unit,

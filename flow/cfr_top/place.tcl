@@ -426,6 +426,125 @@ foreach bterm [$block getBTerms] {
   incr added
 }
 puts "place: $added port buffers added"
+
+# Scan enable tree. The scan_en port buffer drives every scan flop's SE,
+# every clock gate's test enable and the eight partitions' scan_en pins,
+# about 5,600 loads in the north and south strips, the spine and beside the
+# partitions' north ends. Left to repair_design, that net became one chain
+# of large buffers strung across the die, 6 ns at SS against the 5 ns that
+# shift gives it (r24). So the loads are taken region by region: the north
+# strip with the partition pins below it, the south strip, and each column
+# between partitions. A region's loads are split by location, halving the
+# longer side each time, into groups of at most the fanout of the level,
+# each driven by a buffer at its centre; those buffers are split again
+# the same way until one group is left. Its buffer stands at its load
+# nearest the port buffer, so that every net of the tree stays inside one
+# region and repair_design buffers it along the strip, not over a
+# partition, where the legalizer would move its repeaters away.
+proc bisect_loads {loads size {groups 0}} {
+  if {$groups == 0} {
+    set groups [expr {([llength $loads] + $size - 1) / $size}]
+  }
+  if {$groups <= 1} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $loads]
+  set first [expr {$groups / 2}]
+  set cut [expr {([llength $sorted] * $first + $groups / 2) / $groups}]
+  concat [bisect_loads [lrange $sorted 0 [expr {$cut - 1}]] $size $first] \
+    [bisect_loads [lrange $sorted $cut end] $size [expr {$groups - $first}]]
+}
+
+set scan_enable_buffer [[lindex [[[$block findBTerm $scan_enable_port] getNet] getITerms] 0] getInst]
+if {![string match BUF* [[$scan_enable_buffer getMaster] getName]]} {
+  fail "$scan_enable_port drives [$scan_enable_buffer getName], not its port buffer"
+}
+lassign [$scan_enable_buffer getLocation] root_x root_y
+set net [[$scan_enable_buffer findITerm Y] getNet]
+set band_y0 [tcl::mathfunc::min {*}[lmap partition $partitions {[$partition getBBox] yMin}]]
+set band_y1 [tcl::mathfunc::max {*}[lmap partition $partitions {[$partition getBBox] yMax}]]
+set north_reach [expr {round(20 * $dbu)}]
+set regions {}
+foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {![$iterm isInputSignal]} continue
+  lassign [$iterm getAvgXY] found x y
+  if {$y >= $band_y1 - $north_reach} {
+    set region north
+  } elseif {$y < $band_y0} {
+    set region south
+  } else {
+    set column 0
+    foreach partition $partitions {
+      if {[[$partition getBBox] xMax] <= $x} {
+        incr column
+      }
+    }
+    set region column_$column
+  }
+  dict lappend regions $region [list $pin $x $y]
+}
+set tree_buffers 0
+dict for {region loads} $regions {
+  set level 0
+  set cell [lindex $scan_enable_tree 1]
+  while {1} {
+    if {2 * $level < [llength $scan_enable_tree]} {
+      lassign [lrange $scan_enable_tree [expr {2 * $level}] [expr {2 * $level + 1}]] size cell
+    }
+    set groups [bisect_loads $loads $size]
+    set index 0
+    foreach group $groups {
+      if {[llength $groups] == 1} {
+        # the region's root, at its load nearest the port buffer
+        set best {}
+        foreach load $group {
+          set distance [expr {abs([lindex $load 1] - $root_x) + abs([lindex $load 2] - $root_y)}]
+          if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance [lindex $load 1] [lindex $load 2]]
+          }
+        }
+        lassign [lrange $best 1 2] x y
+      } else {
+        set sum_x 0
+        set sum_y 0
+        foreach load $group {
+          set sum_x [expr {$sum_x + [lindex $load 1]}]
+          set sum_y [expr {$sum_y + [lindex $load 2]}]
+        }
+        set x [expr {round($sum_x / double([llength $group]))}]
+        set y [expr {round($sum_y / double([llength $group]))}]
+      }
+      set name scan_en_tree_${region}_${level}_$index
+      insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -load_pins [lmap load $group {lindex $load 0}] \
+        -location [list [um $x] [um $y]] -buffer_name $name -net_name $name
+      incr index
+      incr tree_buffers
+    }
+    puts "place: scan enable tree, $region level $level: [llength $loads] loads in $index groups of $cell"
+    if {$index == 1} break
+    # the new buffers' inputs are the next level's loads
+    set loads {}
+    foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {![$iterm isInputSignal]} continue
+      if {![string match scan_en_tree_${region}_${level}_* [[$iterm getInst] getName]]} continue
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $pin $x $y]
+    }
+    if {[llength $loads] != $index} {
+      fail "scan enable tree, $region level $level: [llength $loads] buffer inputs found, $index inserted"
+    }
+    incr level
+  }
+}
+if {!$tree_buffers} {
+  fail "no scan enable tree built"
+}
 save_stage 3_1_global_place
 
 # Repair to the ECO period, so that the base build keeps the 39 ps between

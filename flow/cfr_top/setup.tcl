@@ -56,6 +56,9 @@ set routing_adjustments {M2 0.5 M3 0.4 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 # scan: the top's own flops go on the last chains
 set scan_enable_port scan_en
 set scan_first_chain 16
+# scan_en tree, from the loads up: at most this many loads on each buffer
+# of a level, and its cell
+set scan_enable_tree {20 BUFx4f_ASAP7_75t_R 12 BUFx8_ASAP7_75t_R 12 BUFx12f_ASAP7_75t_R}
 set scan_chains 4
 
 # Chains 8g + j run through chain j of partitions 4g to 4g + 3, so six of
