@@ -37,8 +37,14 @@ if {$mode eq "shift"} {
   set_input_delay {*}$outside -max [expr {0.50 * $period}] [get_ports scan_en]
   set_input_delay {*}$outside -min 0 [get_ports scan_en]
 }
+# The flow's global placement runs before the net's buffer tree is built,
+# and leaves scan_en's setup out.
 if {$mode eq "flow"} {
   set_input_delay {*}$outside -max 0 [get_ports scan_en]
   set_input_delay {*}$outside -min 0 [get_ports scan_en]
-  set_max_delay 2000 -from [get_ports scan_en]
+  if {[info exists ::scan_enable_untimed] && $::scan_enable_untimed} {
+    set_false_path -setup -from [get_ports scan_en]
+  } else {
+    set_max_delay 2000 -from [get_ports scan_en]
+  }
 }

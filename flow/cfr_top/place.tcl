@@ -2,6 +2,12 @@
 source $::env(FLOW_DIR)/lib/stage.tcl
 source $flow_dir/lib/scan.tcl
 
+# Global placement is timed with scan_en's setup left out (flow mode of
+# the scan constraints). Its net has no buffers until the tree below is
+# built, and timed against its 2 ns budget its 5,600 loads pulled logic
+# across the die (r25: a configuration parser gate by the west fence
+# moved 173 um east, and the tree stage then missed setup by 95 ps there).
+set ::scan_enable_untimed 1
 open_stage 2_floorplan
 set_flow_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -549,6 +555,7 @@ save_stage 3_1_global_place
 
 # Repair to the ECO period, so that the base build keeps the 39 ps between
 # the two periods as margin.
+unset ::scan_enable_untimed
 read_constraints $repair_period
 estimate_parasitics -placement
 repair_design
