@@ -19,6 +19,27 @@ global_connect
 check_placement -verbose
 check_supplies
 
+# Net names apart from instance names. insert_buffer gives the scan
+# enable tree's buffers and their output nets one name each, which
+# Verilog does not allow in one module, so each such net takes a _net
+# suffix.
+set instance_names {}
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set instance_names [$inst getName] 1
+}
+set renamed 0
+foreach net [[ord::get_db_block] getNets] {
+  set name [$net getName]
+  if {![dict exists $instance_names $name]} continue
+  set new_name ${name}_net
+  if {[[ord::get_db_block] findNet $new_name] ne "NULL" || [dict exists $instance_names $new_name]} {
+    fail "net $name shares its name with an instance, and $new_name is taken"
+  }
+  $net rename $new_name
+  incr renamed
+}
+puts "finish: $renamed nets renamed apart from instances"
+
 # final views, written before extraction, which drops the router's patches
 save_stage final
 write_def $level_dir/final.def
