@@ -53,10 +53,9 @@ Port timing
      - changes only between shift and capture, and reaches every scan flop
        and clock gate of both levels
 
-The top does not meet the ``scan_en`` budget yet: at SS its net reaches
-the south strip's clock gates about 6 ns after the pin (run r24, 1,324.6
-ps short), so until that is mended ``scan_en`` must be at the pin within
-3.6 ns of the clock in shift at SS.
+At the top, ``scan_en`` drives a buffer tree in the north and south
+strips; in run r25 it reached every load with 3,359.4 ps of setup to
+spare at SS in shift, and hold +253.0 ps at SS and +139.3 ps at FF.
 
 Budgets count from the mean clock arrival at the block's port registers,
 which lie within 30 ps of one another. Each input is driven by the
@@ -133,8 +132,10 @@ SDC of each mode. A view belongs to the revision of its folder. The
 partition's base views come from the database of run r17, rebuilt and
 signed off again in run r24 with ``scan_en`` timed in shift, and its ECO
 revision, signed off at 0.941 ns in the same run, has the same netlist
-and layout. The top's base views come from the database that printed
-SIGNOFF PASS in run r23, when ``scan_en`` was still held at 1 in shift;
-its sign-off with ``scan_en`` timed has not run. Its ECO revision is not
-built yet. Every timing view rests on
+and layout. The top's views come from the database that the present flow builds,
+that of run r25, with the ``scan_en`` tree. It is not signed off: it
+misses hold at FF and, by 3.3 ps, setup at SS on up-converter inputs,
+and no views have been written from it yet. The last top that printed
+SIGNOFF PASS (run r23) held ``scan_en`` at 1 in shift. The top's ECO
+revision is not built yet. Every timing view rests on
 the kit's typical-only SRAM views, so its figures are estimates.

@@ -344,3 +344,23 @@ slack here is an estimate.
      - router: 555 markers of its own, as r22; whole sign-off not run
      - 28,661 cells (as r22)
      - ``r24_port_hold_scan_en.rst``
+   * - r25
+     - top, 07d2580, on r24's partition (stopped)
+     - scan_en tree, timed in the flow from global placement on; stopped at global route
+     - placement +24.9 / +3.5; clock tree −34.3 / −55.8; global route −37.1 / −58.5
+     - −1,858.3 at global route
+     - −3.2 slow, −13.9 typical, −24.6 fast (global route)
+     - 0
+     - not routed
+     - 2,835 hold buffers at the clock tree (37 on the previous flow)
+     - ``r25_top_scan_enable_tree.rst``
+   * - r25
+     - top, 08c9195 (finish stage of 8e13877), on r24's partition
+     - to final; scan_en tree after global placement; sign-off's slack, routing, electrical, clocks and LVS checks; flat timing
+     - −3.3 at SS (sign-off; flow −3.6 / −17.2); shift passes, scan_en +3,359.4 at SS
+     - −5.6 at SS, 3 endpoints (sign-off)
+     - +14.6 slow, +11.5 typical (flow); −7.2 fast, 169 endpoints (sign-off); flat −16.7 fast
+     - 0
+     - router: 1,533 markers of its own after 4 route attempts; sign-off routing 0, LVS pass; DRC not run
+     - 30,161 cells; SLVT 4.28% of cell area
+     - ``r25_top_scan_enable_tree.rst``
