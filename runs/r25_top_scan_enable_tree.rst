@@ -5,9 +5,10 @@ r25: the top's scan_en net as a tree, and its sign-off
 In r24 the top missed setup on ``scan_en`` in shift by 1,324.6 ps at SS:
 its flow false-pathed scan_en's setup, so ``repair_design`` strung the
 5,600-load net across the die as one chain of about 50 large buffers.
-This run changes the top's flow so that the net is a tree, gives it a
-setup budget that repair acts on, and signs the top off again with
-scan_en timed in shift.
+This run changes the top's flow so that the net is a tree and gives it
+a setup budget that repair acts on, builds the top again, and times it
+with scan_en timed in shift. The top's whole sign-off was not run: the
+checks that did run show misses elsewhere (below).
 
 What changed
 ============
@@ -72,7 +73,7 @@ The run
 
 ``make final-cfr_top NUM_THREADS=12`` on 08c9195, 05:57 to 09:25; the
 finish stage ran with 8e13877's ``finish.tcl``, committed while the run
-was in global route (below).
+was in global route, which names nets apart from instances (310 nets).
 
 .. code-block:: text
 
