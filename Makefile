@@ -59,9 +59,11 @@ ECO_INPUTS = $(BUILD)/$(1)/5_route.odb $(BUILD)/$(1)/5_route.spef $(FLOW_LIB) fl
 # (5_3_eco_route): in r20 it took sign-off's hold at FF from -15.1 ps on
 # 745 endpoints to -3.4 ps on 35, and sign-off's routing check found only
 # the route stage's one short, while the detailed router's own report
-# kept 585 markers against the supply rails (record r20).
+# kept 585 markers against the supply rails (record r20). A window stage
+# (5_4_eco_window) then chooses again the delay cells on each register
+# input that misses hold or setup (record r26).
 FINAL_SOURCE_cfr_partition := 5_2_eco
-FINAL_SOURCE_cfr_top := 5_3_eco_route
+FINAL_SOURCE_cfr_top := 5_4_eco_window
 FINAL_INPUTS = $(BUILD)/$(1)/$(FINAL_SOURCE_$(1)).odb $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/finish.tcl $(call CONSTRAINTS,$(1)) \
 	$(SRAM_LIBS) scripts/stream_gds.py scripts/layout_image.py
 VIEWS_INPUTS = $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef $(FLOW_LIB) flow/$(1)/setup.tcl flow/views.tcl \

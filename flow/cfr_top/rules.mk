@@ -12,11 +12,12 @@ TOP_ENV = $(call TOOL_ENV,cfr_top) PARTITION_VIEW_DIR=$(PARTITION_VIEW_DIR)
 $(BUILD)/cfr_partition/views/cfr_partition_%.lib: $(BUILD)/cfr_partition/views/done ;
 $(BUILD)/cfr_partition/views/cfr_partition.lef: $(BUILD)/cfr_partition/views/done ;
 
-.PHONY: cts-cfr_top route-cfr_top eco-cfr_top eco-route-cfr_top final-cfr_top
+.PHONY: cts-cfr_top route-cfr_top eco-cfr_top eco-route-cfr_top eco-window-cfr_top final-cfr_top
 cts-cfr_top: $(BUILD)/cfr_top/4_cts.odb
 route-cfr_top: $(BUILD)/cfr_top/5_route.odb
 eco-cfr_top: $(BUILD)/cfr_top/5_2_eco.odb
 eco-route-cfr_top: $(BUILD)/cfr_top/5_3_eco_route.odb
+eco-window-cfr_top: $(BUILD)/cfr_top/5_4_eco_window.odb
 final-cfr_top: $(BUILD)/cfr_top/final.odb
 
 # stamps, with the partition's views and abstract among the inputs
@@ -37,6 +38,11 @@ $(BUILD)/cfr_top/eco_route.stamp: $(BUILD)/cfr_top/5_2_eco.odb $(PARTITION_VIEWS
 	@$(PYTHON) scripts/stamp.py $@ $(BUILD)/cfr_top/5_2_eco.odb $(BUILD)/cfr_top/5_2_eco.spef $(FLOW_LIB) \
 	  flow/cfr_top/setup.tcl flow/cfr_top/eco_route.tcl $(call CONSTRAINTS,cfr_top) $(SRAM_LIBS) $(TOP_INPUTS) \
 	  $(PARTITION_VIEW_DIR)/cfr_partition_typical.lib
+
+$(BUILD)/cfr_top/eco_window.stamp: $(BUILD)/cfr_top/5_3_eco_route.odb $(PARTITION_VIEWS) FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(BUILD)/cfr_top/5_3_eco_route.odb $(BUILD)/cfr_top/5_3_eco_route.spef $(FLOW_LIB) \
+	  flow/cfr_top/setup.tcl flow/cfr_top/eco_route.tcl flow/cfr_top/eco_window.tcl $(call CONSTRAINTS,cfr_top) \
+	  $(SRAM_LIBS) $(TOP_INPUTS) $(PARTITION_VIEW_DIR)/cfr_partition_typical.lib
 
 $(BUILD)/cfr_top/final.stamp: $(BUILD)/cfr_top/$(FINAL_SOURCE_cfr_top).odb $(PARTITION_VIEWS) $(PARTITION_GDS) FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(call FINAL_INPUTS,cfr_top) $(TOP_INPUTS) $(PARTITION_GDS)
@@ -60,6 +66,11 @@ $(BUILD)/cfr_top/5_2_eco.odb: $(BUILD)/cfr_top/eco.stamp
 # slew ECO: buffers on the nets over the limit, routed incrementally
 $(BUILD)/cfr_top/5_3_eco_route.odb: $(BUILD)/cfr_top/eco_route.stamp
 	$(TOP_ENV) $(OPENROAD) -log $(@D)/logs/5_3_eco_route.log flow/cfr_top/eco_route.tcl
+
+# window ECO: the delay cells on each register input that misses hold or
+# setup chosen again, resized and new cells routed incrementally
+$(BUILD)/cfr_top/5_4_eco_window.odb: $(BUILD)/cfr_top/eco_window.stamp
+	$(TOP_ENV) $(OPENROAD) -log $(@D)/logs/5_4_eco_window.log flow/cfr_top/eco_window.tcl
 
 # Fill, final database, netlist and parasitics, and the GDS with the
 # partition's own layout under each copy

@@ -1,0 +1,458 @@
+# cfr_top window ECO on the routed route-ECO database: the delay cells on
+# each register input that misses hold or setup are chosen again, so that
+# the input sits inside its window between hold at FF and setup at SS.
+#
+# The up-converter inputs have a narrow window. Their budget counts from a
+# reference register whose clock path shares no pessimism removal with the
+# input register's, so the 5% derates act on about 440 ps of latency on
+# both sides, and the delay cells that the earlier stages put there to
+# meet hold at FF cost about 2.6 times their FF delay in setup at SS (an
+# HB4xp67_R). On the r25 route-ECO database the flow read 587 inputs under
+# 2 ps of hold at FF and 5 under 1.5 ps of setup at SS; for 151 of them
+# no added delay at that ratio could meet both. The kit's SLVT delay
+# cells cost about 2.1 to 2.2 times their FF delay, the RVT ones 2.6 to
+# 2.9, so the same hold costs less setup when the chain is made of SLVT
+# cells of a larger size. This stage therefore chooses, one register
+# input at a time, the size and flavour of every single-load delay cell
+# and buffer on the input's worst hold and setup paths (and at most
+# window_max_inserts new cells) to maximise the smaller of the two
+# margins: hold less window_hold_margin at every corner, and setup less
+# window_setup_margin at SS.
+#
+# The partitions' timing views give each output one arc, written with the
+# partition's late derate, which the top's early derate then scales. On
+# r25's final layout, flat timing read u_partition_4's req_mag[15] at the
+# arbiter 21.7 ps sooner after the partition's clk pin at FF than the view
+# did (243.4 ps against 265.1), and hold there at -16.7 ps where the flow
+# read +3.5. So while it chooses, the stage scales the views' delays by
+# partition_early_derate in place of the SDC's 0.95 for hold, which sets
+# that arc at 240.0 ps, below flat timing's. The report gives hold with
+# and without it.
+#
+# Cells that keep their footprint (a change of flavour alone) keep their
+# place and wires. New cells and cells whose size changes are legalized
+# with a free site on each side, as in the route ECO stage, and their nets
+# are routed again; every other cell is locked meanwhile.
+source $::env(FLOW_DIR)/lib/stage.tcl
+source $flow_dir/$level/partition_views.tcl
+source $flow_dir/$level/constrained.tcl
+source $flow_dir/lib/clocks.tcl
+source $flow_dir/$level/hold.tcl
+
+# The route ECO stage's procedures (gap_legalize, drc_report_nets,
+# find_db_net, find_db_inst), read from its script without running it
+proc source_procs {file} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set command ""
+  set count 0
+  foreach line [split $text \n] {
+    append command $line \n
+    if {![info complete $command]} continue
+    if {[regexp {^\s*proc\s} $command]} {
+      uplevel #0 $command
+      incr count
+    }
+    set command ""
+  }
+  if {!$count} {
+    fail "ECO window: no procedures in $file"
+  }
+}
+source_procs $flow_dir/$level/eco_route.tcl
+foreach name {gap_legalize drc_report_nets find_db_net find_db_inst d_pin_slacks} {
+  if {[info procs $name] eq ""} {
+    fail "ECO window: procedure $name is missing"
+  }
+}
+
+set window_corners {slow typical fast}
+# margins in ps at the sign-off period: the flow's reference register lies
+# 1.1 ps before sign-off's at FF and 2.0 ps after it at SS (r19), and the
+# flow read hold at FF 1.9 ps worse than sign-off on r25
+set window_hold_margin 2.0
+set window_setup_margin 1.5
+# the cells that the stage may choose for a delay cell or buffer on a path
+set window_cells {}
+foreach size {BUFx2 HB1xp67 HB2xp67 HB3xp67 HB4xp67} {
+  foreach flavour {SL L R} {
+    lappend window_cells ${size}_ASAP7_75t_$flavour
+  }
+}
+# changes of one cell to another master, and new cells, per input
+set window_max_changes 6
+set window_max_inserts 2
+# early derate on the partitions' view arcs while the stage chooses
+set partition_early_derate 0.86
+# detailed routing runs again after a DRT-1231 stop at most this often
+set window_route_attempts 6
+set ::clock_tree_built 1
+
+proc window_score {name} {
+  global window_hold_margin window_setup_margin
+  lassign [d_pin_slacks $name] hold setup
+  return [expr {min($hold - $window_hold_margin, $setup - $window_setup_margin)}]
+}
+
+# Single-load cells of the window's masters on the worst hold and setup
+# paths to a register input, outside the partitions
+proc window_path_cells {name masters} {
+  set pin [sta::find_pin $name]
+  set cells {}
+  foreach kind {min max} {
+    foreach path [find_timing_paths -path_delay $kind -to $pin -group_path_count 1 -endpoint_path_count 1] {
+      foreach point [get_property $path points] {
+        set point_pin [get_property $point pin]
+        if {[get_property $point_pin direction] ne "output"} continue
+        set iterm [sta::sta_to_db_pin $point_pin]
+        if {$iterm eq "NULL" || $iterm eq ""} continue
+        set inst [$iterm getInst]
+        if {![dict exists $masters [[$inst getMaster] getName]]} continue
+        if {[llength [[$iterm getNet] getITerms]] != 2} continue
+        if {[lsearch -exact $cells [$inst getName]] < 0} {
+          lappend cells [$inst getName]
+        }
+      }
+    }
+  }
+  return $cells
+}
+
+# The master that gives the input the best score on one cell; returns
+# {master score}, master "" where none beats floor
+proc window_best_master {inst name masters floor} {
+  set original [$inst getMaster]
+  set best ""
+  set best_score $floor
+  dict for {master_name master} $masters {
+    if {$master eq $original} continue
+    $inst swapMaster $master
+    set score [window_score $name]
+    if {$score > $best_score} {
+      set best $master
+      set best_score $score
+    }
+  }
+  $inst swapMaster $original
+  return [list $best $best_score]
+}
+
+# Choose the cells on one register input. Returns {changed new score}:
+# the cells changed with their first master, and the new cells.
+proc window_input {name masters prefix} {
+  global window_max_changes window_max_inserts window_cells
+  set block [ord::get_db_block]
+  set changed {}
+  set new {}
+  set score [window_score $name]
+  set cells [window_path_cells $name $masters]
+  set inserts 0
+  set slews [sta::max_slew_violation_count]
+  while 1 {
+    for {set change 0} {$change < $window_max_changes} {incr change} {
+      set best {}
+      set best_score [expr {$score + 0.2}]
+      foreach cell $cells {
+        set inst [$block findInst $cell]
+        lassign [window_best_master $inst $name $masters $best_score] master cell_score
+        if {$master ne ""} {
+          set best [list $inst $master]
+          set best_score $cell_score
+        }
+      }
+      if {![llength $best]} break
+      lassign $best inst master
+      set original [$inst getMaster]
+      $inst swapMaster $master
+      if {[sta::max_slew_violation_count] > $slews} {
+        $inst swapMaster $original
+        break
+      }
+      if {![dict exists $changed [$inst getName]] && [lsearch -exact $new [$inst getName]] < 0} {
+        dict set changed [$inst getName] [$original getName]
+      }
+      set score $best_score
+    }
+    lassign [d_pin_slacks $name] hold setup
+    if {$score >= 0 || $inserts >= $window_max_inserts} break
+    # a new cell only where hold is the smaller margin
+    if {$hold - $::window_hold_margin >= $setup - $::window_setup_margin} break
+    set pin [sta::find_pin $name]
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] ok px py
+    set index [incr ::window_insert_index]
+    insert_buffer -buffer_cell [lindex $window_cells 0] -net [get_nets -of_objects $pin] -load_pins $pin \
+      -buffer_name ${prefix}_$index
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || [dict exists $::window_old_insts [[$driver getInst] getName]]} {
+      fail "ECO window: no delay cell was inserted before $name"
+    }
+    set inst [$driver getInst]
+    $inst setLocation [expr {round($px)}] [expr {round($py)}]
+    $inst setPlacementStatus PLACED
+    set first_score [window_score $name]
+    lassign [window_best_master $inst $name $masters $first_score] master inserted_score
+    if {$master ne ""} {
+      $inst swapMaster $master
+    } else {
+      set inserted_score $first_score
+    }
+    if {$inserted_score <= $score + 0.2 || [sta::max_slew_violation_count] > $slews} {
+      set in_net [[$inst findITerm A] getNet]
+      set out_net [[$inst findITerm Y] getNet]
+      $iterm disconnect
+      $iterm connect $in_net
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $out_net
+      break
+    }
+    lappend new [$inst getName]
+    lappend cells [$inst getName]
+    set score $inserted_score
+    incr inserts
+  }
+  return [list $changed $new $score]
+}
+
+open_top_stage 5_3_eco_route $window_corners
+set_flow_dont_use $dont_use
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+dict for {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# The SDC's port budgets take the register nearest the mean arrival as
+# they are read, so the parasitics come first, and again after, for the
+# loads that the SDC sets.
+set read_parasitics {}
+foreach corner $window_corners {
+  append read_parasitics "read_spef -corner $corner $level_dir/5_3_eco_route.spef\n"
+}
+eval $read_parasitics
+read_constraints $signoff_period
+eval $read_parasitics
+set partitions [get_cells -quiet -filter "ref_name == cfr_partition" *]
+if {[llength $partitions] != 8} {
+  fail "ECO window: [llength $partitions] partition copies, not 8"
+}
+set hold_views [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set_timing_derate -early -cell_delay $partition_early_derate $partitions
+
+set slew_before [sta::max_slew_violation_count]
+set cap_before [sta::max_capacitance_violation_count]
+set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set holds_before [corner_holds]
+
+set masters {}
+foreach name $window_cells {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    fail "ECO window: no master $name"
+  }
+  dict set masters $name $master
+}
+set window_old_insts {}
+foreach inst [$block getInsts] {
+  dict set window_old_insts [$inst getName] [$inst getPlacementStatus]
+}
+set window_insert_index 0
+
+# register inputs under either margin, the partitions' pins aside
+set ends {}
+foreach {kind margin} [list min $window_hold_margin max $window_setup_margin] {
+  foreach path [find_timing_paths -path_delay $kind -group_path_count 20000 -endpoint_path_count 1 \
+      -slack_max [expr {$margin - 0.01}]] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin direction] ne "input"} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} continue
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    set name [get_full_name $pin]
+    if {[lsearch -exact $ends $name] < 0} {
+      lappend ends $name
+    }
+  }
+}
+
+set total_changed {}
+set total_new {}
+set short {}
+set done 0
+global_route -start_incremental
+unset_dont_use [get_lib_cells [lmap name $window_cells {string cat */ $name}]]
+foreach name $ends {
+  if {[incr done] % 100 == 0} {
+    puts "ECO window: $done of [llength $ends] register inputs, [dict size $total_changed] cells changed,\
+      [llength $total_new] new"
+  }
+  lassign [window_input $name $masters eco_window] changed new score
+  dict for {cell master} $changed {
+    if {![dict exists $total_changed $cell]} {
+      dict set total_changed $cell $master
+    }
+  }
+  set total_new [concat $total_new $new]
+  if {$score < 0} {
+    lassign [d_pin_slacks $name] hold setup
+    lappend short [format "%s hold %.1f setup %.1f" $name $hold $setup]
+  }
+}
+set_flow_dont_use $dont_use
+puts "ECO window: [llength $ends] register inputs, [dict size $total_changed] cells changed,\
+  [llength $total_new] new, [llength $short] still under a margin"
+
+# cells whose footprint changed, and new cells, are placed again
+set moved_insts {}
+dict for {cell master} $total_changed {
+  set inst [$block findInst $cell]
+  if {[[$inst getMaster] getWidth] != [[[ord::get_db] findMaster $master] getWidth]} {
+    lappend moved_insts $inst
+  }
+}
+set new_insts {}
+foreach inst [$block getInsts] {
+  if {![dict exists $window_old_insts [$inst getName]]} {
+    lappend new_insts $inst
+  }
+}
+set moved_names [lmap inst $moved_insts {$inst getName}]
+foreach inst [$block getInsts] {
+  if {[dict exists $window_old_insts [$inst getName]] && [lsearch -exact $moved_names [$inst getName]] < 0
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+set attempts 0
+set freed {}
+if {[llength $moved_insts] || [llength $new_insts]} {
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[dict exists $window_old_insts [$inst getName]] && [dict get $window_old_insts [$inst getName]] eq "PLACED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  lassign [gap_legalize [concat $new_insts $moved_insts] 1 12] moved worst_move
+  puts [format "ECO window: %d cells moved for a free site on each side, at most %.2f um" $moved $worst_move]
+  check_placement -verbose
+
+  set nets {}
+  foreach inst [concat $new_insts $moved_insts] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set nets [$net getName] $net
+    }
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "ECO window: [llength $new_insts] new cells, [llength $moved_insts] resized, [dict size $nets] signal nets routed again"
+  global_route -end_incremental -congestion_report_file $report_dir/5_4_congestion.rpt
+
+  # A DRT-1231 stop (a pin without an access point, on a net that was not
+  # touched) frees that instance's nets, and the router runs again.
+  set_thread_count $::env(NUM_THREADS)
+  file delete -force $report_dir/5_4_eco_window_drc.rpt
+  for {set attempts 1} {$attempts <= $window_route_attempts} {incr attempts} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report_dir/5_4_eco_window_drc.rpt -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} break
+    if {![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
+      fail "ECO window: detailed route stopped: $message"
+    }
+    if {$attempts == $window_route_attempts} {
+      fail "ECO window: DRT-1231 on $pin_name after $attempts attempts"
+    }
+    set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+    set inst [find_db_inst $inst_name]
+    if {$inst eq "NULL"} {
+      fail "ECO window: no instance $inst_name for $pin_name"
+    }
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr count
+      }
+    }
+    lappend freed $pin_name
+    puts "ECO window: DRT-1231 on $pin_name, $count nets of [$inst getName] unrouted, attempt [expr {$attempts + 1}]"
+  }
+} else {
+  global_route -end_incremental
+}
+check_antennas -report_file $report_dir/5_4_eco_window_antennas.txt
+check_macros
+global_connect
+check_supplies
+save_stage 5_4_eco_window
+
+# timing on extracted parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $level_dir/5_4_eco_window.spef
+set read_parasitics {}
+foreach corner $window_corners {
+  append read_parasitics "read_spef -corner $corner $level_dir/5_4_eco_window.spef\n"
+}
+eval $read_parasitics
+check_top_constrained
+# the views as written, as sign-off reads them, then with the early derate
+# on their arcs
+set_timing_derate -early -cell_delay 0.95 $partitions
+report_stage 5_4_eco_window [list $signoff_period $repair_period] $read_parasitics
+read_constraints $signoff_period
+eval $read_parasitics
+set_timing_derate -early -cell_delay 0.95 $partitions
+set hold_views_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set holds_views_after [corner_holds]
+set_timing_derate -early -cell_delay $partition_early_derate $partitions
+lassign [port_register_report clk $port_clock_window] worst_port outside
+set route_violations 0
+if {[file exists $report_dir/5_4_eco_window_drc.rpt]} {
+  set handle [open $report_dir/5_4_eco_window_drc.rpt]
+  set route_violations [regexp -all -line {^violation type:} [read $handle]]
+  close $handle
+}
+set lines [list "5_4_eco_window of [$block getName], at $signoff_period ps on extracted parasitics" ""]
+lappend lines [format "register inputs  %d under %.1f ps of hold or %.1f ps of setup" [llength $ends] \
+  $window_hold_margin $window_setup_margin]
+lappend lines [format "cells changed    %d (%d of them resized and placed again)" [dict size $total_changed] \
+  [llength $moved_insts]]
+lappend lines [format "new cells        %d" [llength $new_insts]]
+lappend lines [format "route attempts   %d, %d violations left" $attempts $route_violations]
+lappend lines [format "slew violations  %d before, %d after" $slew_before [sta::max_slew_violation_count]]
+lappend lines [format "cap violations   %d before, %d after" $cap_before [sta::max_capacitance_violation_count]]
+lappend lines [format "worst hold       %.1f ps before, %.1f ps after (views' arcs at %.2f early)" $hold_before \
+  [sta::time_sta_ui [sta::worst_slack_cmd min]] $partition_early_derate]
+lappend lines [format "worst hold       %.1f ps before, %.1f ps after (views as written)" $hold_views $hold_views_after]
+lappend lines [format "worst setup      %.1f ps before, %.1f ps after" $setup_before \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+lappend lines "hold by corner   before $holds_before, after [corner_holds]"
+lappend lines "hold by corner   views as written, after $holds_views_after"
+lappend lines [format "port registers: worst offset %+.1f ps, %d outside %d ps" $worst_port [llength $outside] \
+  $port_clock_window]
+foreach pin_name $freed {
+  lappend lines "freed after DRT-1231: $pin_name"
+}
+foreach line $short {
+  lappend lines "still under: $line"
+}
+dict for {name master} $total_changed {
+  lappend lines "changed: $name $master to [[[$block findInst $name] getMaster] getName]"
+}
+foreach inst $new_insts {
+  lappend lines "added: [$inst getName] [[$inst getMaster] getName]"
+}
+write_report 5_4_eco_window_round.txt [join $lines \n]\n
+puts [join [lrange $lines 0 14] \n]
