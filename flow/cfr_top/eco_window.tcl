@@ -11,28 +11,36 @@
 # 2 ps of hold at FF and 5 under 1.5 ps of setup at SS; for 151 of them
 # no added delay at that ratio could meet both. The kit's SLVT delay
 # cells cost about 2.1 to 2.2 times their FF delay, the RVT ones 2.6 to
-# 2.9, so the same hold costs less setup when the chain is made of SLVT
-# cells of a larger size. This stage therefore chooses, one register
-# input at a time, the size and flavour of every single-load delay cell
-# and buffer on the input's worst hold and setup paths (and at most
-# window_max_inserts new cells) to maximise the smaller of the two
+# 2.9, so the same hold costs less setup in a chain of SLVT cells of a
+# larger size. For each register input the stage takes the single-load
+# cells on its worst hold and setup paths, and changes one of them, or
+# two together, to the master that most raises the smaller of two
 # margins: hold less window_hold_margin at every corner, and setup less
-# window_setup_margin at SS.
+# window_setup_margin at SS. A delay cell or buffer may take any of the
+# window's cells, any other cell only its other flavours. Two together is
+# how a path of slow delay cells becomes one of faster, larger cells with
+# the same hold: on r25 no single change could do it for the valid inputs.
+# Where hold is still the smaller margin, up to window_max_inserts new
+# cells go in front of the input.
 #
-# The partitions' timing views give each output one arc, written with the
-# partition's late derate, which the top's early derate then scales. On
-# r25's final layout, flat timing read u_partition_4's req_mag[15] at the
-# arbiter 21.7 ps sooner after the partition's clk pin at FF than the view
-# did (243.4 ps against 265.1), and hold there at -16.7 ps where the flow
-# read +3.5. So while it chooses, the stage scales the views' delays by
+# Round 1 works on the route ECO stage's parasitics. Cells whose size
+# changes and new cells are legalized with a free site on each side, as
+# in the route ECO stage, and their nets routed again, which moved setup
+# at SS by up to 4 ps on r25's inputs. Round 2 then works on the routed
+# round's extraction with flavours alone, which keep every wire.
+#
+# The partitions' timing views give each output one arc, longer than the
+# shortest path inside: on r25's final layout flat timing read
+# u_partition_4's req_mag[15] at the arbiter 21.7 ps sooner after the
+# partition's clk pin at FF than the view did (243.4 ps against 265.1),
+# and hold there at -16.7 ps where the flow read +3.5. write_timing_model
+# leaves derates out (a view written with and without them was the
+# same). So while it chooses, the stage scales the views' delays by
 # partition_early_derate in place of the SDC's 0.95 for hold, which sets
 # that arc at 240.0 ps, below flat timing's. The report gives hold with
 # and without it.
 #
-# Cells that keep their footprint (a change of flavour alone) keep their
-# place and wires. New cells and cells whose size changes are legalized
-# with a free site on each side, as in the route ECO stage, and their nets
-# are routed again; every other cell is locked meanwhile.
+# Every other cell is locked during legalization.
 source $::env(FLOW_DIR)/lib/stage.tcl
 source $flow_dir/$level/partition_views.tcl
 source $flow_dir/$level/constrained.tcl
@@ -85,6 +93,8 @@ set window_max_changes 6
 set window_max_inserts 2
 # early derate on the partitions' view arcs while the stage chooses
 set partition_early_derate 0.86
+# slew limit in ps on the nets of a changed cell
+set window_slew_limit 300
 # detailed routing runs again after a DRT-1231 stop at most this often
 set window_route_attempts 6
 set ::clock_tree_built 1
@@ -95,9 +105,35 @@ proc window_score {name} {
   return [expr {min($hold - $window_hold_margin, $setup - $window_setup_margin)}]
 }
 
-# Single-load cells of the window's masters on the worst hold and setup
-# paths to a register input, outside the partitions
-proc window_path_cells {name masters} {
+# The masters that a cell on a path may take: any of the window's cells
+# for one of them, unless only its footprint may stay; else the other
+# flavours of its own name, which share footprint, pins and layout
+proc window_alternatives {inst footprint_only} {
+  global window_cells
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(.*)_ASAP7_75t_(SL|L|R)$} $name -> base flavour]} {
+    return {}
+  }
+  if {!$footprint_only && [lsearch -exact $window_cells $name] >= 0} {
+    set names $window_cells
+  } else {
+    set names [lmap flavour {SL L R} {string cat $base _ASAP7_75t_ $flavour}]
+  }
+  set masters {}
+  foreach other $names {
+    if {$other eq $name} continue
+    set master [[ord::get_db] findMaster $other]
+    if {$master ne "NULL"} {
+      lappend masters $master
+    }
+  }
+  return $masters
+}
+
+# Single-load cells on the worst hold and setup paths to a register input,
+# outside the partitions and apart from registers, with the masters that
+# each may take. Returns {cell masters ...}.
+proc window_path_cells {name footprint_only} {
   set pin [sta::find_pin $name]
   set cells {}
   foreach kind {min max} {
@@ -108,10 +144,14 @@ proc window_path_cells {name masters} {
         set iterm [sta::sta_to_db_pin $point_pin]
         if {$iterm eq "NULL" || $iterm eq ""} continue
         set inst [$iterm getInst]
-        if {![dict exists $masters [[$inst getMaster] getName]]} continue
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$inst isDoNotTouch]} continue
+        if {[regexp {^(DFF|SDF|DHL|DLL|ICG)} [$master getName]]} continue
         if {[llength [[$iterm getNet] getITerms]] != 2} continue
-        if {[lsearch -exact $cells [$inst getName]] < 0} {
-          lappend cells [$inst getName]
+        if {[dict exists $cells [$inst getName]]} continue
+        set masters [window_alternatives $inst $footprint_only]
+        if {[llength $masters]} {
+          dict set cells [$inst getName] $masters
         }
       }
     }
@@ -119,63 +159,111 @@ proc window_path_cells {name masters} {
   return $cells
 }
 
-# The master that gives the input the best score on one cell; returns
-# {master score}, master "" where none beats floor
-proc window_best_master {inst name masters floor} {
-  set original [$inst getMaster]
-  set best ""
-  set best_score $floor
-  dict for {master_name master} $masters {
-    if {$master eq $original} continue
-    $inst swapMaster $master
-    set score [window_score $name]
-    if {$score > $best_score} {
-      set best $master
-      set best_score $score
+# Slew on every pin of the nets on these instances under window_slew_limit
+# (the design's limit is 320 ps). A count of the design's violations after
+# each change took about a second on this top.
+proc window_slews_met {insts} {
+  global window_slew_limit
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      foreach other [$net getITerms] {
+        set name "[[$other getInst] getName]/[[$other getMTerm] getName]"
+        set pin [sta::find_pin $name]
+        if {$pin eq "" || $pin eq "NULL"} {
+          fail "ECO window: no timing pin $name"
+        }
+        set slew [get_property $pin slew_max]
+        if {$slew ne "-INF" && $slew > $window_slew_limit} {
+          return 0
+        }
+      }
     }
   }
-  $inst swapMaster $original
+  return 1
+}
+
+# The best change to one cell, or to two cells together, that beats floor;
+# returns {{inst master ...} score}, an empty list where none does
+proc window_best_change {cells name floor pairs} {
+  set block [ord::get_db_block]
+  set best {}
+  set best_score $floor
+  set names [dict keys $cells]
+  set count [llength $names]
+  for {set i 0} {$i < $count} {incr i} {
+    set first [$block findInst [lindex $names $i]]
+    set first_original [$first getMaster]
+    foreach first_master [dict get $cells [lindex $names $i]] {
+      $first swapMaster $first_master
+      set score [window_score $name]
+      if {$score > $best_score} {
+        set best [list $first $first_master]
+        set best_score $score
+      }
+      if {$pairs} {
+        for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+          set second [$block findInst [lindex $names $j]]
+          set second_original [$second getMaster]
+          foreach second_master [dict get $cells [lindex $names $j]] {
+            $second swapMaster $second_master
+            set score [window_score $name]
+            if {$score > $best_score} {
+              set best [list $first $first_master $second $second_master]
+              set best_score $score
+            }
+          }
+          $second swapMaster $second_original
+        }
+      }
+    }
+    $first swapMaster $first_original
+  }
   return [list $best $best_score]
 }
 
-# Choose the cells on one register input. Returns {changed new score}:
-# the cells changed with their first master, and the new cells.
-proc window_input {name masters prefix} {
+# Choose the cells on one register input: single changes while one gains,
+# then a change to two cells together, which is how a path of slow delay
+# cells becomes one of faster cells with the same hold. With
+# footprint_only, cells keep their size and no cell is added. Returns
+# {changed new score}: the cells changed with their first master, and the
+# new cells.
+proc window_input {name prefix footprint_only} {
   global window_max_changes window_max_inserts window_cells
   set block [ord::get_db_block]
   set changed {}
   set new {}
   set score [window_score $name]
-  set cells [window_path_cells $name $masters]
+  set cells [window_path_cells $name $footprint_only]
   set inserts 0
-  set slews [sta::max_slew_violation_count]
   while 1 {
     for {set change 0} {$change < $window_max_changes} {incr change} {
-      set best {}
-      set best_score [expr {$score + 0.2}]
-      foreach cell $cells {
-        set inst [$block findInst $cell]
-        lassign [window_best_master $inst $name $masters $best_score] master cell_score
-        if {$master ne ""} {
-          set best [list $inst $master]
-          set best_score $cell_score
-        }
+      lassign [window_best_change $cells $name [expr {$score + 0.2}] 0] best best_score
+      if {![llength $best] && $score < 0} {
+        lassign [window_best_change $cells $name [expr {$score + 0.2}] 1] best best_score
       }
       if {![llength $best]} break
-      lassign $best inst master
-      set original [$inst getMaster]
-      $inst swapMaster $master
-      if {[sta::max_slew_violation_count] > $slews} {
-        $inst swapMaster $original
+      set originals {}
+      foreach {inst master} $best {
+        lappend originals $inst [$inst getMaster]
+        $inst swapMaster $master
+      }
+      if {![window_slews_met [dict keys $originals]]} {
+        foreach {inst master} $originals {
+          $inst swapMaster $master
+        }
         break
       }
-      if {![dict exists $changed [$inst getName]] && [lsearch -exact $new [$inst getName]] < 0} {
-        dict set changed [$inst getName] [$original getName]
+      foreach {inst master} $originals {
+        if {![dict exists $changed [$inst getName]] && [lsearch -exact $new [$inst getName]] < 0} {
+          dict set changed [$inst getName] [$master getName]
+        }
       }
       set score $best_score
     }
     lassign [d_pin_slacks $name] hold setup
-    if {$score >= 0 || $inserts >= $window_max_inserts} break
+    if {$footprint_only || $score >= 0 || $inserts >= $window_max_inserts} break
     # a new cell only where hold is the smaller margin
     if {$hold - $::window_hold_margin >= $setup - $::window_setup_margin} break
     set pin [sta::find_pin $name]
@@ -191,14 +279,14 @@ proc window_input {name masters prefix} {
     set inst [$driver getInst]
     $inst setLocation [expr {round($px)}] [expr {round($py)}]
     $inst setPlacementStatus PLACED
-    set first_score [window_score $name]
-    lassign [window_best_master $inst $name $masters $first_score] master inserted_score
-    if {$master ne ""} {
-      $inst swapMaster $master
+    set inserted [dict create [$inst getName] [window_alternatives $inst 0]]
+    lassign [window_best_change $inserted $name [window_score $name] 0] best inserted_score
+    if {[llength $best]} {
+      $inst swapMaster [lindex $best 1]
     } else {
-      set inserted_score $first_score
+      set inserted_score [window_score $name]
     }
-    if {$inserted_score <= $score + 0.2 || [sta::max_slew_violation_count] > $slews} {
+    if {$inserted_score <= $score + 0.2 || ![window_slews_met [list $inst]]} {
       set in_net [[$inst findITerm A] getNet]
       set out_net [[$inst findITerm Y] getNet]
       $iterm disconnect
@@ -208,11 +296,58 @@ proc window_input {name masters prefix} {
       break
     }
     lappend new [$inst getName]
-    lappend cells [$inst getName]
+    dict set cells [$inst getName] [window_alternatives $inst 0]
     set score $inserted_score
     incr inserts
   }
   return [list $changed $new $score]
+}
+
+# One round over the register inputs under either margin, the partitions'
+# pins aside. Returns {inputs changed new short}.
+proc window_round {round footprint_only} {
+  global window_hold_margin window_setup_margin window_cells dont_use
+  set ends {}
+  foreach {kind margin} [list min $window_hold_margin max $window_setup_margin] {
+    foreach path [find_timing_paths -path_delay $kind -group_path_count 20000 -endpoint_path_count 1 \
+        -slack_max [expr {$margin - 0.01}]] {
+      set pin [get_property $path endpoint]
+      if {[get_property $pin direction] ne "input"} continue
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || $iterm eq ""} continue
+      if {[[[$iterm getInst] getMaster] isBlock]} continue
+      set name [get_full_name $pin]
+      if {[lsearch -exact $ends $name] < 0} {
+        lappend ends $name
+      }
+    }
+  }
+  set total_changed {}
+  set total_new {}
+  set short {}
+  set done 0
+  unset_dont_use [get_lib_cells [lmap name $window_cells {string cat */ $name}]]
+  foreach name $ends {
+    if {[incr done] % 20 == 0} {
+      puts "ECO window: round $round, $done of [llength $ends] register inputs,\
+        [dict size $total_changed] cells changed, [llength $total_new] new"
+    }
+    lassign [window_input $name eco_window $footprint_only] changed new score
+    dict for {cell master} $changed {
+      if {![dict exists $total_changed $cell]} {
+        dict set total_changed $cell $master
+      }
+    }
+    set total_new [concat $total_new $new]
+    if {$score < 0} {
+      lassign [d_pin_slacks $name] hold setup
+      lappend short [format "%s hold %.1f setup %.1f" $name $hold $setup]
+    }
+  }
+  set_flow_dont_use $dont_use
+  puts "ECO window: round $round, [llength $ends] register inputs, [dict size $total_changed] cells changed,\
+    [llength $total_new] new, [llength $short] still under a margin"
+  return [list [llength $ends] $total_changed $total_new $short]
 }
 
 open_top_stage 5_3_eco_route $window_corners
@@ -246,13 +381,10 @@ set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set holds_before [corner_holds]
 
-set masters {}
 foreach name $window_cells {
-  set master [[ord::get_db] findMaster $name]
-  if {$master eq "NULL"} {
+  if {[[ord::get_db] findMaster $name] eq "NULL"} {
     fail "ECO window: no master $name"
   }
-  dict set masters $name $master
 }
 set window_old_insts {}
 foreach inst [$block getInsts] {
@@ -260,49 +392,9 @@ foreach inst [$block getInsts] {
 }
 set window_insert_index 0
 
-# register inputs under either margin, the partitions' pins aside
-set ends {}
-foreach {kind margin} [list min $window_hold_margin max $window_setup_margin] {
-  foreach path [find_timing_paths -path_delay $kind -group_path_count 20000 -endpoint_path_count 1 \
-      -slack_max [expr {$margin - 0.01}]] {
-    set pin [get_property $path endpoint]
-    if {[get_property $pin direction] ne "input"} continue
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || $iterm eq ""} continue
-    if {[[[$iterm getInst] getMaster] isBlock]} continue
-    set name [get_full_name $pin]
-    if {[lsearch -exact $ends $name] < 0} {
-      lappend ends $name
-    }
-  }
-}
-
-set total_changed {}
-set total_new {}
-set short {}
-set done 0
+# Round 1 on the route ECO stage's parasitics: sizes and new cells too
 global_route -start_incremental
-unset_dont_use [get_lib_cells [lmap name $window_cells {string cat */ $name}]]
-foreach name $ends {
-  if {[incr done] % 100 == 0} {
-    puts "ECO window: $done of [llength $ends] register inputs, [dict size $total_changed] cells changed,\
-      [llength $total_new] new"
-  }
-  lassign [window_input $name $masters eco_window] changed new score
-  dict for {cell master} $changed {
-    if {![dict exists $total_changed $cell]} {
-      dict set total_changed $cell $master
-    }
-  }
-  set total_new [concat $total_new $new]
-  if {$score < 0} {
-    lassign [d_pin_slacks $name] hold setup
-    lappend short [format "%s hold %.1f setup %.1f" $name $hold $setup]
-  }
-}
-set_flow_dont_use $dont_use
-puts "ECO window: [llength $ends] register inputs, [dict size $total_changed] cells changed,\
-  [llength $total_new] new, [llength $short] still under a margin"
+lassign [window_round 1 0] ends total_changed total_new short
 
 # cells whose footprint changed, and new cells, are placed again
 set moved_insts {}
@@ -318,9 +410,12 @@ foreach inst [$block getInsts] {
     lappend new_insts $inst
   }
 }
-set moved_names [lmap inst $moved_insts {$inst getName}]
+set moved_names {}
+foreach inst $moved_insts {
+  dict set moved_names [$inst getName] 1
+}
 foreach inst [$block getInsts] {
-  if {[dict exists $window_old_insts [$inst getName]] && [lsearch -exact $moved_names [$inst getName]] < 0
+  if {[dict exists $window_old_insts [$inst getName]] && ![dict exists $moved_names [$inst getName]]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
@@ -391,13 +486,9 @@ if {[llength $moved_insts] || [llength $new_insts]} {
 } else {
   global_route -end_incremental
 }
-check_antennas -report_file $report_dir/5_4_eco_window_antennas.txt
-check_macros
-global_connect
-check_supplies
-save_stage 5_4_eco_window
 
-# timing on extracted parasitics
+# Round 2 on the extracted parasitics of the routed round 1: flavours
+# alone, which keep every wire, for the inputs that routing moved
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $level_dir/5_4_eco_window.spef
@@ -406,6 +497,19 @@ foreach corner $window_corners {
   append read_parasitics "read_spef -corner $corner $level_dir/5_4_eco_window.spef\n"
 }
 eval $read_parasitics
+read_constraints $signoff_period
+eval $read_parasitics
+set_timing_derate -early -cell_delay $partition_early_derate $partitions
+set hold_routed [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set setup_routed [sta::time_sta_ui [sta::worst_slack_cmd max]]
+lassign [window_round 2 1] ends_2 changed_2 new_2 short
+
+check_antennas -report_file $report_dir/5_4_eco_window_antennas.txt
+check_macros
+global_connect
+check_supplies
+save_stage 5_4_eco_window
+
 check_top_constrained
 # the views as written, as sign-off reads them, then with the early derate
 # on their arcs
@@ -425,11 +529,13 @@ if {[file exists $report_dir/5_4_eco_window_drc.rpt]} {
   close $handle
 }
 set lines [list "5_4_eco_window of [$block getName], at $signoff_period ps on extracted parasitics" ""]
-lappend lines [format "register inputs  %d under %.1f ps of hold or %.1f ps of setup" [llength $ends] \
+lappend lines [format "round 1          %d register inputs under %.1f ps of hold or %.1f ps of setup" $ends \
   $window_hold_margin $window_setup_margin]
 lappend lines [format "cells changed    %d (%d of them resized and placed again)" [dict size $total_changed] \
   [llength $moved_insts]]
 lappend lines [format "new cells        %d" [llength $new_insts]]
+lappend lines [format "round 2          %d register inputs, %d cells changed in flavour alone (routed round 1: hold %.1f ps, setup %.1f ps)" \
+  $ends_2 [dict size $changed_2] $hold_routed $setup_routed]
 lappend lines [format "route attempts   %d, %d violations left" $attempts $route_violations]
 lappend lines [format "slew violations  %d before, %d after" $slew_before [sta::max_slew_violation_count]]
 lappend lines [format "cap violations   %d before, %d after" $cap_before [sta::max_capacitance_violation_count]]
@@ -450,6 +556,9 @@ foreach line $short {
 }
 dict for {name master} $total_changed {
   lappend lines "changed: $name $master to [[[$block findInst $name] getMaster] getName]"
+}
+dict for {name master} $changed_2 {
+  lappend lines "changed in round 2: $name $master to [[[$block findInst $name] getMaster] getName]"
 }
 foreach inst $new_insts {
   lappend lines "added: [$inst getName] [[$inst getMaster] getName]"
