@@ -88,6 +88,13 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "an outside pin, synchronized by cfr_sync in cfr_reset_ctrl"
 
+# In shift scan_en is free, so the pin reaches the same synchronizer there
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "an outside pin, synchronized by cfr_sync in cfr_reset_ctrl; shift leaves scan_en free, so the path is the one of func"
+
 # Lockup latches on the scan chain hops from one partition to the next
 [[allow]]
 what = "latch"
