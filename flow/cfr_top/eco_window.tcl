@@ -98,6 +98,19 @@ set window_slew_limit 300
 # detailed routing runs again after a DRT-1231 stop at most this often
 set window_route_attempts 6
 set ::clock_tree_built 1
+# The stage runs in two OpenROAD sessions: "route" (round 1, its routing,
+# the routed database and its extraction) and "flavour" (round 2 and the
+# stage's database). The routed database is written before extraction,
+# which drops the detailed router's patches: r26's first database, saved
+# after it, had 4,828 patches against 48,477 before the stage, and 24,543
+# V1 and V2 vias stacked on bare via pads, which sign-off's DRC read as
+# 21,374 V1.M2.EN.2 markers. Round 2 changes flavours alone, so the
+# second session needs no extraction.
+set window_step $::env(ECO_WINDOW_STEP)
+if {$window_step ni {route flavour}} {
+  fail "ECO window: step '$window_step' is neither route nor flavour"
+}
+set state_file $level_dir/5_4_eco_window_state.tcl
 
 proc window_score {name} {
   global window_hold_margin window_setup_margin
@@ -350,6 +363,7 @@ proc window_round {round footprint_only} {
   return [list [llength $ends] $total_changed $total_new $short]
 }
 
+if {$window_step eq "route"} {
 open_top_stage 5_3_eco_route $window_corners
 set_flow_dont_use $dont_use
 set block [ord::get_db_block]
@@ -486,12 +500,50 @@ if {[llength $moved_insts] || [llength $new_insts]} {
 } else {
   global_route -end_incremental
 }
-
-# Round 2 on the extracted parasitics of the routed round 1: flavours
-# alone, which keep every wire, for the inputs that routing moved
+check_antennas -report_file $report_dir/5_4_eco_window_antennas.txt
+check_macros
+global_connect
+check_supplies
+save_stage 5_4_eco_window_routed
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $level_dir/5_4_eco_window.spef
+
+# what the second session reports
+set handle [open $state_file w]
+foreach name {ends total_changed attempts freed slew_before cap_before hold_before setup_before holds_before
+    hold_views} {
+  puts $handle [list set $name [set $name]]
+}
+puts $handle [list set new_names [lmap inst $new_insts {$inst getName}]]
+puts $handle [list set moved_count [llength $moved_insts]]
+close $handle
+exit 0
+}
+
+# Round 2 on the extracted parasitics of the routed round 1: flavours
+# alone, which keep every wire, for the inputs that routing moved
+if {![file exists $state_file]} {
+  fail "ECO window: $state_file is missing; run the route step first"
+}
+source $state_file
+open_top_stage 5_4_eco_window_routed $window_corners
+set_flow_dont_use $dont_use
+set block [ord::get_db_block]
+set partitions [get_cells -quiet -filter "ref_name == cfr_partition" *]
+if {[llength $partitions] != 8} {
+  fail "ECO window: [llength $partitions] partition copies, not 8"
+}
+set window_old_insts {}
+set window_insert_index 0
+set new_insts {}
+foreach name $new_names {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    fail "ECO window: new cell $name is missing from the routed database"
+  }
+  lappend new_insts $inst
+}
 set read_parasitics {}
 foreach corner $window_corners {
   append read_parasitics "read_spef -corner $corner $level_dir/5_4_eco_window.spef\n"
@@ -503,11 +555,6 @@ set_timing_derate -early -cell_delay $partition_early_derate $partitions
 set hold_routed [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set setup_routed [sta::time_sta_ui [sta::worst_slack_cmd max]]
 lassign [window_round 2 1] ends_2 changed_2 new_2 short
-
-check_antennas -report_file $report_dir/5_4_eco_window_antennas.txt
-check_macros
-global_connect
-check_supplies
 save_stage 5_4_eco_window
 
 check_top_constrained
@@ -532,7 +579,7 @@ set lines [list "5_4_eco_window of [$block getName], at $signoff_period ps on ex
 lappend lines [format "round 1          %d register inputs under %.1f ps of hold or %.1f ps of setup" $ends \
   $window_hold_margin $window_setup_margin]
 lappend lines [format "cells changed    %d (%d of them resized and placed again)" [dict size $total_changed] \
-  [llength $moved_insts]]
+  $moved_count]
 lappend lines [format "new cells        %d" [llength $new_insts]]
 lappend lines [format "round 2          %d register inputs, %d cells changed in flavour alone (routed round 1: hold %.1f ps, setup %.1f ps)" \
   $ends_2 [dict size $changed_2] $hold_routed $setup_routed]

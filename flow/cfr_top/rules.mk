@@ -68,9 +68,11 @@ $(BUILD)/cfr_top/5_3_eco_route.odb: $(BUILD)/cfr_top/eco_route.stamp
 	$(TOP_ENV) $(OPENROAD) -log $(@D)/logs/5_3_eco_route.log flow/cfr_top/eco_route.tcl
 
 # window ECO: the delay cells on each register input that misses hold or
-# setup chosen again, resized and new cells routed incrementally
+# setup chosen again, resized and new cells routed incrementally (one
+# session), then flavours alone on the routed extraction (another)
 $(BUILD)/cfr_top/5_4_eco_window.odb: $(BUILD)/cfr_top/eco_window.stamp
-	$(TOP_ENV) $(OPENROAD) -log $(@D)/logs/5_4_eco_window.log flow/cfr_top/eco_window.tcl
+	$(TOP_ENV) ECO_WINDOW_STEP=route $(OPENROAD) -log $(@D)/logs/5_4_eco_window.log flow/cfr_top/eco_window.tcl
+	$(TOP_ENV) ECO_WINDOW_STEP=flavour $(OPENROAD) -log $(@D)/logs/5_4_eco_window_flavour.log flow/cfr_top/eco_window.tcl
 
 # Fill, final database, netlist and parasitics, and the GDS with the
 # partition's own layout under each copy
