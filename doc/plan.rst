@@ -593,16 +593,24 @@ and hung on the register tree, so the SRAMs are clocked with the flops
 around them. The top root is in the spine. A balanced tree runs along both
 strips and the spine to the partition clock pins and to the strip and
 west-edge port registers, and it allows for each partition's insertion
-delay, so partition flops and top flops meet within 30 ps. All top port
-registers lie within 30 ps of their mean arrival.
+delay. Each top register on a port path of ``func`` is clocked within
+30 ps of the mean arrival of the top's own registers, from which the
+port budgets count. The integration notes give what the routed top
+has: that offset, the spread of the port registers' arrival as sign-off
+measures it, and how far after the top's registers the partitions'
+flops are clocked.
 
 The partition's timing views are written from the routed partition, one
 corner per OpenROAD run, from an SDC without ``set_driving_cell``. A view
 written otherwise carries about 25 ps of error into every arc, and a view
 written with several corners loaded gets the slow corner's clock-to-output
-at the fast corner. A flat timing run over both levels' netlists and
-parasitics checks every boundary path, because hold there has only about
-8 ps to spare.
+at the fast corner. A view gives each output one arc, which can be longer
+than the shortest path inside the partition: at FF the arcs of
+``u_partition_4``'s requests read up to 20 ps longer than flat timing
+found them (run r25). The top's last timing ECO therefore reads hold on
+the views' arcs with an early derate of 0.86 in place of 0.95. A flat
+timing run over both levels' netlists and parasitics checks every
+boundary path, because hold there has only about 8 ps to spare.
 
 Power grid
 ==========

@@ -364,3 +364,33 @@ slack here is an estimate.
      - router: 1,533 markers of its own after 4 route attempts; sign-off routing 0, LVS pass; DRC not run
      - 30,161 cells; SLVT 4.28% of cell area
      - ``r25_top_scan_enable_tree.rst``
+   * - r26
+     - top, 7f734ec, on r25's route-ECO database
+     - window ECO stage, single changes, one round (superseded)
+     - −3.7 / not read (flow, at SS)
+     -
+     - +14.7 slow, +12.0 typical, −1.3 fast (flow)
+     - 0
+     - router 0 after 1 attempt
+     - 979 cells changed, 4 new
+     - ``r26_top_window_eco.rst``
+   * - r26
+     - top, 9630295, on r25's route-ECO database
+     - window ECO stage (two rounds), finish; sign-off; flat timing
+     - 0.0 / −12.8 (flow); sign-off 0.0 at SS, slack passes
+     - 0.0 at 0.980, −6,401.5 at 0.941 (flow)
+     - +14.7 slow, +12.0 typical, +0.7 fast (flow); +2.1 (sign-off); flat +2.2 fast, setup −0.3 slow
+     - 0
+     - router 0 after 1 attempt; sign-off: routing (Min_Area 32,077), DRC (21,870 markers) and LVS (3 wires) fail, the router's patches dropped by extraction; IR 1.16%
+     - 30,165 cells; SLVT 8.49% of cells, 5.93% of cell area
+     - ``r26_top_window_eco.rst``
+   * - r27
+     - top, c2dce65, on r25's route-ECO database
+     - window ECO stage with its routed database written before extraction, finish; sign-off's routing, DRC, LVS and slack checks
+     - 0.0 / −12.8 (flow); sign-off slack passes
+     - 0.0 at 0.980, −6,401.5 at 0.941 (flow)
+     - +14.7 slow, +12.0 typical, +0.7 fast (flow); flat +2.2 fast, setup −0.3 slow
+     - 0
+     - router 0 after 1 attempt; sign-off routing 0, LVS pass, DRC passes (0 markers beyond the stock classes on 583 of 2,914 windows)
+     - 30,165 cells; SLVT 8.49% of cells, 5.93% of cell area
+     - ``r26_top_window_eco.rst``

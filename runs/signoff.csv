@@ -30,16 +30,16 @@ cfr_partition-eco,timed_endpoints,48736
 cfr_partition-eco,wire_length_um,351762
 cfr_top,bench_latency_cycles,72
 cfr_top,bench_samples_per_cycle,64
-cfr_top,cell_area_um2,4185.67
+cfr_top,cell_area_um2,4279.64
 cfr_top,core_area_um2,277148
 cfr_top,die_area_um2,282478
 cfr_top,excepted_endpoints,36
-cfr_top,exceptions,6
-cfr_top,hold_slack_ns,0.001092
+cfr_top,exceptions,5
+cfr_top,hold_slack_ns,0.002125
 cfr_top,max_delays_ns,0.98
 cfr_top,period_ns,0.98
-cfr_top,power_mw,464.159
+cfr_top,power_mw,464.3
 cfr_top,setup_slack_ns,0
 cfr_top,synth_cells,13109
-cfr_top,timed_endpoints,31738
-cfr_top,wire_length_um,407225
+cfr_top,timed_endpoints,37336
+cfr_top,wire_length_um,412415
