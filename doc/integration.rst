@@ -131,18 +131,21 @@ cycles.
 Hand-off views
 ==============
 
-``make handoff-cfr_partition`` and ``make handoff-cfr_top`` copy the
-1.02 GHz base views into ``build/handoff/LEVEL``, and ``make handoff-eco``
-the 1.0625 GHz ECO revision's into ``build/handoff/LEVEL_eco``: GDS, LEF,
-Liberty at the slow, typical and fast corners (each written in a session
-of its own, without a driving cell on the inputs), netlist, SPEF, and the
-SDC of each mode. A view belongs to the revision of its folder. The
-partition's base views come from the database of run r17, rebuilt and
-signed off again in run r24 with ``scan_en`` timed in shift, and its ECO
-revision, signed off at 0.941 ns in the same run, has the same netlist
-and layout. The top's views come from the database that the present flow builds,
-that of run r27, with the ``scan_en`` tree and the window ECO. It is not
-signed off: its whole sign-off has not run; sign-off's routing, LVS and slack checks pass on it and its DRC passes (0 markers beyond the stock classes on 583 of 2,914 windows), and flat timing misses setup at SS by 0.3 ps on one up-converter input. ``make views-cfr_top`` has not run on it. The last top that printed
-SIGNOFF PASS (run r23) held ``scan_en`` at 1 in shift. The top's ECO
-revision is not built yet. Every timing view rests on
-the kit's typical-only SRAM views, so its figures are estimates.
+``make handoff-cfr_partition`` and ``make handoff-cfr_top`` copy the 1.02
+GHz base views into ``build/handoff/LEVEL``, and ``make handoff-eco`` the
+1.0625 GHz ECO revision's into ``build/handoff/LEVEL_eco``: GDS, LEF,
+Liberty at the slow, typical and fast corners (each written in a session of
+its own, without a driving cell on the inputs), netlist, SPEF, and the SDC
+of each mode. A view belongs to the revision of its folder. The partition's
+base views come from the database of run r17, rebuilt and signed off again
+in run r24 with ``scan_en`` timed in shift, and its ECO revision, signed
+off at 0.941 ns in the same run, has the same netlist and layout. The top's
+views come from the database that the present flow builds, that of run r27,
+with the ``scan_en`` tree and the window ECO. It is not signed off: its
+whole sign-off has not run; sign-off's routing, LVS and slack checks pass
+on it and its DRC passes (0 markers beyond the stock classes on 583 of
+2,914 windows), and flat timing misses setup at SS by 0.3 ps on one up-
+converter input. ``make views-cfr_top`` has not run on it. The last top
+that printed SIGNOFF PASS (run r23) held ``scan_en`` at 1 in shift. The
+top's ECO revision is not built yet. Every timing view rests on the kit's
+typical-only SRAM views, so its figures are estimates.
