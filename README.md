@@ -82,11 +82,11 @@ account for most of the size, and run record r01 has the breakdown.
 * The top is not signed off. Sign-off's routing, LVS and slack checks
   pass on r27's database and its DRC passes (0 markers beyond the stock
   classes on 583 of 2,914 windows), but its whole sign-off has not run
-  on it (record r26). Flat timing on r26 misses setup at SS by 0.3 ps on
-  `upc_data[621]` into `u_sample_regs/in_data[621]`, which the window
-  stage left at +0.8 ps in the flow against its 1.5 ps margin and could
-  not lift by flavours alone; sign-off, which times the partitions by
-  their views, passes (record r26).
+  on it (record r26). Flat timing on r26 and r27 misses setup at SS by
+  0.3 ps on `upc_data[621]` into `u_sample_regs/in_data[621]`, which the
+  window stage left at +0.8 ps in the flow against its 1.5 ps margin and
+  could not lift by flavours alone; sign-off, which times the partitions
+  by their views, passes (record r26).
 * The partition's timing views give each output one arc, which can be
   longer than the shortest path inside: at FF the arcs of
   `u_partition_4`'s requests read up to 20 ps longer than flat timing
