@@ -27,7 +27,14 @@
 # changes and new cells are legalized with a free site on each side, as
 # in the route ECO stage, and their nets routed again, which moved setup
 # at SS by up to 4 ps on r25's inputs. Round 2 then works on the routed
-# round's extraction with flavours alone, which keep every wire.
+# round's extraction with flavours alone, which keep every wire. There the
+# input's own flip-flop may change flavour too, which moves its setup and
+# hold times against each other: on r27's final layout the flow read
+# in_data[621] at hold 2.5 and setup 0.8 ps with SDFHx1_L, hold 1.6 and
+# setup 3.5 with SDFHx1_SL, where no flavour of a delay cell on the path
+# gained (flat timing read its setup at -0.3 ps). Such a change is kept
+# only where the flip-flop's other pins, its output's paths among them,
+# stay above both margins, or lose nothing where they were already under.
 #
 # The partitions' timing views give each output one arc, longer than the
 # shortest path inside: on r25's final layout flat timing read
@@ -95,6 +102,8 @@ set window_max_inserts 2
 set partition_early_derate 0.86
 # slew limit in ps on the nets of a changed cell
 set window_slew_limit 300
+# the guarded pins of the input's own flip-flop, while its flavour may change
+set window_guard {}
 # detailed routing runs again after a DRT-1231 stop at most this often
 set window_route_attempts 6
 set ::clock_tree_built 1
@@ -113,9 +122,43 @@ if {$window_step ni {route flavour}} {
 set state_file $level_dir/5_4_eco_window_state.tcl
 
 proc window_score {name} {
-  global window_hold_margin window_setup_margin
+  global window_hold_margin window_setup_margin window_guard
   lassign [d_pin_slacks $name] hold setup
-  return [expr {min($hold - $window_hold_margin, $setup - $window_setup_margin)}]
+  set score [expr {min($hold - $window_hold_margin, $setup - $window_setup_margin)}]
+  # a change that takes a guarded pin under its floor is never chosen
+  foreach {pin hold_floor setup_floor} $window_guard {
+    set pin_hold [get_property $pin slack_min]
+    set pin_setup [get_property $pin slack_max]
+    if {([string is double -strict $pin_hold] && $pin_hold < $hold_floor - 0.001)
+        || ([string is double -strict $pin_setup] && $pin_setup < $setup_floor - 0.001)} {
+      return -1e9
+    }
+  }
+  return $score
+}
+
+# The floors of a flip-flop's pins other than its clock and the input
+# being scored: each margin, or the pin's own slack where it is already
+# under. Slacks that are not numbers (no timed path) are not guarded.
+proc window_guard_pins {inst name} {
+  global window_hold_margin window_setup_margin
+  set guard {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+    if {$pin_name eq $name || [[$iterm getMTerm] getName] eq "CLK"} continue
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "" || $pin eq "NULL"} {
+      fail "ECO window: no timing pin $pin_name"
+    }
+    set pin_hold [get_property $pin slack_min]
+    set pin_setup [get_property $pin slack_max]
+    set hold_floor [expr {[string is double -strict $pin_hold] ? min($pin_hold, $window_hold_margin) : -1e9}]
+    set setup_floor [expr {[string is double -strict $pin_setup] ? min($pin_setup, $window_setup_margin) : -1e9}]
+    lappend guard $pin $hold_floor $setup_floor
+  }
+  return $guard
 }
 
 # The masters that a cell on a path may take: any of the window's cells
@@ -249,6 +292,19 @@ proc window_input {name prefix footprint_only} {
   set new {}
   set score [window_score $name]
   set cells [window_path_cells $name $footprint_only]
+  # with flavours alone, the input's own flip-flop is a candidate, its
+  # other pins guarded
+  set ::window_guard {}
+  if {$footprint_only} {
+    set register [[sta::sta_to_db_pin [sta::find_pin $name]] getInst]
+    if {[regexp {^(DFF|SDF)} [[$register getMaster] getName]] && ![$register isDoNotTouch]} {
+      set masters [window_alternatives $register 1]
+      if {[llength $masters]} {
+        set ::window_guard [window_guard_pins $register $name]
+        dict set cells [$register getName] $masters
+      }
+    }
+  }
   set inserts 0
   while 1 {
     for {set change 0} {$change < $window_max_changes} {incr change} {
@@ -313,6 +369,7 @@ proc window_input {name prefix footprint_only} {
     set score $inserted_score
     incr inserts
   }
+  set ::window_guard {}
   return [list $changed $new $score]
 }
 
