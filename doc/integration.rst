@@ -58,14 +58,14 @@ strips; in run r25 it reached every load with 3,359.4 ps of setup to
 spare at SS in shift, and hold +253.0 ps at SS and +139.3 ps at FF.
 
 Budgets count from the mean clock arrival of the block's own registers
-(the partitions' aside). On the routed top of run r26, sign-off's port
+(the partitions' aside). On the routed top of run r28, sign-off's port
 skew puts the furthest of the 4,294 port registers of ``func`` 25.5 ps
 from that mean at SS (23.4 ps at TT, 24.0 ps at FF; ``make
 port-clocks-cfr_top`` reads the same), and in ``shift``, where it counts
 5,521 registers on port paths with those of the scan ports, 58.4 ps at
 SS. Every port path is timed from its own register's clock, so the
 budgets hold whatever that spread. The partitions' flops are clocked
-0.1 to 45.9 ps after the mean of the top's own registers (r26: the west
+0.1 to 45.9 ps after the mean of the top's own registers (r28: the west
 four 37.2 to 45.9 ps, the east four 0.1 to 11.0 ps). Each input is
 driven by the equivalent of a BUFx4 and each output sees 5 fF. Every
 sample and lane port is captured or driven by a register next to its
@@ -140,12 +140,8 @@ of each mode. A view belongs to the revision of its folder. The partition's
 base views come from the database of run r17, rebuilt and signed off again
 in run r24 with ``scan_en`` timed in shift, and its ECO revision, signed
 off at 0.941 ns in the same run, has the same netlist and layout. The top's
-views come from the database that the present flow builds, that of run r27,
-with the ``scan_en`` tree and the window ECO. It is not signed off: its
-whole sign-off has not run; sign-off's routing, LVS and slack checks pass
-on it and its DRC passes (0 markers beyond the stock classes on 583 of
-2,914 windows), and flat timing misses setup at SS by 0.3 ps on one up-
-converter input. ``make views-cfr_top`` has not run on it. The last top
-that printed SIGNOFF PASS (run r23) held ``scan_en`` at 1 in shift. The
+views come from the database that the present flow builds, that of run r28,
+with the ``scan_en`` tree and the window ECO, on which sign-off printed
+SIGNOFF PASS and the project's flat timing of both levels passes. The
 top's ECO revision is not built yet. Every timing view rests on the kit's
 typical-only SRAM views, so its figures are estimates.

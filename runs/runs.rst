@@ -394,3 +394,13 @@ slack here is an estimate.
      - router 0 after 1 attempt; sign-off routing 0, LVS pass, DRC passes (0 markers beyond the stock classes on 583 of 2,914 windows)
      - 30,165 cells; SLVT 8.49% of cells, 5.93% of cell area
      - ``r26_top_window_eco.rst``
+   * - r28
+     - top, d9dec55, on r25's route-ECO database
+     - window ECO stage with the input's flip-flop among round 2's candidates, finish; whole sign-off; flat timing; views
+     - 0.0 / −12.0 (flow); sign-off 0.0 at SS, slack passes
+     - 0.0 at 0.980, −6,382.7 at 0.941 (flow)
+     - +14.7 slow, +12.0 typical, +0.9 fast (flow); +2.1 (sign-off); flat +2.2 fast, setup 0.0 slow (a borrowing lockup latch)
+     - 0
+     - router 0 after 1 attempt; SIGNOFF PASS (routing, DRC on 583 of 2,914 windows, LVS); IR 1.16%
+     - 30,165 cells; SLVT 8.50% of cells, 5.96% of cell area
+     - ``r28_top_signoff.rst``

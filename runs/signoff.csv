@@ -35,10 +35,10 @@ cfr_top,core_area_um2,277148
 cfr_top,die_area_um2,282478
 cfr_top,excepted_endpoints,36
 cfr_top,exceptions,5
-cfr_top,hold_slack_ns,0.002125
+cfr_top,hold_slack_ns,0.002108
 cfr_top,max_delays_ns,0.98
 cfr_top,period_ns,0.98
-cfr_top,power_mw,464.3
+cfr_top,power_mw,464.299
 cfr_top,setup_slack_ns,0
 cfr_top,synth_cells,13109
 cfr_top,timed_endpoints,37336

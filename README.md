@@ -12,7 +12,7 @@ between partitions 3 and 4. The clock is 1.02 GHz at netlist freeze and
 
 ![routed cfr_partition, cells by unit, fillers grey](runs/images/cfr_partition_route.png)
 
-![routed cfr_top (r27, c2dce65): each partition copy with its own cells by unit, the spine between copies 3 and 4, the north and south strips](runs/images/cfr_top_final.png)
+![routed cfr_top (r28, d9dec55): each partition copy with its own cells by unit, the spine between copies 3 and 4, the north and south strips](runs/images/cfr_top_final.png)
 
 Both pictures are drawn by `scripts/layout_image.py` from the final DEF.
 
@@ -20,23 +20,17 @@ Both pictures are drawn by `scripts/layout_image.py` from the final DEF.
 present constraints: `signoff` printed SIGNOFF PASS on its base and on
 its 1.0625 GHz revision at 0d15228 (run r24, rebuilt from an empty build
 folder; the layout of r17), with `scan_en` timed in shift. `cfr_top` is
-**not signed off** under the present constraints. The top of run r25
-(`scan_en` as a tree) missed hold at FF and setup at SS on up-converter
-inputs. A window ECO stage after its route ECO stage now chooses the
-delay cells on each register input that misses either again (record
-r26, runs r26 and r27). On its first database (r26, 9630295) sign-off's slack,
-clocks, IR, power, crossings and the logic checks passed, but the stage
-had saved its database after extraction, which drops the router's
-patches, so routing, DRC and LVS failed. Rebuilt with the database
-written before extraction (r27, c2dce65), sign-off's routing, LVS,
-slack and DRC checks pass (DRC: 0 markers beyond the stock classes on
-583 of 2,914 windows), but its whole sign-off has not run on this
-database. Flat timing misses
-setup at SS by 0.3 ps on one up-converter input. The top's 1.0625 GHz
-revision is **not built yet**, so the design is not released. Both
-levels were built stage by stage by `make` from committed files and
-signed off by hand; one `make signoff` from a clean checkout takes
-several hours here and has not been run (records r23 to r26).
+signed off at 1.02 GHz: `signoff` printed SIGNOFF PASS on the database
+of run r28 (d9dec55), with `scan_en` as a buffer tree and timed in
+shift, and the partitions timed by their views. Its layout is r25's up
+to the route ECO stage; a window ECO stage then chooses the delay cells,
+and the flip-flop's flavour, on each register input that misses hold at
+FF or setup at SS (records r26 and r28). The project's flat timing of
+both levels passes in both modes at both corners on that database. The
+top's 1.0625 GHz revision is **not built yet**, so the design is not
+released. Both levels were built stage by stage by `make` from committed
+files and signed off by hand; one `make signoff` from a clean checkout
+takes several hours here and has not been run (records r23 to r28).
 The state of each target is below, and every open item stands in
 `signoff/pending` with its figure.
 
@@ -48,19 +42,19 @@ slack rests on the kit's typical-only SRAM views and is an estimate.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Clock at netlist freeze | 1.02 GHz (0.980 ns) | partition: SIGNOFF PASS, setup +53.6 ps at SS, scan_en in shift +3,203.5 ps, hold +5.0 ps at FF and +8.0 ps at TT, outputs at least +32.8 ps; top (r26, whole sign-off, not signed off for routing, DRC and LVS): slack passes, setup 0.0 ps at SS, hold +2.1 ps at FF, +12.0 ps at TT, shift passes, scan_en in shift +3,359.4 ps at SS (r25, the tree unchanged since); r27 (c2dce65, routing, DRC, LVS and slack checks alone): slack passes, routing and LVS pass, DRC passes (0 markers beyond the stock classes on 583 of 2,914 windows); flat timing (r26) −0.3 ps setup at SS on `in_data[621]`, +2.2 ps hold at FF | 0d15228, r24; 9630295, r26; c2dce65, r27; 08c9195, r25 |
-| Clock after ECO | 1.0625 GHz (0.941 ns), repaired in the base flow | partition revision: SIGNOFF PASS at 0.941 ns, setup +14.6 ps, hold +5.0 ps, 0 instances changed, power 56.5 mW, IR 0.40% (again in r24, with scan_en timed in shift); top: revision not built on the present base, which reads WNS −12.8 ps, TNS −6,401.5 ps at 0.941 ns (flow figure, r26); on the previous base (r22, −12.8 ps), round 1 left WNS −7.6 ps, TNS −68.6 ps, hold +0.2 ps at FF, 3.93% of instances changed (flow figures) | fecd387, r18; 0d15228, r24; 9630295, r26; 87902bb, r23 |
+| Clock at netlist freeze | 1.02 GHz (0.980 ns) | partition: SIGNOFF PASS, setup +53.6 ps at SS, scan_en in shift +3,203.5 ps, hold +5.0 ps at FF and +8.0 ps at TT, outputs at least +32.8 ps; top: SIGNOFF PASS, setup 0.0 ps at SS (a lockup latch that borrows 9.2 ps), hold +2.1 ps at FF and +12.0 ps at TT, shift setup +921.0 ps at SS; scan_en in shift +3,359.4 ps at SS (r25, the tree unchanged since); flat timing of both levels: setup 0.0 ps at SS (the same latches; the next path +0.5 ps), hold +2.2 ps at FF | 0d15228, r24; d9dec55, r28; 08c9195, r25 |
+| Clock after ECO | 1.0625 GHz (0.941 ns), repaired in the base flow | partition revision: SIGNOFF PASS at 0.941 ns, setup +14.6 ps, hold +5.0 ps, 0 instances changed, power 56.5 mW, IR 0.40% (again in r24, with scan_en timed in shift); top: revision not built on the present base, which reads WNS −12.0 ps, TNS −6,382.7 ps at 0.941 ns (flow figure, r28); on the previous base (r22, −12.8 ps), round 1 left WNS −7.6 ps, TNS −68.6 ps, hold +0.2 ps at FF, 3.93% of instances changed (flow figures) | fecd387, r18; 0d15228, r24; d9dec55, r28; 87902bb, r23 |
 | Top's own logic | 0.980 ns | synthesized, ideal clock: WNS +55.2 ps | 9d90efd, r04 |
 | Sample latency | at most 72 cycles, equal on every antenna | 72 on all 64 antennas, in all 12 bench runs | 8c69e19, bench |
 | Throughput | 64 samples per cycle | 64.00 (workload run) | 8c69e19, bench |
 | Partition size | about 70,000 cells at GENERATORS = 2 (the plan's corrected size), ceiling 140,000 | 69,727 synthesized, 72,148 placed, 78,648 routed before fill | 9d90efd, r03; afdf3a3, r16 |
 | Top's own size | about 14,000 cells, ceiling 28,000 | 13,005 synthesized with the configuration-lane stage (11,671 before it) | be98c01, synthesis; 9d90efd, r04 |
-| SLVT share | at most 35% per level | partition 0% (r17 and r24, and its revision); top 5.93% of its own cell area, 8.49% of its cells (r26 final, `make slvt-cfr_top`; the window ECO put SLVT delay cells on the up-converter inputs) | 9215656, r17; 9630295, r26 |
+| SLVT share | at most 35% per level | partition 0% (r17 and r24, and its revision); top 5.96% of its own cell area, 8.50% of its cells (r28 final, `make slvt-cfr_top`; the window ECO put SLVT delay cells on the up-converter inputs) | 9215656, r17; d9dec55, r28 |
 | Partition utilization | 52%, about 1 : 2.5 | outline fixed at RTL freeze: core 97.20 × 246.24 um (1 : 2.53), 50.1% placed, 53.0% routed before fill | b75a27f, r11 |
 | Scan | full scan, eight chains per partition | 9,389 scan flops in eight chains of 1,173 or 1,174; top: 16 chains of 4 partition segments and 3 lockup latches (4,692 to 4,696 stages), and its own four of 1,380, 1,380, 1,380 and 1,381 flops; all 20 shift and all 69 clock gates pass every shift edge, with SE reached from scan_en through its tree on 5,598 of 5,598 pins (`make scan-cfr_top`, on the placed netlist) | 9d90efd, r03; 2376bcb, r17; 8e13877, r25 |
 | Mutants | 26 of 30, 14 of 20 in control | top 29 of 30, 16 of 20; partition 29 of 30, 20 of 20; the five top survivors only add clock edges that nothing reads (record r17, no proof, since sign-off's proof does not run at the top's size); partition survivor 26 shown unkillable (r13) | dbf9f2a, 4f4bf03, sign-off mutants |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.4% of branches | be98c01, sign-off coverage |
-| Routing, DRC, LVS, IR drop | per the limits in `signoff/` | partition: SIGNOFF PASS with 0 router violations, 0 DRC markers beyond the stock classes, LVS, IR 0.384% against 0.5%, power 54.8 mW; top of r26: IR 1.16% worst against 2.0% (VDD 1.07%, VSS 1.16%), power 464.3 mW with each partition at the 54.8 mW of its own run; routing, DRC (21,374 V1.M2.EN.2 markers and 496 of M2 and M3 corner spacing on 583 of 2,914 windows) and LVS (three wires missing from the GDS) failed, the router's patches dropped by extraction; r27 (the database written before extraction; those checks alone): routing 0 violations, LVS pass, DRC passes (0 markers beyond the stock classes on 583 of 2,914 windows) | 9215656, r17; 0d15228, r24; 9630295, r26; c2dce65, r27 |
+| Routing, DRC, LVS, IR drop | per the limits in `signoff/` | partition: SIGNOFF PASS with 0 router violations, 0 DRC markers beyond the stock classes, LVS, IR 0.384% against 0.5%, power 54.8 mW; top: SIGNOFF PASS with routing, LVS and DRC (0 markers beyond the stock classes on 583 of 2,914 windows), IR 1.16% worst against 2.0% (VDD 1.07%, VSS 1.16%), power 464.3 mW with each partition at the 54.8 mW of its own run | 9215656, r17; 0d15228, r24; d9dec55, r28 |
 | Top floorplan | one row of eight, east four mirrored, channels at most 12 um | die 936.63 × 301.59 um (282,478 um², goal 282,479), channels 9.94 um, floorplan check met; r17 placed on the routed partition's LEF: +50.1 ps at 0.980 ns and +11.1 ps at 0.941 ns, 18,922 cells | 2376bcb, r17 |
 
 The plan's first estimate of 28,000 cells a partition is corrected to about
@@ -79,20 +73,16 @@ account for most of the size, and run record r01 has the breakdown.
   12 threads; the sign-offs take about 3 h more, run one at a time. The
   PASS verdicts are on databases that `make` built from committed files
   in stages (records r21 to r24).
-* The top is not signed off. Sign-off's routing, LVS and slack checks
-  pass on r27's database and its DRC passes (0 markers beyond the stock
-  classes on 583 of 2,914 windows), but its whole sign-off has not run
-  on it (record r26). Flat timing on r26 and r27 misses setup at SS by
-  0.3 ps on `upc_data[621]` into `u_sample_regs/in_data[621]`, which the
-  window stage left at +0.8 ps in the flow against its 1.5 ps margin and
-  could not lift by flavours alone; sign-off, which times the partitions
-  by their views, passes (record r26).
+* Flat timing of the top at SS passes at 0.0 ps on two lockup latches
+  that borrow, and at +0.5 ps on `in_data[622]`: the window stage's
+  margins (2 ps of hold, 1.5 ps of setup in the flow) are not met on
+  three up-converter inputs, all above zero (record r28).
 * The partition's timing views give each output one arc, which can be
   longer than the shortest path inside: at FF the arcs of
   `u_partition_4`'s requests read up to 20 ps longer than flat timing
   (r25), so sign-off at the top cannot see a hold miss there. The
   window stage times hold on the views' arcs at an early derate of
-  0.86, and flat timing checks the result (+2.2 ps at FF on r26).
+  0.86, and flat timing checks the result (+2.2 ps at FF on r28).
 * The route ECO stage's detailed router ends with markers of its own: 1,533
   in r25 (1,491 metal spacing and 42 shorts, against VDD or VSS in most;
   r22: 555), many of them between the supply rails and clock nets that
@@ -107,12 +97,13 @@ account for most of the size, and run record r01 has the breakdown.
   chain head) and 16.7 ps (``in_data[112]``); sign-off and flat timing
   pass on them, and no repair was added (record r24).
 * The partitions are clocked 0.1 to 45.9 ps after the mean of the top's
-  own registers (r26 final: the west four 37.2 to 45.9 ps, the east four
+  own registers (r28 final: the west four 37.2 to 45.9 ps, the east four
   0.1 to 11.0 ps). It was not tuned.
 * The top's scan check runs on its placed netlist, so it does not see
   the delay cells that the route ECO and window stages add
   (non-inverting buffers; 24 in r25 and 4 more in r26, some of them on
-  scan hops), nor the window stage's changes of size and flavour.
+  scan hops), nor the window stage's changes of size and flavour (in
+  r28, 29 flip-flops among them).
 * The arbiter spine group (bff00b3) is still out of the clock stage; it is
   the fix for the grant loop at 0.941 ns.
 * The top's ECO revision at 1.0625 GHz is not signed off. On the
@@ -122,12 +113,8 @@ account for most of the size, and run record r01 has the breakdown.
   threshold or larger size (lower slow-to-fast delay ratio), left WNS
   −7.6 ps and TNS −68.6 ps, hold at FF +0.2 ps, with 1,126 instances
   changed (3.93% of the 4%) and 0 routing violations (record r23). No
-  round has run to its end on the present base (r26: −12.8 ps and TNS
-  −6,401.5 ps at 0.941 ns in the flow); one started on r26's database
-  was stopped when that database failed DRC.
-* `make views-cfr_top` (the top's LEF and Liberty by corner, in `make
-  handoff-cfr_top`) ran for the first time on r26's database; it has
-  not run on r27's.
+  round has run on the present base (r28: −12.0 ps and TNS −6,382.7 ps
+  at 0.941 ns in the flow).
 * Top mutants 10, 92, 93, 94 and 96 survive. Each only adds clock edges to
   registers whose extra loads nothing reads. In 330 runs of sign-off's
   mutant bench, with every top output compared in every cycle against the
@@ -158,7 +145,7 @@ reads the partition revision's views, LEF, netlist, SPEF and GDS. Its
 first round ran on the previous base, signed off in r23 with scan_en
 held in shift (`runs/r23_top_eco_round1.rst`); the partition's revision
 printed SIGNOFF PASS again in the same session. No round has run to its
-end on the present base (record r26).
+end on the present base (record r28).
 
 ## Layout of the repository
 
