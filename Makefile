@@ -217,10 +217,15 @@ clean-%:
 	rm -rf $(BUILD)/$*
 
 # Own checks: scan shift through the partition's chains on its placed
-# netlist, and four-state reset of the top's RTL
-.PHONY: scan-cfr_partition reset-check
+# netlist (in CI) and on its routed one, through the top's chains on the
+# top's routed netlist, and four-state reset of the top's RTL
+.PHONY: scan-cfr_partition scan-cfr_partition-final reset-check
 
 $(BUILD)/own_checks/%_place.v: $(BUILD)/%/3_place.odb scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	NETLIST_DB=$< NETLIST_OUT=$@ $(OPENROAD) scripts/write_netlist.tcl
+
+$(BUILD)/own_checks/%_final.v: $(BUILD)/%/final.odb scripts/write_netlist.tcl
 	@mkdir -p $(@D)
 	NETLIST_DB=$< NETLIST_OUT=$@ $(OPENROAD) scripts/write_netlist.tcl
 
@@ -228,12 +233,18 @@ scan-cfr_partition: $(BUILD)/own_checks/cfr_partition_place.v
 	$(PYTHON) scripts/scan_shift.py --netlist $< --chains $(BUILD)/cfr_partition/reports/scan_chains.txt \
 	  --out $(BUILD)/own_checks/scan_cfr_partition --threads $(NUM_THREADS)
 
-# The top's chains, each partition in them replaced by a model of its
-# chains at the lengths and parities that scan-cfr_partition measured
+scan-cfr_partition-final: $(BUILD)/own_checks/cfr_partition_final.v
+	$(PYTHON) scripts/scan_shift.py --netlist $< --chains $(BUILD)/cfr_partition/reports/scan_chains.txt \
+	  --out $(BUILD)/own_checks/scan_cfr_partition_final --threads $(NUM_THREADS)
+
+# The top's chains on its routed netlist, with the delay cells and the
+# flavours of the ECO stages, each partition in them replaced by a model
+# of its chains at the lengths and parities that scan-cfr_partition-final
+# measured on the routed partition
 .PHONY: scan-cfr_top
-scan-cfr_top: $(BUILD)/own_checks/cfr_top_place.v scan-cfr_partition
+scan-cfr_top: $(BUILD)/own_checks/cfr_top_final.v scan-cfr_partition-final
 	$(PYTHON) scripts/scan_shift.py --netlist $< --chains $(BUILD)/cfr_top/reports/scan_chains.txt \
-	  --partition-figures $(BUILD)/own_checks/scan_cfr_partition/chain_figures.json \
+	  --partition-figures $(BUILD)/own_checks/scan_cfr_partition_final/chain_figures.json \
 	  --out $(BUILD)/own_checks/scan_cfr_top --threads $(NUM_THREADS)
 
 reset-check:

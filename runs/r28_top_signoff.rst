@@ -138,3 +138,43 @@ Left as it is
   again after each change, and the final timing above covers them.
 * The top's scan check runs on the placed netlist, so it does not see
   the flavour changes (same cells, same pins).
+
+Scan shift on the routed netlists
+=================================
+
+The top's scan check had run on its placed netlist, which has none of
+the delay cells of the route ECO and window stages nor their flavour
+changes. Run first on r28's routed netlist (written from ``final.odb``
+by ``scripts/write_netlist.tcl``), every chain shifted, but the check
+failed on the chain list, which the flow writes at placement:
+
+.. code-block:: text
+
+   FAIL: chain 16: element 161 is flop SDFHx1_ASAP7_75t_R
+         u_sample_regs/in_data[621]$_DFF_P_ in the netlist, flop
+         SDFHx1_ASAP7_75t_L u_sample_regs/in_data[621]$_DFF_P_ in the chain list
+   (and one each on chains 17 to 19)
+
+The kit's flavours of a cell share its function, footprint and pins, so
+``scripts/scan_shift.py`` now compares the chain list's cells without the
+flavour; a chain list that gives ``in_data[621]`` the cell SDFHx2 still
+fails (chain 16, element 161), as do the check's own faults (swap: chains
+2 and 3 broken; latch: chain 6). ``make scan-cfr_top`` now runs on the
+routed netlists of both levels (``scan-cfr_partition-final`` measures the
+partition's chains on its routed netlist for the top's model); CI keeps
+the partition's check on its placed netlist.
+
+.. code-block:: text
+
+   make scan-cfr_top NUM_THREADS=4
+   partition  457,920 cells, 9,389 scan flops, 127 clock gates, 8 of 8
+              chains traced, SE from scan_en on 9,516 of 9,516 pins;
+              chains of 1,173 and 1,174 shift; 127 of 127 clock gates pass
+              all 1,574 shift edges                            PASS
+   top        1,618,567 cells, 5,521 scan flops, 69 clock gates, 8
+              partitions, 20 of 20 chains traced, SE from scan_en on
+              5,598 of 5,598 pins; chains of 4,692 and 4,696 stages and
+              of 1,380 and 1,381 flops shift; 69 of 69 clock gates pass
+              all 5,096 shift edges                            PASS
+
+The cell counts include the fill and tap cells of the routed databases.

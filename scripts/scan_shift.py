@@ -486,6 +486,17 @@ def enable_source(netlist, net):
     return None, inversions
 
 
+# The kit's threshold flavours of one cell share its function, footprint
+# and pins; the timing ECO stages change them after the chain list is
+# written at placement, so elements compare without the flavour.
+FLAVOUR = re.compile(r"_ASAP7_75t_(?:SL|L|R)$")
+
+
+def element_key(element):
+    kind, detail, name = element
+    return kind, FLAVOUR.sub("", detail), name
+
+
 def check_structure(netlist, chain_list, enable_port, block=None):
     problems = []
     traced = {}
@@ -499,7 +510,8 @@ def check_structure(netlist, chain_list, enable_port, block=None):
         listed = chain_list[chain]
         order = flops_of(elements)
         if listed.elements is not None:
-            mismatch = next((index for index, pair in enumerate(zip(elements, listed.elements)) if pair[0] != pair[1]),
+            mismatch = next((index for index, pair in enumerate(zip(elements, listed.elements))
+                             if element_key(pair[0]) != element_key(pair[1])),
                             min(len(elements), len(listed.elements)))
             if len(elements) != len(listed.elements) or mismatch < len(elements):
                 found = " ".join(elements[mismatch]) if mismatch < len(elements) else "the end"

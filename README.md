@@ -51,7 +51,7 @@ slack rests on the kit's typical-only SRAM views and is an estimate.
 | Top's own size | about 14,000 cells, ceiling 28,000 | 13,005 synthesized with the configuration-lane stage (11,671 before it) | be98c01, synthesis; 9d90efd, r04 |
 | SLVT share | at most 35% per level | partition 0% (r17 and r24, and its revision); top 5.96% of its own cell area, 8.50% of its cells (r28 final, `make slvt-cfr_top`; the window ECO put SLVT delay cells on the up-converter inputs) | 9215656, r17; d9dec55, r28 |
 | Partition utilization | 52%, about 1 : 2.5 | outline fixed at RTL freeze: core 97.20 × 246.24 um (1 : 2.53), 50.1% placed, 53.0% routed before fill | b75a27f, r11 |
-| Scan | full scan, eight chains per partition | 9,389 scan flops in eight chains of 1,173 or 1,174; top: 16 chains of 4 partition segments and 3 lockup latches (4,692 to 4,696 stages), and its own four of 1,380, 1,380, 1,380 and 1,381 flops; all 20 shift and all 69 clock gates pass every shift edge, with SE reached from scan_en through its tree on 5,598 of 5,598 pins (`make scan-cfr_top`, on the placed netlist) | 9d90efd, r03; 2376bcb, r17; 8e13877, r25 |
+| Scan | full scan, eight chains per partition | 9,389 scan flops in eight chains of 1,173 or 1,174; top: 16 chains of 4 partition segments and 3 lockup latches (4,692 to 4,696 stages), and its own four of 1,380, 1,380, 1,380 and 1,381 flops; all 20 shift and all 69 clock gates pass every shift edge, with SE reached from scan_en through its tree on 5,598 of 5,598 pins, on the routed netlists of both levels (`make scan-cfr_top`; the partition's eight chains and 127 clock gates pass on its routed netlist too) | 9d90efd, r03; 2376bcb, r17; r28 (working tree after a6f064b) |
 | Mutants | 26 of 30, 14 of 20 in control | top 29 of 30, 16 of 20; partition 29 of 30, 20 of 20; the five top survivors only add clock edges that nothing reads (record r17, no proof, since sign-off's proof does not run at the top's size); partition survivor 26 shown unkillable (r13) | dbf9f2a, 4f4bf03, sign-off mutants |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.4% of branches | be98c01, sign-off coverage |
 | Routing, DRC, LVS, IR drop | per the limits in `signoff/` | partition: SIGNOFF PASS with 0 router violations, 0 DRC markers beyond the stock classes, LVS, IR 0.384% against 0.5%, power 54.8 mW; top: SIGNOFF PASS with routing, LVS and DRC (0 markers beyond the stock classes on 583 of 2,914 windows), IR 1.16% worst against 2.0% (VDD 1.07%, VSS 1.16%), power 464.3 mW with each partition at the 54.8 mW of its own run | 9215656, r17; 0d15228, r24; d9dec55, r28 |
@@ -99,11 +99,6 @@ account for most of the size, and run record r01 has the breakdown.
 * The partitions are clocked 0.1 to 45.9 ps after the mean of the top's
   own registers (r28 final: the west four 37.2 to 45.9 ps, the east four
   0.1 to 11.0 ps). It was not tuned.
-* The top's scan check runs on its placed netlist, so it does not see
-  the delay cells that the route ECO and window stages add
-  (non-inverting buffers; 24 in r25 and 4 more in r26, some of them on
-  scan hops), nor the window stage's changes of size and flavour (in
-  r28, 29 flip-flops among them).
 * The arbiter spine group (bff00b3) is still out of the clock stage; it is
   the fix for the grant loop at 0.941 ns.
 * The top's ECO revision at 1.0625 GHz is not signed off. On the
@@ -191,7 +186,7 @@ cover only what it does not:
 | Script | What it checks |
 |---|---|
 | `scripts/reset_check.py` (`make reset-check`) | Icarus, four-state: no control output of `cfr_top` is unknown after reset, in mid-traffic and after a second reset; the same run compared with Verilator |
-| `scripts/scan_shift.py` (`make scan-cfr_partition`, `make scan-cfr_top`) | the placed netlist shifts a pattern through every chain with the listed lengths and inversions, and every clock gate passes the shift clock; at the top, each partition is a model of its chains at the lengths and parities that the partition's own run measured, and the lockup latches use the kit's model |
+| `scripts/scan_shift.py` (`make scan-cfr_partition` on the placed partition, in CI; `make scan-cfr_partition-final` and `make scan-cfr_top` on the routed levels) | the netlist shifts a pattern through every chain with the listed lengths and inversions, and every clock gate passes the shift clock; at the top, each partition is a model of its chains at the lengths and parities that the partition's own run measured, and the lockup latches use the kit's model |
 | `scripts/check_floorplan.tcl` (`make check-cfr_partition`) | utilization, aspect, macro columns and orientation, keep-outs, pin sides, routing layers, chains, taps |
 | `scripts/check_floorplan_top.tcl` (`make check-cfr_top`) | one row of partitions, the east four mirrored, channels at most 12 um, pins on their sides and on track, straps, bumps, top chains and their balance (the top's own four within 4 flops), every fenced register inside its fence |
 | `scripts/check_cases.py` | the committed cases equal what `model/gen_cases.py` writes |
@@ -201,7 +196,7 @@ cover only what it does not:
 Each was seen to fail on a bad input: a swapped or cut chain, a bypassed
 or wrong-phase lockup latch, a partition chain model one stage long, a valid
 register without its reset, a rotated macro, a partition moved 2 um off
-its track, an edited case file, a DEF with its flops swapped to SLVT
+its track, an edited case file, a chain list that gives one of the top's flops another size (SDFHx2 for SDFHx1), a DEF with its flops swapped to SLVT
 (40% of the area), a partition SPEF cut to 4,999 nets for the flat
 timing script, and the top's own chains in their old order (3,159, 2,113,
 124 and 125 flops) for the chain balance, and, for the flat timing
