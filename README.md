@@ -51,7 +51,7 @@ slack rests on the kit's typical-only SRAM views and is an estimate.
 | Top's own size | about 14,000 cells, ceiling 28,000 | 13,005 synthesized with the configuration-lane stage (11,671 before it) | be98c01, synthesis; 9d90efd, r04 |
 | SLVT share | at most 35% per level | partition 0% (r17 and r24, and its revision); top 5.96% of its own cell area, 8.50% of its cells (r28 final, `make slvt-cfr_top`; the window ECO put SLVT delay cells on the up-converter inputs) | 9215656, r17; d9dec55, r28 |
 | Partition utilization | 52%, about 1 : 2.5 | outline fixed at RTL freeze: core 97.20 × 246.24 um (1 : 2.53), 50.1% placed, 53.0% routed before fill | b75a27f, r11 |
-| Scan | full scan, eight chains per partition | 9,389 scan flops in eight chains of 1,173 or 1,174; top: 16 chains of 4 partition segments and 3 lockup latches (4,692 to 4,696 stages), and its own four of 1,380, 1,380, 1,380 and 1,381 flops; all 20 shift and all 69 clock gates pass every shift edge, with SE reached from scan_en through its tree on 5,598 of 5,598 pins, on the routed netlists of both levels (`make scan-cfr_top`; the partition's eight chains and 127 clock gates pass on its routed netlist too) | 9d90efd, r03; 2376bcb, r17; r28 (working tree after a6f064b) |
+| Scan | full scan, eight chains per partition | 9,389 scan flops in eight chains of 1,173 or 1,174; top: 16 chains of 4 partition segments and 3 lockup latches (4,692 to 4,696 stages), and its own four of 1,380, 1,380, 1,380 and 1,381 flops; all 20 shift and all 69 clock gates pass every shift edge, with SE reached from scan_en through its tree on 5,598 of 5,598 pins, on the routed netlists of both levels (`make scan-cfr_top`; the partition's eight chains and 127 clock gates pass on its routed netlist too) | 9d90efd, r03; 2376bcb, r17; f3e1428, r28 |
 | Mutants | 26 of 30, 14 of 20 in control | top 29 of 30, 16 of 20; partition 29 of 30, 20 of 20; the five top survivors only add clock edges that nothing reads (record r17, no proof, since sign-off's proof does not run at the top's size); partition survivor 26 shown unkillable (r13) | dbf9f2a, 4f4bf03, sign-off mutants |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.4% of branches | be98c01, sign-off coverage |
 | Routing, DRC, LVS, IR drop | per the limits in `signoff/` | partition: SIGNOFF PASS with 0 router violations, 0 DRC markers beyond the stock classes, LVS, IR 0.384% against 0.5%, power 54.8 mW; top: SIGNOFF PASS with routing, LVS and DRC (0 markers beyond the stock classes on 583 of 2,914 windows), IR 1.16% worst against 2.0% (VDD 1.07%, VSS 1.16%), power 464.3 mW with each partition at the 54.8 mW of its own run | 9215656, r17; 0d15228, r24; d9dec55, r28 |
