@@ -72,7 +72,7 @@ account for most of the size, and run record r01 has the breakdown.
   partition's flow took 1 h 26 min, and in r25 the top's 3 h 28 min on
   12 threads; the sign-offs take about 3 h more, run one at a time. The
   PASS verdicts are on databases that `make` built from committed files
-  in stages (records r21 to r24).
+  in stages (records r21 to r28).
 * Flat timing of the top at SS passes at 0.0 ps on two lockup latches
   that borrow, and at +0.5 ps on `in_data[622]`: the window stage's
   margins (2 ps of hold, 1.5 ps of setup in the flow) are not met on
@@ -87,8 +87,9 @@ account for most of the size, and run record r01 has the breakdown.
   in r25 (1,491 metal spacing and 42 shorts, against VDD or VSS in most;
   r22: 555), many of them between the supply rails and clock nets that
   carry the tree's non-default rule. Sign-off's routing check, which
-  holds those nets to the LEF's spacing, reads 0 violations on r25's
-  layout; its DRC has not run on that layout (it passed on r22's). In r25 the stage stopped three times
+  holds those nets to the LEF's spacing, reads 0 violations, and its
+  DRC passes, on r28's layout, which keeps that stage's routing outside
+  the window stage's changes. In r25 the stage stopped three times
   on DRT-1231 (a scan flop's SI pin with no access point) and routed
   again, its fourth and last attempt (r22: twice).
 * The partition's hold repair asks 20 ps (its 5 ps margin and 15 ps on
