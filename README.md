@@ -42,7 +42,7 @@ slack rests on the kit's typical-only SRAM views and is an estimate.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Clock at netlist freeze | 1.02 GHz (0.980 ns) | partition: SIGNOFF PASS, setup +53.6 ps at SS, scan_en in shift +3,203.5 ps, hold +5.0 ps at FF and +8.0 ps at TT, outputs at least +32.8 ps; top: SIGNOFF PASS, setup 0.0 ps at SS (a lockup latch that borrows 9.2 ps), hold +2.1 ps at FF and +12.0 ps at TT, shift setup +921.0 ps at SS; scan_en in shift +3,359.4 ps at SS (r25, the tree unchanged since); flat timing of both levels: setup 0.0 ps at SS (the same latches; the next path +0.5 ps), hold +2.2 ps at FF | 0d15228, r24; d9dec55, r28; 08c9195, r25 |
+| Clock at netlist freeze | 1.02 GHz (0.980 ns) | partition: SIGNOFF PASS, setup +53.6 ps at SS, scan_en in shift +3,203.5 ps, hold +5.0 ps at FF and +8.0 ps at TT, outputs at least +32.8 ps; top: SIGNOFF PASS, setup 0.0 ps at SS (the lockup latch of chain 3, which borrows 2.5 ps), hold +2.1 ps at FF and +12.0 ps at TT, shift setup +921.0 ps at SS; scan_en in shift +3,359.4 ps at SS (r25, the tree unchanged since); flat timing of both levels: setup 0.0 ps at SS (the same latches; the next path +0.5 ps), hold +2.2 ps at FF | 0d15228, r24; d9dec55, r28; 08c9195, r25 |
 | Clock after ECO | 1.0625 GHz (0.941 ns), repaired in the base flow | partition revision: SIGNOFF PASS at 0.941 ns, setup +14.6 ps, hold +5.0 ps, 0 instances changed, power 56.5 mW, IR 0.40% (again in r24, with scan_en timed in shift); top: revision not built on the present base, which reads WNS −12.0 ps, TNS −6,382.7 ps at 0.941 ns (flow figure, r28); on the previous base (r22, −12.8 ps), round 1 left WNS −7.6 ps, TNS −68.6 ps, hold +0.2 ps at FF, 3.93% of instances changed (flow figures) | fecd387, r18; 0d15228, r24; d9dec55, r28; 87902bb, r23 |
 | Top's own logic | 0.980 ns | synthesized, ideal clock: WNS +55.2 ps | 9d90efd, r04 |
 | Sample latency | at most 72 cycles, equal on every antenna | 72 on all 64 antennas, in all 12 bench runs | 8c69e19, bench |
